@@ -6,7 +6,7 @@ sums them onto a 1.6 mm counting grid, finds the items of each lane's pack and
 sends one four-beat verdict record per pack to the reject controller. Recipes
 arrive over the chip's register ring. This document defines everything that is
 seen at the ports and in the registers, closely enough to verify the block
-from it. The plan (``plan.rst``) explains how the block is built.
+from it. The Robinia-XIP plan explains how the block is built.
 
 All sizes below are for ``MERGE_ENTRIES`` = N, the number of region entries
 and of contact entries that one lane's merge table holds.
@@ -136,6 +136,10 @@ Each lane has its own packs, framed by the flags on each line's first beat.
   broken line closes every open pack with a framing error at its last beat,
   including a pack opened on that line and a pack whose last line it is.
 
+A one-beat broken line that carries a start flag for a lane with an open
+pack is the one exception: only the new pack's framing error record is sent,
+and the old pack gets no record.
+
 A pack closed with an error is not judged. It gets an error record, and the
 lane ignores its lines until the next start flag. Each lane numbers its packs
 with an 8-bit sequence number, which starts at 0 after a core reset and
@@ -194,7 +198,8 @@ arrived. A response starts only in a cycle where the FIFO is empty and no byte
 arrives, and its seven bytes then leave on consecutive cycles. Bytes that
 arrive meanwhile wait in the FIFO, which drains in the cycles after the
 response. Passed packets and responses therefore leave whole and are never
-interleaved.
+interleaved. A response waits for such a cycle, so a ring controller must
+leave idle cycles between packets for responses to come back.
 
 The node holds one access at a time, with two response slots. An addressed
 request that finds the node idle starts an access in the core and is answered
@@ -483,8 +488,8 @@ lane first, and a record's four beats always leave together.
 
 The verdict latency of a pack is counted from the transfer of the last beat
 of its last line to the transfer of its record's fourth beat. With
-``res_tready`` held at 1 it is at most 3,200 cycles (``plan.rst`` gives the
-budget), against the limit of 5,000.
+``res_tready`` held at 1 it stays below 4,100 cycles for any N from 48 to 96
+(Robinia-XIP plan, section Verdict latency), against the limit of 5,000.
 
 The band pass time of a pass is counted from its first band SRAM read to its
 last merge-table update and is reported in ``PASS_CYCLES``. It is at most
@@ -541,8 +546,8 @@ Resets
        and for the synchronizer's two cycles after it rises, ``pix_tready``
        and ``res_tvalid`` are 0. The ring node answers not-done while it sees
        the core in reset. The read data held for the ring crossing keeps its
-       value. SRAM contents are not cleared and are never read before they are
-       written.
+       value, and so do the SRAM read capture registers. SRAM contents are not
+       cleared and are never read before they are written.
    * - ``rst_ring_n``
      - 4 ``clk_ring`` cycles
      - Clears the ring node: parser, forwarding FIFO, response slots and the

@@ -1,9 +1,10 @@
 Robinia-XIP units
 =================
 
-This is how the function of ``interface.rst`` is split into units, and what
-each unit promises at its ports. The top level, ``rtl/robinia_xip.sv``, wires
-them together, and ``rtl/xip_pkg.sv`` holds the shared sizes and types. All
+This is how the function of the Robinia-XIP interface and function document
+is split into units, and what each unit promises at its ports. The top level
+(module ``robinia_xip``) wires them together, and package ``xip_pkg`` holds
+the shared sizes and types. All
 units but the ring node run on ``clk_core``. Every register group with a
 natural enable sits behind an ``xip_clock_gate`` whose test enable is
 ``scan_en``.
@@ -66,7 +67,9 @@ Pulses, all in the cycle in which the beat that causes them is on
   line if that line was not broken.
 
 ``error_sequence[k]`` gives the closed pack's sequence number with
-``error_valid[k]``. A lane gets at most one error per cycle.
+``error_valid[k]``. A lane gets at most one error per cycle. The one case
+where two would meet, a one-beat broken line whose start flag restarts an
+open pack, reports only the new pack's framing error.
 
 Binning (``xip_binning``)
 -------------------------
@@ -121,7 +124,8 @@ Band pass
 ~~~~~~~~~
 
 The sweep advances one bin per cycle, and two cycles per bin on the top
-labeled row when u > 0, so a 30-row pass takes 29 x 64 + 128 = 1,984 cycles
+labeled row when u > 0, because a bin there can need two merge-table updates
+(one for its right or lower neighbor, one for the row above), so a 30-row pass takes 29 x 64 + 128 = 1,984 cycles
 plus the pipeline fill. It keeps D of the row below in a 64-entry row buffer
 of flops, set to 255 or 0 at the pass's start as the function requires. It
 reads each F word and each label word of the row below two cycles ahead of
@@ -149,7 +153,7 @@ item, then repeatedly picks the valid contact of a closed group with the
 highest saddle (lowest entry on a tie) and applies the split rule on the
 items' peaks. It then counts each closed item root with a compartment and
 frees the closed entries. It may take several cycles per step, within the
-latency budget of ``plan.rst``.
+latency budget of the plan.
 
 Verdict (``xip_verdict``)
 -------------------------
@@ -158,10 +162,13 @@ The verdict takes ``result_valid`` from the lowest lane when it is free,
 computes the four masses with a shift-and-add multiplier (16 cycles each),
 checks them with that lane's ``recipe``, places the record in the lane's
 output slot, and pulses ``result_done``. An ``error_valid`` record waits in
-the lane's pending slot while ``lane_idle`` is 0 and goes to the output slot
-once it is 1. A record placed in an occupied slot, or an error record placed
-in an occupied pending slot, replaces the old one and counts it in
-``lost_records``. The output moves the lowest full slot into a four-beat
+the lane's pending slot while ``lane_idle`` is 0. Once the lane has been idle,
+it moves to the lane's output slot as soon as that slot is free, so it never
+overtakes or replaces the lane's earlier record. A record placed in an
+occupied slot, or an error record placed in an occupied pending slot,
+replaces the old one and counts it in ``lost_records``. A lane's results take
+69 cycles in the verdict (pick, load, four 16-cycle products, saturate, check
+and place), and the output register adds one idle cycle after each record. The output moves the lowest full slot into a four-beat
 output register and sends it.
 
 Register bank (``xip_regs``)

@@ -1,0 +1,280 @@
+Robinia-XIP design review
+=========================
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it step by step
+(area and pin counts against the floorplan, timing budgets across boundaries
+and corners, the clock and power plans, and the design's own hazards),
+recomputed its budgets and reported only faults that they could show with a
+failing case. The plan was then fixed, giving DR-1 to DR-20. A later reading
+of the fixed plan added six more cases, DR-21 to DR-26, which changed the pass
+scheme, the resolve order, the handling of short packs, the ring node and the
+register map.
+
+The fix column gives the design as it now stands. A name such as
+``+test=touching`` is a run of the top-level testbench. None of the runs or
+checks named here has been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, as now designed
+     - Covered by
+   * - DR-1
+     - Regions carried across a band edge lost their labels. A 30 mm item on
+       lines 200 to 350 of a pack crossed the edge between bands 0 and 1.
+       Band 1's pass, bottom row first, wrote its row 31 labels over band 0's
+       row 31 before its own top row needed them, and nothing read them back,
+       so the item counted as two.
+     - serious
+     - The opposite row order of consecutive bands, the first fix, was
+       replaced by the circular 32-slot layout. The row above a pass keeps its
+       slot, the one after the free slot, until the pass's top row has read
+       its labels and distances.
+     - ``+test=long`` (items on every pass edge counted once),
+       ``+test=random1``
+   * - DR-2
+     - Merge decisions were made before the peaks were known. Two 5 x 5-bin
+       items side by side with a one-bin neck (centres 9, neck 3) met at the
+       neck while one peak still read 6. At margin 4 they merged (6 - 3 = 3),
+       where the rule on true peaks splits them (9 - 3 = 6). The ECO rule
+       failed the same way.
+     - serious
+     - The first fix resolved each band on final peaks. It is now replaced by
+       a resolve after each pass, over closed groups only, taking contacts in
+       order of falling saddle (see DR-22).
+     - ``+test=touching`` (this case counts 2 at margin 4, also on the ECO
+       revision with the rule bit set)
+   * - DR-3
+     - The ECO's one new flop could not keep recipes to pack boundaries. A
+       pending bit and four active bits are five flops, and a single global
+       flop switches every lane at once, so a pack of four bands could be
+       judged half under each rule.
+     - serious
+     - The base carries a reserved rule enable (``SPLIT`` bit 8) through the
+       pending recipe and every active recipe, read back, with no effect. The
+       ECO adds only gates.
+     - ``+test=ring`` (bit written, committed, read back and taken at the
+       pack boundary), the same run on the ECO revision
+   * - DR-4
+     - A lane's tail work overlapped its next pack. A one-line pack right
+       after another wrote band row 0 before the running pass read it, its
+       sums landed before the previous masses were read, and a recipe taken
+       at its start flag judged the previous pack's last band.
+     - serious
+     - Packs are 8 to 1,024 lines and others get an error record. A lane
+       takes a commit at the first bin of its next judged pack, at least
+       7,168 cycles after the previous pack's end, or while idle. Its tail is
+       at most 3,254 + 8N cycles.
+     - ``+test=framing`` (packs of 1, 7, 8 and 1,025 lines back to back with
+       a commit between them)
+   * - DR-5
+     - A pack ending with a short row overwrote data that the running pass
+       still needed. A 257-line pack's last row (row 32, one line) wrote band
+       row 0 about 1,000 cycles before band 0's pass read it. Packs of 258,
+       513, 514, 769 and 770 lines failed the same way.
+     - serious
+     - The opposite row order of the first fix was replaced by the 32-slot
+       layout. A pass covers 30 slots, the only row that can arrive during it
+       goes into the free slot, and the row above stays in the slot after it.
+     - ``+test=long`` (packs of 241, 257, 258, 369, 513 and 770 lines against
+       the model)
+   * - DR-6
+     - A reset of one side mid-crossing changed the payload that the other
+       side sampled. A ring reset 25 ns after a write request cleared address
+       and data, and the core wrote 0 to register 0. A core reset between
+       acknowledge and capture returned 0 as a valid read.
+     - serious
+     - Crossing payloads are flops without reset that load only while the
+       handshake is idle. Only request and acknowledge are reset.
+     - ``+test=resets`` (each reset alone in each cycle of a write and a read
+       crossing, from a random start)
+   * - DR-7
+     - Ring accesses during a core reset were held and applied after it, or
+       hung. Writes sent while ``rst_core_n`` was low found the holding
+       register busy and were lost, and the one held write landed after the
+       reset.
+     - serious
+     - ``rst_core_n`` is synchronized into clk_ring, and while it shows reset
+       the node answers not-done and raises no request. ``rst_core_n`` lasts
+       at least 16 clk_core and 4 clk_ring cycles.
+     - ``+test=resets`` (ring writes and reads during, and in the first cycle
+       after, a core reset)
+   * - DR-8
+     - The latency table charged one lane's masses only. Four lanes whose last
+       bands end together share the verdict and need 4 x 64 cycles, which made
+       2,426 cycles and not 2,234.
+     - serious
+     - Results of four lanes, 69 cycles each, are in the budget. The budget was derived again
+       for the pass scheme and is 3,274 + 8N cycles (3,786 at N = 64),
+       leaving 1,214 cycles for ``res_tready`` stalls.
+     - ``+test=workload`` (four lanes ending together, figure
+       ``verdict_latency_cycles``)
+   * - DR-9
+     - The one-cycle merge update missed its 1.0 ns reserve. A serial lookup,
+       loser choice, broadcast and compare came to about 13.0 ns at 64
+       entries at the slow corner against 12.93 ns, and about 14.2 ns at 96.
+     - serious
+     - Every entry compares its root with both looked-up roots in parallel
+       with the peak compare, leaving a late select. ``MERGE_ENTRIES`` is
+       chosen only among sizes that keep 1.0 ns at the slow corner after
+       placement.
+     - placed timing at the slow corner in the run record that sets
+       ``MERGE_ENTRIES``
+   * - DR-10
+     - Utilization at 48% counted the channels. A 540 um spine gave
+       0.84 mm2 beside the binning SRAM, so 530,000 um2 of cells sat at 63%
+       there or spilled about 10,000 cells into the 60 um channels.
+     - serious
+     - Channels are keep-outs except the register strips, and the spine is
+       sized for 48% of the placeable area, about 643 um for the estimated
+       cell area. The die is about 2.03 x 1.97 mm.
+     - utilization check script on the placed design
+   * - DR-11
+     - Channel 2 east carried label 2's 70 data-edge pins and the 35 result
+       wires in 60 um, 105 wires against 88 met3 tracks. Channel 3 west's
+       widening was also missing from the column height.
+     - serious
+     - Channel 3 west and channel 2 east are 100 um (147 tracks), and each
+       column is 1,946.16 um tall.
+     - global-route overflow map at the channel mouths
+   * - DR-12
+     - Peaks found one row behind left a 64-cycle tail after the sweep, which
+       a 32-row pass could not afford against 2,048 cycles.
+     - minor
+     - The pass time counts from the first band SRAM read to the last table
+       update, and labels and contacts keep pace inside the sweep. A 30-row
+       pass is 1,984 cycles plus its fill.
+     - ``+test=workload`` (figure ``band_pass_cycles``, ``PASS_CYCLES``
+       registers)
+   * - DR-13
+     - A recipe loaded in several writes had no commit point, so a lane could
+       copy a half-written recipe.
+     - minor
+     - ``COMMIT`` register. Lanes copy only committed recipes, and pending
+       writes are refused until every lane has taken the last commit.
+     - ``+test=ring``
+   * - DR-14
+     - Ring reads had no return path, and back-to-back packets could overrun
+       the single held access.
+     - minor
+     - Responses leave only in idle ring cycles (see DR-25). A request that
+       finds an access pending is answered not-done from the second response
+       slot, and a third outstanding request is dropped.
+     - ``+test=ring``
+   * - DR-15
+     - The port-1 tie pins face the outer core edges and, in the bottom row,
+       the south edge, so more than the port-0 edges need routing room.
+     - minor
+     - The macros stand against the core edges, and the die extends 10 um
+       beyond the core on every side for the tie routes.
+     - floorplan check script (margin and keep-outs), routing DRC of the
+       first routed run
+   * - DR-16
+     - The row buffers (about 1,000 flops a lane) and carried labels were
+       missing from the size estimate.
+     - minor
+     - The estimate was raised to 42,100 cells at 64 entries. The first
+       synthesis replaces it.
+     - the run record that sets ``MERGE_ENTRIES``
+   * - DR-17
+     - More regions than ``MERGE_ENTRIES``, ``res_tready`` held low past the
+       allowance, and lost records had no defined outcome.
+     - minor
+     - The overflow flag fails the pack. Records carry a per-lane sequence
+       number, and lost records are counted in ``LOST``.
+     - ``+test=overflow``
+   * - DR-18
+     - A registered ``pix_tready`` stays low for a few cycles after reset,
+       which the stall figure would count.
+     - minor
+     - ``intake_stall_cycles`` counts from the first accepted beat after
+       reset.
+     - ``+test=workload``, ``+test=resets``
+   * - DR-19
+     - A 1,024-line pack is about 1.05 million cycles, which may not fit the
+       testbench's time budget on netlists.
+     - minor
+     - Only one run carries the longest pack, and the others use short packs.
+     - ``+test=long``
+   * - DR-20
+     - Lane 3's logic cannot sit level with its SRAMs, because the binning
+       SRAM fills the spine's south end.
+     - minor
+     - Lane 3 sits above the binning SRAM, and its control wires run down the
+       strips of about 80 um on either side of it. The spine never narrows
+       below 570 um.
+     - global-route overflow map beside the binning SRAM in the first
+       placement run
+   * - DR-21
+     - Band-edge distances ignored the lines below. For a round item 12 bins
+       across centred on the edge between rows 31 and 32, band 0's backward
+       pass had nothing below row 31, so the upper half became a region of
+       peak 9 (18 on the whole pack) meeting the lower half at a saddle of 3.
+       At margin 4 (9 - 3 = 6) the item counted twice.
+     - serious
+     - Passes of 30 rows overlap, with 14 look-ahead rows. A periodic pass
+       labels only its top 16 rows, which lie at least 15 rows above its
+       boundary, so every distance below 45 is exact.
+     - ``+test=long`` (items centred on every pass edge), ``+test=random1``
+   * - DR-22
+     - A closed region touching an open one was resolved before the open
+       one's peak was known. Item A (peak 9) closed inside a band and touched
+       at saddle 4 an item B that crossed the band edge and had reached only
+       6 (15 in the end). Resolving then gave min(9, 6) - 4 = 2 and merged
+       them, where the final peaks give 9 - 4 = 5 and two items.
+     - serious
+     - A group with an open region is carried with all its regions and
+       contacts until it closes. Resolve runs after each pass in order of
+       falling saddle.
+     - ``+test=touching``, ``+test=random2``
+   * - DR-23
+     - The distances needed for a saddle across a band edge were overwritten
+       before use. An item 10 bins across centred on the edge between rows 31
+       and 32 has two fragments that meet at a saddle of 15. Row 31's final
+       distances lived only in the pass's row buffer, and its words were
+       overwritten by row 32 long before the next pass reached its top row.
+       With 0 in their place the saddle is 0, 15 - 0 exceeds the margin, and
+       the item counted twice.
+     - serious
+     - Each periodic pass writes the final distances of its bottom labeled
+       row back over its F in the band SRAM, and the next pass's top row uses
+       them for the contact with the row above.
+     - ``+test=touching`` (items across pass edges), ``+test=long``
+   * - DR-24
+     - A pack of one to three lines corrupted the verdict of the good pack
+       before it. A 2-line pack starting on the line after a 200-line pack
+       sent its row to the lane about 2,048 cycles later, while the good
+       pack's tail still needed its sums and recipe, so the good pack's masses
+       took in the short pack's bins. A pack of 4 lines or more comes too late
+       to do this.
+     - serious
+     - Packs under 8 lines never reach the lane. Their error record waits in
+       the lane's pending slot behind the earlier pack's record.
+     - ``+test=framing``
+   * - DR-25
+     - A ring response collided with a through packet. The node began a
+       7-byte response in an idle cycle, and one cycle later byte 0 of a
+       request for a node further on arrived. With one pass register, one
+       packet overwrote the other from its second byte on, and both were
+       lost.
+     - serious
+     - Every passed byte goes through an eight-byte forwarding FIFO. A
+       response starts only when the FIFO is empty and no byte arrives, and
+       bytes that arrive during it wait in the FIFO.
+     - ``+test=ring``
+   * - DR-26
+     - Synthesis could remove the reserved rule bits. In the base the four
+       active copies of the bit drove nothing, so synthesis dropped them as
+       unloaded flops, and the ECO would have needed four flops against its
+       limit of one.
+     - serious
+     - ``ACTIVE_RULE`` and record bit 16 read the four flops. A check of the
+       netlist after synthesis and after the flow confirms that they are
+       present.
+     - ``+test=ring`` (``ACTIVE_RULE`` and record bit 16), netlist check of
+       the reserved flops

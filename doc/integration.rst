@@ -1,0 +1,245 @@
+Robinia-XIP integration notes
+=============================
+
+Robinia-XIP is delivered as a hard block for sky130hd, flat, with nine SRAM
+macros inside, closed at 75 MHz. It is delivered in two revisions with the
+same outline, pins, macros and clock tree. The base revision is
+``robinia_xip``, and the ECO revision ``robinia_xip_eco`` adds the
+half-saddle split rule under ``SPLIT`` bit 8. The function is defined in the
+Robinia-XIP interface and function document and the construction in the
+Robinia-XIP plan.
+
+The block is not signed off. The first pass has not yet been taken to GDS, so
+no synthesis, placement or bench figure exists yet, and every size below is
+planned.
+
+Outline and pins
+----------------
+
+The outline is a rectangle. The plan estimates the die at about 2,029 um
+wide and 1,967 um tall (aspect 1.03, against a limit of 1.6), which is the
+core plus 10 um on every side. The height is fixed by the two SRAM columns,
+and the width follows from the synthesized cell area at the first placement
+run. Pin coordinates are taken from the placed design. The flow writes the pin order file, whose path will be added here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - Edge
+     - Pins
+     - Place
+   * - West
+     - ``pix_*`` (35)
+     - within channel 3 west, about 420 to 515 um above the core's south
+       edge
+   * - East
+     - ``res_*`` (35)
+     - within channel 2 east, about 900 to 990 um above the core's south
+       edge
+   * - North
+     - ring (20), clocks and resets (4), test (20)
+     - over the spine only, with ``clk_core`` at its centre line
+   * - South
+     - none
+     - faces the neighbor
+
+The pixel front end is expected to abut the west edge, and the reject
+controller sits across the die to the east.
+
+Layers and supplies
+-------------------
+
+The block uses met1 to met4 for signals and has routing on all four over its
+whole area, so the chip must not route over it below met5. Nothing is drawn on
+met5, which is left to the chip grid.
+
+The supplies are ``vccd1`` and ``vssd1``. Inside the block they run on met1
+rails and on vertical met4 straps over the spine and the channels, 1.6 um wide
+at a 54.28 um pitch. The chip's horizontal met5 straps are expected at a 200 um
+pitch across the whole block and must be joined by vias to our met4 straps
+wherever they cross them. The block's static IR-drop analysis feeds both rails
+at those crossings, so its figure holds only for that pitch and those vias.
+
+The block is held to 3% drop on each rail, counted from those crossings. In a
+hierarchy the limit is shared between the levels, because their drops add, so
+the chip must budget its own drop from the pads down to the met5 crossings on
+top of the block's share. The block's power for that budget is 3 mW per SRAM
+(27 mW in all), which is an estimate from the kit, plus the logic power from
+the workload run, which will be added here.
+
+Port timing
+-----------
+
+Budgets are the time outside the block within a 13.333 ns clk_core or 100 ns
+clk_ring cycle, counted from the mean clock arrival at the block's port
+registers. The assumed drivers and loads are those the block is signed off
+with.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 14 14 24 16
+
+   * - Ports
+     - Mode
+     - Input delay
+     - Output delay
+     - Driver assumed
+     - Load assumed
+   * - ``pix_*``
+     - func
+     - 6.0 ns
+     - 6.0 ns
+     - sky130_fd_sc_hd__buf_4
+     - 10 fF
+   * - ``res_*``
+     - func
+     - 7.3 ns
+     - 7.3 ns
+     - sky130_fd_sc_hd__buf_4
+     - 20 fF
+   * - ``ring_*``
+     - func
+     - 40 ns
+     - 40 ns
+     - sky130_fd_sc_hd__buf_2
+     - 10 fF
+   * - resets and test pins
+     - func
+     - 6.0 ns
+     - 6.0 ns
+     - sky130_fd_sc_hd__buf_2
+     - 10 fF
+   * - every port
+     - shift
+     - 20 ns
+     - 20 ns
+     - sky130_fd_sc_hd__buf_2
+     - 10 fF
+   * - ``clk_core``, ``clk_ring``
+     - both
+     - 
+     - 
+     - sky130_fd_sc_hd__clkbuf_8
+     - 
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Pin
+     - Provide
+     - Note
+   * - ``clk_core``
+     - 75 MHz in functional mode, 20 MHz in scan shift
+     - from the detector link
+   * - ``clk_ring``
+     - 10 MHz in functional mode, 20 MHz in scan shift
+     - asynchronous to clk_core, no phase relation needed
+   * - ``rst_core_n``
+     - low for at least 16 clk_core and 4 clk_ring cycles
+     - both clocks must run during that time
+   * - ``rst_ring_n``
+     - low for at least 4 clk_ring cycles
+     - 
+   * - ``test_mode``
+     - 0 in functional mode, 1 in scan test
+     - bypasses the reset synchronizers
+   * - ``scan_en``
+     - 0 in functional mode, 1 during shift
+     - 
+
+Both resets are active low, assert asynchronously and are released inside the
+block through two flops in their own clock. They may be released in either
+order. The interface document (section Resets) gives what each reset alone
+does.
+
+Ring node
+---------
+
+The block holds one node of the chip's daisy-chained register ring, in
+clk_ring. It has no address of its own. It is reached with a hop count equal
+to the number of nodes between the ring controller and it, so its hop
+position is set by where the chip places it on the ring. Every byte that it
+passes on leaves at least two clk_ring cycles after it arrived, through an
+eight-byte FIFO, and ``ring_out_*`` is registered.
+
+A packet is seven bytes, marked by ``ring_in_sof``. The node acts on a request
+with hop count 0, decrements any other count and passes responses on
+unchanged. It answers each request addressed to it with a response of its
+own, sent in a cycle with no byte arriving. It holds one access at a time, so
+a controller must keep at most two requests outstanding to this node. A
+request answered not-done can be sent again. Recipes are written into the
+pending registers and take effect through ``COMMIT`` at each lane's next pack
+boundary. The interface document (sections Ring packets and Register map)
+gives the protocol and the registers.
+
+Scan
+----
+
+Every flop is on one of nine chains. The lengths come from the first stitched
+netlist and will be added here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Chain
+     - Clock
+     - Pins
+     - Length
+   * - 0 to 7
+     - clk_core
+     - ``scan_in[0..7]``, ``scan_out[0..7]``
+     - to be added, balanced within 1%
+   * - 8
+     - clk_ring
+     - ``scan_in[8]``, ``scan_out[8]``
+     - to be added
+
+Chains do not cross clocks and have no lockup latches. In shift both clocks
+run at 20 MHz with ``scan_en`` and ``test_mode`` at 1.
+
+Hand-off views
+--------------
+
+``make`` writes the views of each revision under
+``build/handoff/robinia_xip/`` and ``build/handoff/robinia_xip_eco/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - View
+     - Content
+   * - GDS
+     - the block's layout, SRAM macros merged in
+   * - LEF
+     - outline, pins, met1 to met4 obstructions and the met4 supply straps as
+       pins
+   * - Netlist
+     - the final Verilog netlist, with the SRAMs as instances of the kit
+       macros
+   * - Liberty
+     - a timing model of the block for each sign-off corner (slow at ss,
+       1.60 V, 100 C, fast and typical)
+   * - SPEF
+     - parasitics of the routed block for each corner
+   * - SDC
+     - the block's constraints for the functional and shift modes
+   * - Pin order
+     - the file the flow writes for the chip's pin placement
+
+The kit gives the SRAMs a typical view only, so every SRAM path in the
+Liberty models at the slow and fast corners is an estimate.
+
+Not signed off
+--------------
+
+The first pass has not yet been taken to GDS. Nothing named here has been
+built, placed, routed or simulated, so neither revision is signed off and
+the views do not exist yet. The sizes, pin spans, scan lengths, power and
+the pin order file's path are added as the runs that produce them land.

@@ -1,0 +1,767 @@
+Robinia-XIP plan
+================
+
+Robinia-XIP is the fill-level and missing-item checker of a four-lane X-ray
+food inspection processor. It takes two calibrated 12-bit attenuation pixels
+per cycle from the detector front end, sums them onto a 1.6 mm counting grid,
+finds the items in each lane's pack with a chamfer distance transform and a
+watershed-style split, weighs each recipe compartment and sends one four-beat
+verdict record per pack to the reject controller. It is one flat sky130hd
+block of about 36,000 cells and nine SRAMs, closed at 75 MHz. The top module
+and the sign-off level are both ``robinia_xip``, and the ECO revision is
+signed off as ``robinia_xip_eco``.
+
+What is seen at the ports and in the registers is defined in the Robinia-XIP
+interface and function document. What each unit promises at its own ports is
+in the Robinia-XIP units document. This plan explains how the block is built
+and derives its main sizes and margins. Figures that rest on the SRAM timing
+model are estimates, because the kit has only a typical view of both macros.
+No synthesis, placement or bench run has been made yet, so every figure below
+is planned or estimated.
+
+Data flow and units
+-------------------
+
+A detector line is 2,048 pixels in 1,024 beats, and each lane owns a 256-beat
+window of every line (lane 0 first). The intake counts beats and lines,
+decodes the pack flags and checks the framing. The binning unit adds each
+lane's pixels into 8 x 8 bins, keeping the partial sums of the open bin-line
+(row) in the binning SRAM, and sends every finished bin to its lane on the
+row's last line. A lane is 64 bins wide, so it gets one bin every 4 cycles
+during its window.
+
+Each of the four lane engines then works on its own packs. Registration finds
+the tray corner in rows 0 to 3 and maps every bin to one of four compartment
+rectangles, whose sums add up as bins arrive. The forward chamfer pass runs
+as bins arrive and stores its distances in the band SRAM. Every 16 rows, and
+once more at the pack's end, a band pass sweeps the stored rows from the
+bottom up, computes the final distances, labels regions in the label SRAM and
+records which regions touch in the merge table. A resolve step after each
+pass applies the split rule to every group of regions that can no longer
+grow. At the pack's end the verdict unit computes the masses, checks them and
+the counts against the lane's active recipe and queues the record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 38 22
+
+   * - Unit
+     - Module
+     - Job
+     - Storage
+   * - Intake
+     - ``xip_intake``
+     - registered ready, beat and line counts, pack flags, framing checks
+     - flops
+   * - Binning
+     - ``xip_binning``
+     - 8 x 8 sums, bin stream to the lanes
+     - 256 x 32 SRAM
+   * - Lane engine (four)
+     - ``xip_lane``
+     - the six sub-units below
+     - two 512 x 32 SRAMs
+   * - Registration
+     - ``xip_tray_map``
+     - tray corner, bin to compartment
+     - flops
+   * - Compartment sums
+     - ``xip_compartment_sum``
+     - four 32-bit accumulators
+     - flops
+   * - Forward pass
+     - ``xip_chamfer_forward``
+     - F as bins arrive, 64-entry row buffer
+     - band SRAM, flops
+   * - Band pass
+     - ``xip_band_pass``
+     - backward pass, labels, contacts, write-back of final distances
+     - both lane SRAMs, 64-entry row buffer
+   * - Merge table
+     - ``xip_merge_table``
+     - region and contact tables, groups, resolve
+     - flops
+   * - Count
+     - ``xip_lane_count``
+     - items per compartment
+     - flops
+   * - Verdict
+     - ``xip_verdict``
+     - masses, checks, records, output over four lanes
+     - flops
+   * - Register bank
+     - ``xip_regs``
+     - pending recipe, commit, four active recipes, status
+     - flops
+   * - Ring node
+     - ``xip_ring_node``
+     - ring parser, forwarding FIFO, response slots, crossing to clk_core
+     - flops
+
+The sizing parameter is ``MERGE_ENTRIES`` (N), the number of region entries
+and of contact entries that one lane's merge table holds. It is planned at 64
+and may be set anywhere from 48 to 96 (see Size estimate). Labels stay 8 bits
+wide at every size in that range, with 255 meaning no label.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 16 28
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Holds
+   * - ``u_binning.u_sram``
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - 479.78 x 397.5
+     - one 18-bit partial sum per bin, word = lane x 64 + column
+   * - ``u_lane0..3.u_band_sram``
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - 683.1 x 416.54
+     - four 8-bit distances per word, F or final D
+   * - ``u_lane0..3.u_label_sram``
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - 683.1 x 416.54
+     - four 8-bit labels per word
+
+A bin sum is at most 64 x 4,095 = 262,080, which fits in 18 bits. Every macro
+sits behind its wrapper (``xip_sram_512x32`` or ``xip_sram_256x32``), which
+names it ``u_macro`` and ties port 1 off. Only port 0 is used.
+
+Slots and words
+~~~~~~~~~~~~~~~
+
+Both lane SRAMs are laid out as 32 slots of 16 words. Row r of a pack lives in
+slot r mod 32, and bin (r, c) is byte c mod 4 of word 16 (r mod 32) + c / 4.
+The layout is circular, so a pack of any length up to 128 rows walks round
+the slots without any change of order between bands.
+
+A periodic pass covers 30 consecutive slots. Of the two remaining slots, the
+first is free and the second holds the row above the pass. Take pass g = 2 of
+a pack with 369 lines (rows 0 to 46, where row 46 has a single line). It
+starts when row 45 is complete and covers rows 16 to 45 in slots 16 to 31 and
+0 to 13. Slot 14 is free, and slot 15 holds row 15, the bottom row that the
+previous pass labeled.
+
+Only one row can arrive while a pass runs. A full row takes 8,192 cycles and
+a pass takes under 2,048 (see Band timing), so the next row can arrive during
+the pass only if it is a short last row, at the earliest 1,024 cycles after
+the row that started the pass. That row goes into the free slot (slot 14 for
+row 46 in the example), which the pass never reads. The row above the pass
+stays intact because the next row that would land in its slot comes two rows
+after the pass (row 47, had the pack been longer), at least 9,216 cycles
+later. The forward pass keeps the previous row's F in its own row buffer of
+flops and never reads the SRAM, so the only band SRAM traffic it adds is one
+byte-masked write per bin.
+
+The top labeled row of a pass needs the labels and the final distances of the
+row above. Its labels are in the label SRAM. Its final distances are there
+because each periodic pass writes the bottom labeled row's D back over its F
+in the band SRAM. In the example, pass 1 wrote row 15's D into slot 15, and
+pass 2 writes row 31's D into slot 31 for the final pass, whose top row is
+32.
+
+Port 0 load
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Access
+     - Band SRAM
+     - Label SRAM
+   * - Forward pass
+     - one byte write per bin (every 4 cycles) during a row's last line
+     - none
+   * - Band pass sweep
+     - one read per 4 bins
+     - one read (row below) and one write per 4 bins
+   * - Bottom labeled row
+     - one D write-back per 4 bins
+     - as above
+   * - Top labeled row
+     - one read of the row above per 4 bins
+     - one read of the row above per 4 bins
+
+At one bin per cycle this is at most three accesses in four cycles on either
+macro. The band pass owns the port first, and a forward write that meets one
+of its accesses waits in a holding register for the next free cycle.
+
+SRAM timing
+~~~~~~~~~~~
+
+A request is taken at the rising edge and the macro drives ``dout0`` after the
+following falling edge, so read data has half a cycle (6.67 ns less
+uncertainty) to reach the wrapper's capture register. Each wrapper's capture
+register and the registers that drive the macro's inputs are therefore placed
+in a strip along the macro's data edge (see Floorplan), and no logic sits in
+the half-cycle path. Note that the kit's view asks for 40 ps input transitions
+on address, data and mask pins, which only a strong driver placed at the pin
+can give. All SRAM timing is from the typical-only view, so SRAM path slack at
+the slow corner is an estimate.
+
+Band timing
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Quantity
+     - Derivation
+     - Cycles
+   * - Bin spacing in a lane
+     - 256-beat window / 64 bins
+     - 4
+   * - Row period at full rate
+     - 8 lines x 1,024 beats
+     - 8,192
+   * - Sweep of one row
+     - 64 bins, one per cycle
+     - 64
+   * - Top labeled row when u > 0
+     - 64 bins, two cycles each
+     - 128
+   * - Pass of 30 rows
+     - 29 x 64 + 128
+     - 1,984
+   * - Pipeline fill, allowance
+     - reads two cycles ahead, last table update
+     - 8
+   * - Pass limit (``PASS_CYCLES``)
+     - from the specification
+     - 2,048
+   * - Periodic pass spacing at full rate
+     - 16 rows x 8,192
+     - 131,072
+   * - Shortest gap to the next row
+     - one-line last row after a full row
+     - 1,024
+
+The top labeled row takes two cycles per bin because each of its bins can
+need two merge-table updates (its own join or contact, and the contact with
+the bin above), and the table takes one update per cycle. The first periodic
+pass has no row above, so it takes 30 x 64 = 1,920 cycles. A pass of 30 rows
+with its fill is 1,992 cycles, which leaves 56 cycles against the limit. A
+periodic pass and its resolve finish long before the next periodic pass, which
+is 131,072 cycles later, so passes never queue except at a pack's end.
+
+The final pass covers every row from the first unlabeled row u to the last,
+which is at most 30 rows, and it is the only pass that can have to wait for
+another. That happens when the last row is a short row that arrives while the
+periodic pass started by the row before it is still running. The final pass
+then covers 15 rows (rows 16g to 16g + 14) and takes 14 x 64 + 128 = 1,024
+cycles plus its fill.
+
+Verdict latency
+---------------
+
+The latency of a pack runs from the last beat of its last line to the fourth
+beat of its record, against the specification's 5,000 cycles. We bound it by
+adding the worst case of each step, even where two of them cannot happen in
+the same pack. Lane 3 is the worst lane, because its last bin comes at the end
+of the line and it is the last lane that the verdict serves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Step
+     - Cycles
+     - At N = 64
+   * - Rest of a periodic pass that started at the previous line's last bin
+       (1,984 + 8 - 1,024 + 10)
+     - 978
+     - 978
+   * - Its resolve
+     - 4N
+     - 256
+   * - Final pass of up to 30 rows (1,984 + 8)
+     - 1,992
+     - 1,992
+   * - Its resolve
+     - 4N
+     - 256
+   * - Results of four lanes finishing together (4 x 69)
+     - 276
+     - 276
+   * - Four records queued (4 x 4 beats and an idle cycle each)
+     - 20
+     - 20
+   * - Hand-offs between steps, allowance
+     - 8
+     - 8
+   * - Total
+     - 3,274 + 8N
+     - 3,786
+
+The 10 cycles are the time from a line's last beat to lane 3's last bin in the
+lane, which is one intake cycle, at most six in the binning unit, and the
+forward write. The resolve step takes at most N contacts in falling-saddle
+order at up to three cycles each (pick the highest saddle, read both items,
+merge), then counts and frees at most N regions at one per cycle, which gives
+4N. A lane's result takes 69 cycles in the verdict (pick, load, four 16-cycle
+shift-and-add products, saturate, check and place).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - N
+     - Bound (cycles)
+     - Margin to 5,000
+     - Tight case
+   * - 48
+     - 3,658
+     - 1,342
+     - 2,698
+   * - 64
+     - 3,786
+     - 1,214
+     - 2,826
+   * - 96
+     - 4,042
+     - 958
+     - 3,082
+
+The margin column is how long the reject controller may hold ``res_tready``
+low, in total over a record's wait, before the bound can fail. The bound is
+loose, because a final pass that waits for a periodic pass has only 15 rows.
+With 1,032 cycles for that pass the worst case is 2,314 + 8N, shown as the
+tight case, and it stays under the 3,200 cycles that the interface document
+(section Records) states for ``res_tready`` held at 1. The sustained workload
+run (``+test=workload``) measures the real figure and prints it as
+``FIGURE verdict_latency_cycles``.
+
+A lane is released when the verdict has taken its result, at most 3,254 + 8N
+cycles after the pack's last line (4,022 at N = 96). The next pack's first bin
+cannot come earlier than line 7 of that pack, 7,168 cycles after the previous
+pack's last line, so a lane's tail never overlaps its next pack. Packs of 1 to
+7 lines never reach the lane at all.
+
+Merge-table update
+------------------
+
+The sweep moves one bin per cycle, and the next bin (the left neighbor, or the
+bin above in the next row) may read the entry that this bin has just changed.
+The update of one bin therefore completes in one cycle, and the next bin
+reads the table's flops directly. There is no bypass and the loop is never
+pipelined, because a second stage would need a forwarding path on this same
+critical path.
+
+The plan as first written made the join serial (look up both roots, choose
+the loser, broadcast it, compare every entry), which came to about 13.0 ns at
+64 entries at the slow corner, against 13.333 - 0.40 = 12.93 ns. The update
+now works in parallel. The two neighbor labels select their region entries
+once. At the same time every region entry compares its group root with both
+looked-up roots, and every contact entry compares its stored pair with the
+new pair. The peak compare runs beside these compares, and the lower of the
+two roots wins a join, so the rewrite of the matching entries is only a late
+select on the match bits. The new-entry choice is a priority encoder on the
+valid bits, which come straight from flops.
+
+The update must keep 1.0 ns of setup slack at the slow corner after placement,
+with scan flops, clock gates, 5% OCV and 0.40 ns of uncertainty, so the path
+may take at most 11.93 ns. The run record that sets ``MERGE_ENTRIES`` reports
+this path for each size tried.
+
+Exact distances
+---------------
+
+A periodic pass cannot see the rows below it, which have not arrived, so it
+counts the row below the pass as 255. We label only the top 16 of its 30 rows.
+The bottom labeled row (16g - 1) is 14 rows above the pass's bottom row and 15
+rows above the pass's boundary (row 16g + 14). Any chamfer path from a
+labeled bin that crosses the boundary makes at least 15 vertical steps, each
+costing at least 3, so it costs at least 45. A distance below 45 is therefore
+reached without crossing the boundary and equals the value that a transform
+of the whole pack would give. A distance of 45 or more may read higher than
+the whole-pack value, which is then also at least 45. Since a distance of 45
+is 15 bins (24 mm) from the nearest background, items narrower than about
+48 mm see no effect of the band edges. The forward pass reads only rows above,
+and the final pass counts the row below as 0, so neither needs this argument.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 24 46
+
+   * - Clock
+     - Mode
+     - Period
+     - Reaches
+   * - ``clk_core``
+     - func
+     - 13.333 ns (75 MHz)
+     - every unit but the ring node, all nine SRAMs, chains 0 to 7
+   * - ``clk_ring``
+     - func
+     - 100 ns (10 MHz)
+     - ring node and chain 8, asynchronous to clk_core
+   * - both
+     - shift
+     - 50 ns (20 MHz)
+     - scan shift, each chain in its own clock
+
+Setup uncertainty is 0.40 ns and hold uncertainty 50 ps in both modes. Both
+modes are timed at the slow corner (ss, 1.60 V, 100 C) and the fast corner,
+for setup and for hold.
+
+Two things cross between the clocks. The first is the ring access, a four-phase
+request and acknowledge through ``xip_sync`` in each direction. Its payload
+(address, data and direction from clk_ring, done and read data from clk_core)
+is held in flops without reset that load only while the handshake is idle, so
+the payload is stable whenever the other side samples it. The second is the raw
+``rst_core_n``, which is synchronized into clk_ring so that the ring node can
+answer not-done while the core is in reset. The payload and synchronizer paths
+get a maximum delay of one clk_core period with clock latency ignored, and no
+hold check. That is safe because the receiving side samples the payload at
+least two of its own cycles after the request or acknowledge that covers it
+changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Reset
+     - Minimum length
+     - Reason
+   * - ``rst_core_n``
+     - 16 clk_core and 4 clk_ring cycles
+     - The ring node sees the core reset only after its two-flop
+       synchronizer, up to three clk_ring edges, and needs one more edge to
+       drop an access in progress and lower its request, so the core never
+       comes out of reset to a stale request. The 16 clk_core
+       cycles give margin over the two-flop release of the core's own
+       synchronizer and of the request synchronizer.
+   * - ``rst_ring_n``
+     - 4 clk_ring cycles
+     - The node's request falls at once. Within one clk_ring cycle the core has
+       seen it fall and dropped its acknowledge, so when the node's two-flop
+       release ends, its view of the acknowledge is really 0 and it never
+       loads a new payload under a live acknowledge.
+
+Both resets assert asynchronously and release through ``xip_reset_sync`` in
+their own clock. The interface document (section Resets) gives what each
+reset alone does.
+
+In scan test, ``test_mode`` is 1 and bypasses both reset synchronizers so that
+the scan controls drive reset directly. ``scan_en`` is 1 during shift, and it
+is also the test enable of every clock gate, so every gated clock runs while
+a chain shifts.
+
+Ports and pin edges
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 8 16 10 10
+
+   * - Interface
+     - Ports
+     - Pins
+     - Edge
+     - Clock
+     - Outside
+   * - Pixel stream
+     - ``pix_tdata[23:0]``, ``pix_tvalid``, ``pix_tlast``, ``pix_tuser[7:0]``,
+       ``pix_tready``
+     - 35
+     - west, at channel 3
+     - clk_core
+     - 6.0 ns
+   * - Results
+     - ``res_tdata[31:0]``, ``res_tvalid``, ``res_tlast``, ``res_tready``
+     - 35
+     - east, at channel 2
+     - clk_core
+     - 7.3 ns
+   * - Ring
+     - ``ring_in_valid``, ``ring_in_sof``, ``ring_in_data[7:0]``,
+       ``ring_out_valid``, ``ring_out_sof``, ``ring_out_data[7:0]``
+     - 20
+     - north
+     - clk_ring
+     - 40 ns
+   * - Clocks and resets
+     - ``clk_core``, ``clk_ring``, ``rst_core_n``, ``rst_ring_n``
+     - 4
+     - north
+     - 
+     - 
+   * - Test
+     - ``scan_en``, ``test_mode``, ``scan_in[8:0]``, ``scan_out[8:0]``
+     - 20
+     - north
+     - shift
+     - 20 ns
+
+The interface document (section Ports) defines every port. The south edge
+faces a neighbor and has no pins. North pins sit only over the spine, with
+``clk_core`` at its centre line. West and east pins are on met3, north pins on
+met2. The pixel and result registers sit at the mouths of channel 3 west and
+channel 2 east, where those channels meet the spine.
+
+Floorplan
+---------
+
+The eight lane SRAMs stand in two columns along the west and east core edges,
+four rows each, and all logic sits in a spine between them. Row k holds lane
+k's band SRAM (west) and label SRAM (east), so each lane's logic lies in the
+spine at about the height of its own SRAMs. The data edge (din0, dout0,
+wmask0) of every lane SRAM faces up into the channel above it, and its
+control edge (addr0, csb0, web0, clk0) faces the spine. That is orientation S
+in the west column and FS in the east column. The binning SRAM sits at the
+spine's south end in orientation FS, centred, with its data edge up towards
+the intake.
+
+::
+
+                     north: ring, clocks, resets, scan
+             +--------------+-------------------------+--------------+
+             | ch 0   60    |  ring node, registers   | ch 0   60    |
+             | band 0  (S)  |  lane 0                 | label 0 (FS) |
+             | ch 1   60    |                         | ch 1   60    |
+             | band 1  (S)  |  lane 1                 | label 1 (FS) |
+             | ch 2   60    |                         | ch 2  100    | --> res_*
+             | band 2  (S)  |  lane 2        verdict  | label 2 (FS) |
+    pix_* -->| ch 3  100    |  intake   lane 3        | ch 3   60    |
+             | band 3  (S)  |  [ binning SRAM (FS) ]  | label 3 (FS) |
+             +--------------+-------------------------+--------------+
+                                south: no pins
+
+Channels
+~~~~~~~~
+
+Every lane SRAM has 70 port-0 pins on its data edge (32 din0, 32 dout0, 4
+wmask0 and 2 of addr0), and they leave the channel on met3, whose pitch is
+0.68 um. A 60 um channel has 88 met3 tracks, which is enough for 70 wires and
+the channel's power straps. Channel 3 west also carries the 35 pixel wires and
+channel 2 east the 35 result wires, which makes 105 wires, so those two
+channels are 100 um wide (147 tracks).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Height
+     - West column
+     - East column
+   * - Four lane SRAMs, 4 x 416.54 um
+     - 1,666.16
+     - 1,666.16
+   * - Channels 0 to 3
+     - 60 + 60 + 60 + 100
+     - 60 + 60 + 100 + 60
+   * - Column
+     - 1,946.16
+     - 1,946.16
+
+Each lane SRAM's top edge is snapped to the track grid, which lifts the
+bottom row about 1.2 um off the core's south edge and moves each channel by
+less than one snapping step. The core is then about 1,947 um tall.
+
+Every macro has a 5 um halo. The channels are placement keep-outs except for
+two kinds of strip. A strip of four rows (10.88 um) along the whole data edge
+of each lane SRAM, just beyond its halo, holds that SRAM's capture and request
+registers. In channel 3 west and channel 2 east the first 60 um from the
+spine end are also open for the port registers.
+
+Port 1 of every macro is tied off, and its tie pins face the outer edges
+and, in the bottom row, the south edge. The macros stand against the core's
+west, east and south edges, and the die extends 10 um beyond the core on
+every side, which leaves room outside the rows for the tie routes. Two addr1
+pins of each macro sit on its data edge, and their tie cells go into the
+data-edge strip.
+
+Spine width
+~~~~~~~~~~~
+
+Utilization is 48% of the area left after macros, halos and keep-outs, so the
+spine is sized from the cell area. We estimate 530,000 um2 of placed cells,
+which needs 530,000 / 0.48 = 1,104,000 um2 of placeable area. For a spine
+S um wide, that area is made up as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part
+     - Area (um2)
+   * - Spine inside the column halos, (S - 10) x 1,947
+     - 1,947 (S - 10)
+   * - Binning SRAM with its halo, 489.78 x 402.5
+     - -197,100
+   * - Data-edge strips, 8 x 683.1 x 10.88
+     - +59,500
+   * - Port register strips, 2 x 60 x 79
+     - +9,500
+
+Setting the sum to 1,104,000 um2 gives S = 10 + 1,232,100 / 1,947, about
+643 um. The core is then 683.1 + 643 + 683.1 = 2,009 um wide and 1,947 um
+tall, and the die with its margin about 2,029 x 1,967 um (2.03 x 1.97 mm).
+The aspect ratio is 1.03 against the limit of 1.6. The first placement run
+replaces 530,000 um2 with the synthesized cell area (tap and spare cells
+included) and sets S by the same sum, so only the spine width and the east
+column's x position change. The spine never narrows below the binning SRAM
+with its halos and 40 um on each side (570 um), because lane 3's control
+wires pass beside it.
+
+The binning SRAM leaves about 80 um between itself and each column at the
+estimated width. Lane 3's logic cannot sit level with its own SRAMs, because
+the binning SRAM fills that part of the spine, so it sits above the binning
+SRAM. Its control wires to band 3 and label 3 run down these two strips, and
+the global-route overflow map of the first placement run checks them together
+with the channel mouths.
+
+Macro positions
+~~~~~~~~~~~~~~~
+
+Positions are nominal lower-left corners in core coordinates, before each
+row is snapped. The west column is at x = 0, the east column at
+x = 683.1 + S, and the binning SRAM is centred in the spine at
+x = 683.1 + (S - 479.78) / 2 and y = 0. The floorplan script finds each macro
+by its master and instance name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Row
+     - West (S), y
+     - East (FS), y
+     - Channel above, west / east
+   * - 0
+     - 1,470.8
+     - 1,470.8
+     - 60 / 60
+   * - 1
+     - 994.3
+     - 994.3
+     - 60 / 60
+   * - 2
+     - 517.7
+     - 477.7
+     - 60 / 100
+   * - 3
+     - 1.2
+     - 1.2
+     - 100 / 60
+
+Power grid
+----------
+
+Supplies are ``vccd1`` and ``vssd1``. Standard cells take them on met1 rails,
+which the grid joins to met4 straps 1.6 um wide at a 54.28 um pitch over the
+spine and the channels. Each SRAM has its own ring on met3 and met4 inside
+its outline, and met3 straps at a 40 um pitch cross the ring's met4 sides and
+join it to the met4 straps beside it.
+Nothing is drawn on met5, which belongs to the chip grid.
+
+The chip's met5 straps cross the block and meet our met4 straps, and the
+static IR-drop analysis feeds both rails at those crossings (the Robinia-XIP
+integration notes give the met5 pitch). The limit is 3% of the supply on each
+rail. The power comes from the workload run's activity plus 3 mW per SRAM
+(27 mW for nine), the latter being an estimate. The first routed run gives
+the figure.
+
+Clock tree
+----------
+
+The clk_core root is at the north edge over the spine's centre. The tree runs
+down the spine with one branch per lane region (lanes 0 to 3 from north to
+south) and one for the intake, binning and verdict, and it reaches into the
+data-edge strips for the capture and request registers. The SRAM clock pins
+sit on the control edge facing the spine and are balanced against the
+registers of the same branch, not built as a separate tree. The port registers
+on the west, east and north must land within the sign-off's port skew of the
+mean arrival, so their branches are balanced with the rest of the tree and
+not shortened to reach them early. The clk_ring tree is small and feeds only
+the ring node at the spine's north end.
+
+Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind ``xip_clock_gate``,
+one per enable group. The groups are each lane's forward pass, band pass,
+merge table, sums and active recipe, and the binning, verdict and register
+bank.
+
+Scan
+----
+
+Every flop is a scan flop. There are nine chains. Chains 0 to 7 are in
+clk_core and balanced to within 1% of one another, and chain 8 holds the
+clk_ring flops of the ring node. Each chain stays in one clock, so no lockup
+latches are needed. Chains are stitched in placement order after the first
+global placement. The first stage of a synchronizer must drive only its second
+stage, so a chain passes through each synchronizer from the first stage to the
+second and never ends on a first stage. Chain lengths come from the first
+stitched netlist and will be added to the integration notes.
+
+ECO provisions
+--------------
+
+The ECO makes the split also merge two peaks when their saddle reaches half
+the smaller peak, under one new recipe enable bit. Its limits are 150 gates,
+one flop and 1% of placed instances moved, with clock tree, macros and pins
+frozen and the one-cycle merge update still closing. We build the base so that
+the change fits.
+
+The enable bit is already in the base as the reserved rule enable (``SPLIT``
+bit 8). It is written into the pending recipe, committed, copied into every
+lane's active recipe at the pack boundary and read back like any other field,
+with no effect on the verdict. The four active copies are readable in
+``ACTIVE_RULE`` and appear in record bit 16, so they have loads and synthesis
+cannot remove them. A netlist check after synthesis and after the flow
+confirms that the four flops are present.
+
+The ECO then adds only the rule term in each lane's resolve step. Two items
+also merge when 2 x saddle >= the smaller peak and the lane's active bit is
+set. The smaller peak is already formed for the base rule, so the term is a
+9-bit compare, an AND and an OR, about 25 gates a lane and about 100 in all,
+with no flop. It sits in the resolve step, not in the one-cycle update, so it
+does not touch the merge-update path. About 40 spare gates of mixed kinds,
+inputs tied, are placed beside each lane's merge table after global placement
+for the ECO to use.
+
+Size estimate
+-------------
+
+This estimate at N = 64 was made before design work. The first synthesis
+replaces it, and its figures will be added here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Part
+     - Cells
+   * - Intake and binning
+     - 1,500
+   * - Four lanes, each registration 700, sums 600, forward 500, band pass
+       with about 1,000 row-buffer flops 2,700, merge table 3,500, count 300,
+       active recipe 800, SRAM interfaces 300
+     - 37,600
+   * - Verdict and results
+     - 1,500
+   * - Ring node, crossing, register bank
+     - 1,500
+   * - Total
+     - 42,100
+
+One later decision makes this figure low. The row buffers are still about
+1,000 flops a lane (one 64 x 8 row in the forward pass and one in the band
+pass), but the merge table now holds N region entries of about 19 bits
+(valid, peak, peak compartment, group root, open) and N contact entries of
+about 21 bits (valid, two regions, saddle). That is 2,560 flops a lane at
+N = 64 and 1,920 at N = 48 before any logic, against 3,500 cells for the whole
+table in the estimate.
+
+``MERGE_ENTRIES`` is chosen within 48 to 96, among the sizes whose merge
+update keeps 1.0 ns of setup slack at the slow corner after placement, as the
+size whose cell count comes nearest 36,000. If the design is still above
+36,000 cells at 48, the planned size is corrected and the function is kept.
