@@ -1,0 +1,28 @@
+#!/usr/bin/env python3
+"""Copy a synthesized netlist with one port of its top made an inner wire."""
+
+import re
+import sys
+
+
+def main():
+    port, source, target = sys.argv[1:4]
+    text = open(source).read()
+
+    header = re.search(r"module\s+\w+\s*\((.*?)\);", text, re.S)
+    names = [name.strip() for name in header.group(1).split(",")]
+    if port not in names:
+        sys.exit(f"{source}: the top has no port {port}")
+    names.remove(port)
+    text = text[:header.start(1)] + ", ".join(names) + text[header.end(1):]
+
+    declaration = re.compile(r"^(\s*)output(\s+(?:\[[^\]]+\]\s*)?" + re.escape(port) + r"\s*;)", re.M)
+    text, count = declaration.subn(r"\1wire\2", text, count=1)
+    if count != 1:
+        sys.exit(f"{source}: no output declaration of {port}")
+
+    open(target, "w").write(text)
+
+
+if __name__ == "__main__":
+    main()

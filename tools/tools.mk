@@ -1,0 +1,68 @@
+# Tool commands for synthesis, the router, the simulator and equivalence
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+PDK_LIBS := $(PDK_ROOT)/sky130A/libs.ref
+SLOW_CELL_LIB := $(PDK_LIBS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SRAM_LIBS := \
+  $(PDK_LIBS)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+  $(PDK_LIBS)/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+
+# Synthesis
+SYNTH_EXE := gatesyn
+
+$(SYNTH_NETLIST): $(SYNTH_SOURCES) $(SYNTH_DIR)/sources.f $(SDC) tools/synth.tcl
+	rm -rf $(SYNTH_DIR)/stages
+	$(SYNTH_EXE) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_DIR)/sources.f $(SDC) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
+	cp $(SDC) $(SYNTH_DIR)/$(TOP).sdc
+
+# Router, which takes OpenROAD's command line and Tcl
+PNR_EXE := $(shell command -v laypnr)
+OPENROAD_EXE := $(PNR_EXE)
+run_router = $(PNR_EXE) -exit -no_init -threads $(PNR_THREADS) $(1) > $(2) 2>&1
+
+# Four-state simulator: $(call run_sim,FILE_LIST,TOP,SEED)
+SIM_EXE := poppy
+run_sim = $(SIM_EXE) sim -f $(1) --top $(2) --seed $(3)
+
+# Equivalence of the last netlist against the RTL. The checker refuses paths
+# through a link and inputs in its working folder, so it runs in the real
+# build folder with its inputs one level down.
+EQUIV_DIR = $(realpath $(BUILD))/eqcheck
+EQUIV_WALL_S := 1800
+
+eqcheck: equivalence
+
+.SECONDEXPANSION:
+
+equivalence: $$(EQUIV_NETLIST) $(SYNTH_SOURCES) tools/drop_port.py
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(SYNTH_EXE) ref --top $(TOP) $(addprefix --lib ,$(SLOW_CELL_LIB) $(SRAM_LIBS)) \
+	  --remove-port scan_out --findings $(EQUIV_DIR)/in/findings.txt \
+	  -o $(EQUIV_DIR)/in/ref.v $(SYNTH_SOURCES) > $(EQUIV_DIR)/ref.log 2>&1 \
+	  || { tail -n 40 $(EQUIV_DIR)/ref.log; exit 1; }
+	python3 tools/drop_port.py scan_out $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: '$(TOP)'" \
+	  "verilog_design2_top: '$(TOP)'" \
+	  "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(SLOW_CELL_LIB) $(SRAM_LIBS)))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: [clk_core, clk_ring]" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0}" \
+	  "hints: ['in/stages']" \
+	  "threads: 4" \
+	  "budget_wall_s: $(EQUIV_WALL_S)" \
+	  "report_json: report.json" \
+	  "log_file: eqcheck.log" > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && eqcheck --config job.yaml
