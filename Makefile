@@ -1,0 +1,84 @@
+# Robinia-XIP build
+
+SHELL := /bin/bash
+TOP := robinia_xip
+BUILD := build
+SDC := flow/robinia_xip.sdc
+SIGNOFF_CONFIG := signoff/robinia_xip.toml
+PNR_THREADS ?= 8
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# MERGE_ENTRIES can be set on the command line for a trial synthesis
+# (make synth MERGE_ENTRIES=48). It then goes into a copy of the package
+# under build, and the committed RTL keeps its own value.
+MERGE_ENTRIES ?= $(shell sed -n 's/^ *parameter int MERGE_ENTRIES = \([0-9]*\);.*/\1/p' rtl/xip_pkg.sv)
+
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_PACKAGE := $(SYNTH_DIR)/rtl/xip_pkg.sv
+SYNTH_SOURCES := $(SYNTH_PACKAGE) $(filter-out rtl/xip_pkg.sv,$(RTL_FILES))
+
+.PHONY: all cases model bench synth equivalence early signoff signoff-run ci FORCE
+
+all: synth
+
+# Test cases from the reference model
+cases model:
+	python3 model/make_cases.py
+
+# Testbench on the RTL
+bench: $(SRAM_LEFS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+# Synthesis
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/merge_entries: FORCE
+	mkdir -p $(@D)
+	echo $(MERGE_ENTRIES) | cmp -s - $@ || echo $(MERGE_ENTRIES) > $@
+
+$(SYNTH_PACKAGE): rtl/xip_pkg.sv $(SYNTH_DIR)/merge_entries
+	mkdir -p $(@D)
+	sed 's/\(parameter int MERGE_ENTRIES = \)[0-9]*;/\1$(MERGE_ENTRIES);/' $< > $@
+	grep -q 'parameter int MERGE_ENTRIES = $(MERGE_ENTRIES);' $@
+
+$(SYNTH_DIR)/sources.f: design.json $(SYNTH_DIR)/merge_entries
+	mkdir -p $(@D)
+	printf '%s\n' $(SYNTH_SOURCES) > $@
+
+# SRAM views with antenna gate areas
+# The kit's SRAM LEFs carry no antenna values, so nets into them could break
+# the antenna rule in the GDS while the router's own check passes. Copies with
+# 0.06 um2 of gate area on each input let the flow repair those nets.
+SRAM_MASTERS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_LEFS := $(SRAM_MASTERS:%=$(BUILD)/kit/%.lef)
+
+$(BUILD)/kit/%.lef: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/%.lef
+	mkdir -p $(@D)
+	sed 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
+
+# Layout outputs, which the physical flow produces
+PLACED_DEF = $(BUILD)/pnr/placed.def
+FINAL_DEF = $(BUILD)/pnr/final.def
+FINAL_GDS = $(BUILD)/pnr/final.gds
+
+# Equivalence proves the last netlist of the flow, which flow.mk names once
+# the design is placed and its chains are stitched.
+EQUIV_NETLIST = $(SYNTH_NETLIST)
+
+include flow/flow.mk
+include tools/tools.mk
+
+# Early sign-off on the placed layout
+early: $(PLACED_DEF) $(SRAM_LEFS)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+# Whole sign-off, with the project's own checks listed in OWN_CHECKS
+signoff: signoff-run $(OWN_CHECKS)
+
+signoff-run: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(SRAM_LEFS)
+	signoff run $(SIGNOFF_CONFIG)
+
+# Landing checks
+ci: bench $(CI_FLOW_TARGETS) equivalence early
