@@ -1,0 +1,1 @@
+# Clock tree stage, not written yet

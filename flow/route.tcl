@@ -1,0 +1,1 @@
+# Routing stage, not written yet

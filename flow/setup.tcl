@@ -1,0 +1,172 @@
+# Libraries, design and shared settings for every stage
+
+set_thread_count [expr {[info exists ::env(PNR_THREADS)] ? $::env(PNR_THREADS) : 4}]
+
+set results_dir $::env(PNR_DIR)
+set design_top robinia_xip
+
+# Design input: a netlist for the first stage, the previous database later
+set design_input $::env(DESIGN_INPUT)
+if {[file extension $design_input] eq ".odb"} {
+  read_db $design_input
+} else {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(SC_LEF)
+  foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+  }
+}
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+if {[file extension $design_input] eq ".v"} {
+  read_verilog $design_input
+  link_design $design_top
+} elseif {[file extension $design_input] eq ".def"} {
+  read_def $design_input
+}
+
+# A constraint that matches nothing stops the flow
+sta::redirect_string_begin
+read_sdc $::env(DESIGN_SDC)
+set sdc_report [sta::redirect_string_end]
+puts -nonewline $sdc_report
+if {[regexp -line {^.*not found.*$} $sdc_report miss]} {
+  error "constraint matches nothing: $miss"
+}
+source $::env(SET_RC_TCL)
+
+# Site, tracks and layers
+set site_name unithd
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tie_master sky130_fd_sc_hd__conb_1
+set track_table {
+  li1  0.23 0.46 0.17 0.34
+  met1 0.17 0.34 0.17 0.34
+  met2 0.23 0.46 0.23 0.46
+  met3 0.34 0.68 0.34 0.68
+  met4 0.46 0.92 0.46 0.92
+  met5 1.70 3.40 1.70 3.40
+}
+set min_routing_layer $::env(MIN_ROUTING_LAYER)
+set max_routing_layer $::env(MAX_ROUTING_LAYER)
+set block [ord::get_db_block]
+if {[llength [$block getTrackGrids]] > 0} {
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
+}
+
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# Scan twin of a flop master, or the empty string for any other master
+proc scan_twin {master_name} {
+  if {![regexp {^(sky130_fd_sc_hd__)(e?)(df[a-z]+)_(\d+)$} $master_name -> prefix enable kind drive]} {
+    return ""
+  }
+  set twin "${prefix}s${enable}${kind}_$drive"
+  if {[[ord::get_db] findMaster $twin] eq "NULL"} {
+    set twin "${prefix}s${enable}${kind}_1"
+  }
+  if {[[ord::get_db] findMaster $twin] eq "NULL"} {
+    error "no scan twin for $master_name"
+  }
+  return $twin
+}
+
+# Macro by instance-name pattern, whatever the hierarchy separator
+proc find_macro {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp "^${pattern}$" [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "expected one macro matching $pattern, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+
+proc macro_box {inst} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$inst getBBox]
+  return [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+
+set sep {[./]}
+set binning_pattern "u_binning${sep}u_sram${sep}u_macro"
+set merge_pattern "u_lane(\\d)${sep}u_merge_table${sep}"
+
+# Lane SRAM of one lane: band (west column) or label (east column)
+proc lane_macro {kind lane} {
+  set sep $::sep
+  return [find_macro "u_lane${lane}${sep}${kind}_sram${sep}u_macro"]
+}
+set sync_first_pattern "first_stage"
+set macro_halo 5.0
+
+# Pin sides, applied at the floorplan and again once the cells are placed.
+# Windows come from the placed macros: pix_* face channel 3 west, res_*
+# channel 2 east, the rest the spine.
+proc constrain_pins {} {
+  set block [ord::get_db_block]
+  set halo $::macro_halo
+  set band3 [macro_box [lane_macro u_band 3]]
+  set band2 [macro_box [lane_macro u_band 2]]
+  set label2 [macro_box [lane_macro u_label 2]]
+  set label1 [macro_box [lane_macro u_label 1]]
+  set west_window "[expr {[lindex $band3 3] + $halo}]-[expr {[lindex $band2 1] - $halo}]"
+  set east_window "[expr {[lindex $label2 3] + $halo}]-[expr {[lindex $label1 1] - $halo}]"
+  set north_window "[expr {[lindex $band3 2] + 2 * $halo}]-[expr {[lindex $label2 0] - 2 * $halo}]"
+
+  set west {}
+  set east {}
+  set north {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[string match pix_* $name]} {
+      lappend west $name
+    } elseif {[string match res_* $name]} {
+      lappend east $name
+    } else {
+      lappend north $name
+    }
+  }
+  set_io_pin_constraint -pin_names $west -region left:$west_window
+  set_io_pin_constraint -pin_names $east -region right:$east_window
+  set_io_pin_constraint -pin_names $north -region top:$north_window
+  place_pins -hor_layers met3 -ver_layers met2 -min_distance 2 -exclude bottom:*
+}
+
+# Supply connections, again after any cell is added
+proc connect_supplies {} {
+  set block [ord::get_db_block]
+  foreach {name type} {vccd1 POWER vssd1 GROUND} {
+    if {[$block findNet $name] eq "NULL"} {
+      set net [odb::dbNet_create $block $name]
+      $net setSpecial
+      $net setSigType $type
+    }
+  }
+  add_global_connection -net vccd1 -pin_pattern {^(VPWR|VPB|vccd1)$} -power
+  add_global_connection -net vssd1 -pin_pattern {^(VGND|VNB|vssd1)$} -ground
+  global_connect
+}
+
+# Spare gates beside each lane merge table
+set spare_kinds {
+  sky130_fd_sc_hd__nand2_2 6
+  sky130_fd_sc_hd__nor2_2 6
+  sky130_fd_sc_hd__inv_2 6
+  sky130_fd_sc_hd__buf_2 4
+  sky130_fd_sc_hd__a21oi_2 4
+  sky130_fd_sc_hd__o21ai_2 4
+  sky130_fd_sc_hd__mux2_2 4
+  sky130_fd_sc_hd__xor2_2 2
+  sky130_fd_sc_hd__and2_2 2
+  sky130_fd_sc_hd__or2_2 2
+}

@@ -1,0 +1,295 @@
+# Floorplan and scan targets on a placed DEF
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
+}
+read_def $::env(DESIGN_DEF)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+proc verdict {ok what} {
+  if {$ok} {
+    puts "PASS $what"
+  } else {
+    puts "FAIL $what"
+    incr ::failures
+  }
+}
+proc um {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+# Union area of rectangles clipped to a box, by coordinate compression
+proc union_area {rects clip} {
+  lassign $clip cx1 cy1 cx2 cy2
+  set xs [list $cx1 $cx2]
+  set ys [list $cy1 $cy2]
+  set clipped {}
+  foreach rect $rects {
+    lassign $rect x1 y1 x2 y2
+    set x1 [expr {max($x1, $cx1)}]
+    set y1 [expr {max($y1, $cy1)}]
+    set x2 [expr {min($x2, $cx2)}]
+    set y2 [expr {min($y2, $cy2)}]
+    if {$x1 < $x2 && $y1 < $y2} {
+      lappend clipped [list $x1 $y1 $x2 $y2]
+      lappend xs $x1 $x2
+      lappend ys $y1 $y2
+    }
+  }
+  set xs [lsort -real -unique $xs]
+  set ys [lsort -real -unique $ys]
+  set area 0.0
+  for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+    set xa [lindex $xs $i]
+    set xb [lindex $xs [expr {$i + 1}]]
+    for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+      set ya [lindex $ys $j]
+      set yb [lindex $ys [expr {$j + 1}]]
+      foreach rect $clipped {
+        lassign $rect x1 y1 x2 y2
+        if {$x1 <= $xa && $xb <= $x2 && $y1 <= $ya && $yb <= $y2} {
+          set area [expr {$area + ($xb - $xa) * ($yb - $ya)}]
+          break
+        }
+      }
+    }
+  }
+  return $area
+}
+
+# Macros
+set sep {[./]}
+set macros {}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  } else {
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
+foreach inst $macros {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  set orient [$inst getOrient]
+  if {[regexp "^u_lane\\d${sep}u_band_sram${sep}u_macro$" $name]} {
+    verdict [expr {$orient eq "R180" && [$box xMin] == [$core xMin]}] "macro $name is S on the west core edge"
+  } elseif {[regexp "^u_lane\\d${sep}u_label_sram${sep}u_macro$" $name]} {
+    verdict [expr {$orient eq "MX" && [$box xMax] == [$core xMax]}] "macro $name is FS on the east core edge"
+  } elseif {[regexp "^u_binning${sep}u_sram${sep}u_macro$" $name]} {
+    verdict [expr {$orient eq "MX" && [$box yMin] == [$core yMin]}] "macro $name is FS on the south core edge"
+  } else {
+    verdict 0 "macro $name is one of the nine SRAMs"
+  }
+}
+verdict [expr {[llength $macros] == 9}] "nine macros ([llength $macros])"
+
+# Keep-outs
+# Every channel above a lane SRAM is mostly blocked, with room left open
+# along the SRAM data edge.
+set blockages {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend blockages [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+set lane_macros {}
+foreach inst $macros {
+  if {[regexp "^u_lane\\d${sep}u_(band|label)_sram${sep}u_macro$" [$inst getName]]} {
+    lappend lane_macros $inst
+  }
+}
+foreach inst $lane_macros {
+  set box [$inst getBBox]
+  set ceiling [$core yMax]
+  foreach other $lane_macros {
+    set other_box [$other getBBox]
+    if {[$other_box xMin] == [$box xMin] && [$other_box yMin] > [$box yMax] && [$other_box yMin] < $ceiling} {
+      set ceiling [$other_box yMin]
+    }
+  }
+  set channel [list [um [$box xMin]] [um [$box yMax]] [um [$box xMax]] [um $ceiling]]
+  lassign $channel x1 y1 x2 y2
+  set share [expr {[union_area $blockages $channel] / (($x2 - $x1) * ($y2 - $y1))}]
+  verdict [expr {$share >= 0.5 && $share <= 0.95}] [format "channel above %s is %.0f%% keep-out" [$inst getName] [expr {100 * $share}]]
+}
+
+# Utilization over the area left after macros, halos and keep-outs
+set obstacles $blockages
+foreach inst $macros {
+  set box [$inst getBBox]
+  lappend obstacles [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+set core_box [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+set available [expr {([um [$core dx]]) * ([um [$core dy]]) - [union_area $obstacles $core_box]}]
+set utilization [expr {100 * $cell_area / $available}]
+set target $::env(UTILIZATION_TARGET)
+set tolerance $::env(UTILIZATION_TOLERANCE)
+verdict [expr {abs($utilization - $target) <= $tolerance}] \
+  [format "utilization %.1f%% of %.0f um2 (target %s +- %s)" $utilization $available $target $tolerance]
+
+# Outline
+set width [um [$die dx]]
+set height [um [$die dy]]
+set aspect [expr {max($width, $height) / min($width, $height)}]
+verdict [expr {$aspect <= 1.6}] [format "die %.2f x %.2f um, aspect %.3f" $width $height $aspect]
+
+# Pin sides
+set sides_ok 1
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[string match pix_* $name]} {
+    set wanted west
+  } elseif {[string match res_* $name]} {
+    set wanted east
+  } else {
+    set wanted north
+  }
+  set side none
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box xMin] <= [$die xMin]} {
+        set side west
+      } elseif {[$box xMax] >= [$die xMax]} {
+        set side east
+      } elseif {[$box yMax] >= [$die yMax]} {
+        set side north
+      } elseif {[$box yMin] <= [$die yMin]} {
+        set side south
+      }
+      if {[[$box getTechLayer] getName] eq "met5"} {
+        verdict 0 "pin $name is on met5"
+      }
+    }
+  }
+  if {$side ne $wanted} {
+    verdict 0 "pin $name is on the $side edge, not $wanted"
+    set sides_ok 0
+  }
+}
+verdict $sides_ok "pins pix_* west, res_* east, the rest north, none south"
+
+# Layers
+verdict [expr {$::env(MAX_ROUTING_LAYER) eq "met4"}] "max routing layer $::env(MAX_ROUTING_LAYER)"
+set met5_shapes 0
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] && [$box getTechVia] ne "NULL"} {
+        set layer [[$box getTechVia] getTopLayer]
+      } elseif {[$box isVia]} {
+        set layer [[$box getBlockVia] getTopLayer]
+      } else {
+        set layer [$box getTechLayer]
+      }
+      if {[$layer getName] eq "met5"} {
+        incr met5_shapes
+      }
+    }
+  }
+}
+verdict [expr {$met5_shapes == 0}] "no supply shapes on met5 ($met5_shapes)"
+
+# Scan chains
+proc clock_root {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL"} {
+      set iterm [$inst findITerm A]
+    }
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+set scan_flops 0
+set scan_enable [[$block findBTerm scan_en] getNet]
+set enable_ok 1
+foreach inst [$block getInsts] {
+  set sce [$inst findITerm SCE]
+  if {$sce ne "NULL" && ![string match *sdlclkp* [[$inst getMaster] getName]]} {
+    incr scan_flops
+    if {[$sce getNet] ne $scan_enable} {
+      set enable_ok 0
+    }
+  }
+}
+verdict $enable_ok "scan_en reaches every scan flop"
+set chained 0
+set core_lengths {}
+for {set chain 0} {$chain < 9} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set flops {}
+  set domains {}
+  while {$net ne "NULL" && [lsearch [$net getBTerms] $scan_out] < 0 && [llength $flops] <= $scan_flops} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq ""} {
+      break
+    }
+    lappend flops $next
+    set clock_pin [$next findITerm CLK]
+    if {$clock_pin eq "NULL"} {
+      set clock_pin [$next findITerm CLK_N]
+    }
+    lappend domains [clock_root $clock_pin]
+    set net [[$next findITerm Q] getNet]
+  }
+  set complete [expr {$net ne "NULL" && [lsearch [$net getBTerms] $scan_out] >= 0 && [llength $flops] > 0}]
+  verdict $complete "chain $chain runs from scan_in\[$chain\] to scan_out\[$chain\] through [llength $flops] flops"
+  if {!$complete} {
+    continue
+  }
+  incr chained [llength $flops]
+  set wanted [expr {$chain == 8 ? "clk_ring" : "clk_core"}]
+  verdict [expr {[lsort -unique $domains] eq $wanted}] "chain $chain holds only $wanted flops"
+  verdict [expr {![regexp first_stage [[lindex $flops end] getName]]}] "chain $chain does not end on a synchronizer first stage"
+  if {$chain < 8} {
+    lappend core_lengths [llength $flops]
+  }
+}
+if {[llength $core_lengths] == 8} {
+  set longest [tcl::mathfunc::max {*}$core_lengths]
+  set shortest [tcl::mathfunc::min {*}$core_lengths]
+  verdict [expr {$longest - $shortest <= 0.01 * $longest}] "clk_core chains $shortest to $longest flops, within 1%"
+}
+verdict [expr {$chained == $scan_flops}] "every scan flop is on a chain ($chained of $scan_flops)"
+
+if {$failures > 0} {
+  puts "check_floorplan: $failures failed"
+  exit 1
+}
+puts "check_floorplan: all passed"
