@@ -194,8 +194,8 @@ before its seventh byte is discarded without a response.
 
 Every byte that the node passes on goes through an eight-byte forwarding FIFO,
 so a passed byte leaves the node at least two ``clk_ring`` cycles after it
-arrived. A response starts only in a cycle where the FIFO is empty and no byte
-arrives, and its seven bytes then leave on consecutive cycles. Bytes that
+arrived. A response starts only in a cycle where the FIFO is empty, no byte
+arrives and no passed packet is part way through, and its seven bytes then leave on consecutive cycles. Bytes that
 arrive meanwhile wait in the FIFO, which drains in the cycles after the
 response. Passed packets and responses therefore leave whole and are never
 interleaved. A response waits for such a cycle, so a ring controller must
@@ -216,7 +216,7 @@ Register map
 
 Registers are 32 bits. Bits that the table does not name read as 0 and ignore
 writes. Addresses that the table does not name read as 0 and ignore writes,
-answered done.
+answered done, also while a commit is outstanding.
 
 .. list-table::
    :header-rows: 1
@@ -367,12 +367,26 @@ has a label.
 * With no candidate, x starts a new region. Its entry gets peak D(x) and the
   compartment of x as the peak compartment. If the region table is full, the
   pack's overflow flag is set and x has no label.
-* With one candidate, or two with the same label, x takes that label.
+* With one candidate, or two with the same label, x takes that label, except
+  in the valley case below.
 * With two candidates of different labels, x takes the label of the one with
   the larger D, or of the one below when they are equal. The other one is in
   contact with x.
+* Valley case: when the right neighbor is the only candidate, D(x) > D(right)
+  and the row was falling at the right neighbor, x starts a new region as if
+  it had no candidate, and is in contact with the right neighbor.
 * When x joins a region and D(x) is above its peak, the peak becomes D(x) and
   the peak compartment becomes that of x.
+
+The row is falling at a bin y if y is foreground, its right neighbor is
+foreground, and either D(y) < D(right of y), or D(y) = D(right of y) and the
+row was falling at the right of y. It is not falling at c = 63. The valley case
+cuts a row at each low point between two rises wherever no labeled row lies
+below, as on a pass's bottom labeled row. Without it, that row would carry one
+label from item to item through every neck it crosses, so the count would
+depend on where the pass edge falls. For example, two items side by side with
+peaks 33 that touch through a one-bin neck whose highest saddle is 18 count as
+two at a margin of 10, wherever the pass edge cuts the neck.
 
 Bin x is also in contact with the bin above it, (r-1, c), when r is the top
 labeled row of the pass, u > 0 and the bin above, from the previous pass, has
@@ -384,7 +398,8 @@ its highest saddle. If the contact table is full when a new pair appears, the
 overflow flag is set and the pair is not recorded. Regions joined by contacts
 form a group.
 
-A region is open if it has a bin in the bottom labeled row of a periodic pass.
+A region is open if it has a bin in the bottom labeled row of a periodic pass,
+and only until the next pass ends.
 A group with an open region is carried to the next pass, with all its regions
 and contacts. Note that a region never grows after its pass, so its peak is
 final, but the group can still grow through the top row of the next pass.
@@ -401,9 +416,10 @@ two items merge when
 
     min(pA, pB) - s <= margin
 
-and the merged item keeps the peak and peak compartment of the item with the
-higher peak, or of the one whose representative region has the lower entry
-number when the peaks are equal. Every remaining item whose peak compartment
+and the merged item keeps the higher peak with its peak compartment. Its
+representative is the lower of the two representative entry numbers, and on
+equal peaks the compartment of the item with the lower representative is
+kept. Every remaining item whose peak compartment
 is a compartment adds 1 to that compartment's count, which saturates at 255.
 The regions and contacts of the closed groups are then freed. After the final
 pass nothing is open, so every group is resolved.
@@ -557,8 +573,11 @@ Resets
        completes with the values that were sent. Its response is lost.
 
 Both resets assert at once and release through two flops in their own clock.
-The first ``clk_core`` cycle with ``pix_tready`` at 1 accepts a beat, and the
-first ring byte after ``rst_ring_n`` rises is taken. An access in flight when
+The first ``clk_core`` cycle with ``pix_tready`` at 1 accepts a beat. Ring
+bytes in the two ``clk_ring`` cycles after ``rst_ring_n`` rises are dropped,
+and the first byte after that is taken. Responses from the two slots leave in
+the order of their requests. Writes to read-only registers are ignored and
+answered done. An access in flight when
 ``rst_core_n`` falls is answered either done, with the values of before the
 reset, or not-done; which one depends on where the handshake was.
 
