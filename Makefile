@@ -5,7 +5,7 @@ TOP := robinia_xip
 BUILD := build
 SDC := flow/robinia_xip.sdc
 SIGNOFF_CONFIG := signoff/robinia_xip.toml
-PNR_THREADS ?= 8
+PNR_THREADS ?= 4
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -47,25 +47,36 @@ $(SYNTH_DIR)/sources.f: design.json $(SYNTH_DIR)/merge_entries
 	mkdir -p $(@D)
 	printf '%s\n' $(SYNTH_SOURCES) > $@
 
-# SRAM views with antenna gate areas
+# SRAM views for the layout
 # The kit's SRAM LEFs carry no antenna values, so nets into them could break
 # the antenna rule in the GDS while the router's own check passes. Copies with
-# 0.06 um2 of gate area on each input let the flow repair those nets.
+# 0.06 um2 of gate area on each input let the flow repair those nets. The same
+# copies open the supply ring sides along the data edge to the macro outline,
+# because met3 joins them to the core grid there.
 SRAM_MASTERS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_LEFS := $(SRAM_MASTERS:%=$(BUILD)/kit/%.lef)
+SRAM_TIMING_LIBS := $(SRAM_MASTERS:%=$(BUILD)/kit/%_TT_1p8V_25C.lib)
 
-$(BUILD)/kit/%.lef: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/%.lef
+$(BUILD)/kit/%.lef: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/%.lef scripts/sram_lef.py
 	mkdir -p $(@D)
-	sed 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
+	python3 scripts/sram_lef.py $< $@
+
+# The kit limits the address and mask pins to a 0.04 ns slew, which no cell
+# meets and which stops design repair. The layout times the SRAMs from copies
+# without that limit, and the SDC holds the pins to its own.
+$(BUILD)/kit/%_TT_1p8V_25C.lib: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/%_TT_1p8V_25C.lib
+	mkdir -p $(@D)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+	! grep -q 'max_transition *: *0\.04' $@
 
 # Layout outputs, which the physical flow produces
-PLACED_DEF = $(BUILD)/pnr/placed.def
+PLACED_DEF = $(BUILD)/pnr/3_place.def
 FINAL_DEF = $(BUILD)/pnr/final.def
 FINAL_GDS = $(BUILD)/pnr/final.gds
 
-# Equivalence proves the last netlist of the flow, which flow.mk names once
-# the design is placed and its chains are stitched.
-EQUIV_NETLIST = $(SYNTH_NETLIST)
+# Equivalence proves the last netlist of the flow, written after scan
+# stitching and repair at placement
+EQUIV_NETLIST = $(BUILD)/pnr/3_place.v
 
 include flow/flow.mk
 include tools/tools.mk

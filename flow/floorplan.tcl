@@ -28,6 +28,12 @@ set tap_distance 14.0
 set tap_share [expr {$site_width / (2 * $tap_distance)}]
 set target_utilization 0.48
 
+# Repair at placement buffers the scan enable, the resets and the long nets,
+# and upsizes the paths it repairs. That grew the placed cell area by 9.8% at
+# MERGE_ENTRIES = 48, so the spine is sized for the repaired netlist.
+set repair_growth 1.10
+set cell_area [expr {$cell_area * $repair_growth}]
+
 # Macro sizes
 set lane_master [[lane_macro u_band 0] getMaster]
 set binning_master [[find_macro $binning_pattern] getMaster]

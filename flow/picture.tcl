@@ -7,8 +7,14 @@ foreach lef $::env(MACRO_LEFS) {
 }
 read_def $::env(DESIGN_DEF)
 
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/met4" visible true
-gui::set_display_controls "Misc/Instances/*" visible true
-gui::set_display_controls "Blockages/*" visible true
-save_image -resolution 2.0 $::env(PICTURE)
+# Display controls go with the image, because the batch session has no GUI.
+set options {}
+foreach {control visible} {
+  "Layers/*" false
+  "Layers/met4" true
+  "Instances/*" true
+  "Blockages/*" true
+} {
+  lappend options -display_option [list $control $visible]
+}
+save_image -resolution 2.0 {*}$options $::env(PICTURE)

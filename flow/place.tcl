@@ -125,9 +125,9 @@ for {set chain 0} {$chain < 9} {incr chain} {
     incr position -1
   }
   if {$position != [llength $flops] - 1} {
-    set moved [lindex $flops $position]
-    set flops [lreplace $flops $position $position]
-    set flops [linsert $flops 0 $moved]
+    set last [lindex $flops end]
+    set flops [lreplace $flops end end [lindex $flops $position]]
+    set flops [lreplace $flops $position $position $last]
   }
 
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
@@ -220,6 +220,18 @@ connect_supplies
 global_placement -incremental -density 0.6 -pad_left 1 -pad_right 1
 set_placement_padding -masters $tie_master -left 1 -right 1
 detailed_placement
+
+# Timing repair
+# Setup is repaired at the slow corner and hold at both. Registers are never
+# copied, because a copy would sit on no scan chain.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -copy_registers off
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -copy_registers off
+detailed_placement
+connect_supplies
 check_placement -verbose
 
 # Flow checks
@@ -264,9 +276,34 @@ if {[regexp {unconstrained endpoint} $setup_report]} {
   error "unconstrained endpoints after placement"
 }
 
-estimate_parasitics -placement
-report_worst_slack -max
-report_design_area
+check_power_grid -net vccd1
+check_power_grid -net vssd1
 
 write_db $results_dir/3_place.odb
 write_def $results_dir/3_place.def
+write_verilog $results_dir/3_place.v
+
+# Reports
+estimate_parasitics -placement
+proc timing_section {channel title args} {
+  sta::redirect_string_begin
+  report_checks {*}$args -fields {fanout} -digits 3
+  puts $channel "== $title\n[sta::redirect_string_end]"
+}
+set merge_cells [get_cells u_lane*.u_merge_table.*]
+set sram_cells [get_cells -hierarchical *u_macro]
+set report [open $results_dir/3_place_timing.rpt w]
+timing_section $report "Worst setup by group" -path_delay max -corner slow -group_path_count 2
+timing_section $report "Merge-table update" -path_delay max -corner slow -from $merge_cells -to $merge_cells
+timing_section $report "SRAM read capture" -path_delay max -corner slow -from $sram_cells
+timing_section $report "SRAM inputs" -path_delay max -corner slow -to $sram_cells
+timing_section $report "Input ports" -path_delay max -corner slow -from [all_inputs] -group_path_count 2
+timing_section $report "Output ports" -path_delay max -corner slow -to [all_outputs] -group_path_count 2
+timing_section $report "Hold at the fast corner" -path_delay min -corner fast -group_path_count 2
+timing_section $report "Hold at the slow corner" -path_delay min -corner slow -group_path_count 2
+close $report
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_design_area
+

@@ -16,8 +16,12 @@ if {[file extension $design_input] eq ".odb"} {
     read_lef $lef
   }
 }
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
 }
 if {[file extension $design_input] eq ".v"} {
   read_verilog $design_input

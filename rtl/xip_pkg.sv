@@ -1,8 +1,10 @@
 // Robinia-XIP shared sizes and types
 package xip_pkg;
 
-  // Region entries and contact entries per lane merge table
-  parameter int MERGE_ENTRIES = 64;
+  // Region entries and contact entries per lane merge table. The first
+  // synthesis gave 87,311 cells at 48, 104,752 at 64 and 147,948 at 96, so 48
+  // comes nearest the planned 36,000 (trial record in runs/).
+  parameter int MERGE_ENTRIES = 48;
 
   parameter int LANES = 4;
   parameter int BIN_COLUMNS = 64;

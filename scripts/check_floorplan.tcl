@@ -230,14 +230,54 @@ proc clock_root {iterm} {
   }
   return ""
 }
+
+# Nets of the same polarity reached from a net through the buffers and
+# inverter pairs that repair inserts
+proc buffered_nets {net} {
+  set queue [list [list $net 0]]
+  set seen [list [list $net 0]]
+  set reached {}
+  for {set index 0} {$index < [llength $queue]} {incr index} {
+    lassign [lindex $queue $index] current parity
+    if {$parity == 0} {
+      lappend reached $current
+    }
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[regexp {__(buf|clkbuf|dlygate|dlymetal)} $master]} {
+        set output [$inst findITerm X]
+        set next_parity $parity
+      } elseif {[regexp {__(inv|clkinv)_} $master]} {
+        set output [$inst findITerm Y]
+        set next_parity [expr {1 - $parity}]
+      } else {
+        continue
+      }
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      set item [list [$output getNet] $next_parity]
+      if {[lsearch -exact $seen $item] < 0} {
+        lappend seen $item
+        lappend queue $item
+      }
+    }
+  }
+  return $reached
+}
+
 set scan_flops 0
-set scan_enable [[$block findBTerm scan_en] getNet]
+set enable_nets [buffered_nets [[$block findBTerm scan_en] getNet]]
 set enable_ok 1
 foreach inst [$block getInsts] {
   set sce [$inst findITerm SCE]
   if {$sce ne "NULL" && ![string match *sdlclkp* [[$inst getMaster] getName]]} {
     incr scan_flops
-    if {[$sce getNet] ne $scan_enable} {
+    if {[lsearch -exact $enable_nets [$sce getNet]] < 0} {
       set enable_ok 0
     }
   }
@@ -250,12 +290,21 @@ for {set chain 0} {$chain < 9} {incr chain} {
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set flops {}
   set domains {}
-  while {$net ne "NULL" && [lsearch [$net getBTerms] $scan_out] < 0 && [llength $flops] <= $scan_flops} {
+  set ends_at_port 0
+  while {$net ne "NULL" && [llength $flops] <= $scan_flops} {
     set next ""
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SCD"} {
-        set next [$iterm getInst]
+    foreach reached [buffered_nets $net] {
+      if {[lsearch [$reached getBTerms] $scan_out] >= 0} {
+        set ends_at_port 1
       }
+      foreach iterm [$reached getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+          set next [$iterm getInst]
+        }
+      }
+    }
+    if {$ends_at_port} {
+      break
     }
     if {$next eq ""} {
       break
@@ -268,7 +317,7 @@ for {set chain 0} {$chain < 9} {incr chain} {
     lappend domains [clock_root $clock_pin]
     set net [[$next findITerm Q] getNet]
   }
-  set complete [expr {$net ne "NULL" && [lsearch [$net getBTerms] $scan_out] >= 0 && [llength $flops] > 0}]
+  set complete [expr {$ends_at_port && [llength $flops] > 0}]
   verdict $complete "chain $chain runs from scan_in\[$chain\] to scan_out\[$chain\] through [llength $flops] flops"
   if {!$complete} {
     continue
