@@ -1,0 +1,65 @@
+Runs
+====
+
+One row per run that decided something. Slack is at ss_100C_1v60 with 5%
+derates and 0.40 ns setup uncertainty; hold is at ff_n40C_1v95. SRAM timing
+rests on the kit's typical-only view, so every figure that passes through an
+SRAM is an estimate. A dash means that the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - `size-trial <size-trial.rst>`_, N = 48
+     - 8c4f4c4
+     - synthesis
+     - +1.31 (ideal, no wires)
+     - 0
+     - 
+     - 
+     - 
+     - 87,311 cells
+   * - size-trial, N = 64
+     - 8c4f4c4
+     - synthesis
+     - +1.10 (ideal, no wires)
+     - 0
+     - 
+     - 
+     - 
+     - 104,752 cells
+   * - size-trial, N = 96
+     - 8c4f4c4
+     - synthesis
+     - +1.48 (ideal, no wires)
+     - 0
+     - 
+     - 
+     - 
+     - 147,948 cells
+   * - `place-1 <first-placement.rst>`_, N = 64
+     - 27df662
+     - global placement
+     - -819.9
+     - 
+     - 
+     - 
+     - 
+     - 1,174,745 um2 of cells, die 2762 x 1969 um
+   * - `place-2 <first-placement.rst>`_, N = 48
+     - 4375ef0
+     - global route
+     - +1.116 (placed), +0.707 (global route)
+     - 0
+     - +0.155 (placed), +0.146 (global route)
+     - 39 edges, 41 tracks; 0 at the channel mouths
+     - 
+     - 48.0% of 2,375,321 um2, die 2680.42 x 1969.28 um
