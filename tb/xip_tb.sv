@@ -118,9 +118,8 @@ module xip_tb;
   logic [31:0] random_state = 32'h1;
   bit      stalls_enabled = 0;
   int      stall_left = 0;
-  int      hold_from_line = 104;
-  int      hold_to_line = 190;
   bit      hold_window = 0;
+  bit      hold_used = 0;
 
   function automatic logic [31:0] next_random();
     random_state ^= random_state << 13;
@@ -155,10 +154,16 @@ module xip_tb;
     end
   end
 
+  // Edge count and time are kept by the generator itself, so that they are current before any process wakes on the edge
+  longint  ring_edges = 0;
+  realtime ring_edge_time = -1000.0;
+
   initial begin
     wait (clocks_configured);
     #(ring_offset);
     forever begin
+      ring_edges++;
+      ring_edge_time = $realtime;
       clk_ring = 1'b1;
       #(ring_period / 2.0);
       clk_ring = 1'b0;
@@ -223,7 +228,12 @@ module xip_tb;
       for (int k = 0; k < 4; k++) begin
         if (pack_open[k]) pack_line[k]++;
         if (user[k]) begin
-          if (pack_open[k]) close_pack(k);
+          if (pack_open[k] && last) begin
+            pack_open[k] = 0;
+            pack_ending[k] = 0;
+          end else if (pack_open[k]) begin
+            close_pack(k);
+          end
           pack_open[k] = 1;
           pack_line[k] = 0;
           current_sequence[k] = next_sequence[k];
@@ -252,8 +262,11 @@ module xip_tb;
   // Core reset handling
   longint core_release_cycle = -100;
 
+  bit core_reset_applied = 0;
+
   task automatic core_reset_begin();
     rst_core_n <= #(DRIVE_DELAY) 1'b0;
+    core_reset_applied = 1;
     stall_armed = 0;
     clear_framing();
     clear_shadow();
@@ -274,8 +287,23 @@ module xip_tb;
     core_resets_after_start++;
   endtask
 
+  // Core reset in a process of its own, since the simulator mishandles fork-join in long procedures
+  bit core_reset_running = 0;
+
+  task automatic start_core_reset(int delay_cycles, int extra_ring_cycles);
+    core_reset_running = 1;
+    fork
+      begin
+        repeat (delay_cycles) @(posedge clk_core);
+        core_reset_pulse(extra_ring_cycles);
+        core_reset_running = 0;
+      end
+    join_none
+  endtask
+
   // Stream
   int blocking_need [int];
+  int begun_line = -1;
 
   // The stream thread drives with blocking assignments, always just after a core edge
   task automatic core_edge();
@@ -312,6 +340,13 @@ module xip_tb;
       pix_tuser = (b == 0) ? user : 8'h00;
       pix_tlast = (b == beats - 1);
       pix_tvalid = 1'b1;
+      if (b == 0) begin
+        if (word[124] !== hold_window) begin
+          hold_window = word[124];
+          res_tready = !word[124];
+        end
+        begun_line = current_line;
+      end
       do begin
         @(posedge clk_core);
         taken = pix_tready;
@@ -338,11 +373,11 @@ module xip_tb;
         wait (operations_done >= need);
         core_edge();
       end
-      if (test_name == "overflow") hold_window = (line >= hold_from_line) && (hold_to_line < 0 || line < hold_to_line);
       drive_line(stream_words[line + 1]);
     end
     @(posedge clk_core);
     current_line = line_count;
+    begun_line = line_count;
     stream_end_cycle = cycle;
     hold_window = 0;
   endtask
@@ -358,17 +393,15 @@ module xip_tb;
 
   // Reset behaviour of the outputs
   always @(posedge clk_core) begin
-    if (!in_start_reset || cycle > 2) begin
-      if (!rst_core_n || cycle <= core_release_cycle + 2) begin
-        if (pix_tready) fail("pix_tready is 1 during core reset");
-        if (res_tvalid) fail("res_tvalid is 1 during core reset");
-      end
+    if (core_reset_applied && (!rst_core_n || cycle <= core_release_cycle + 2)) begin
+      if (pix_tready !== 1'b0) fail("pix_tready is not 0 during core reset");
+      if (res_tvalid !== 1'b0) fail("res_tvalid is not 0 during core reset");
     end
   end
 
-  longint ring_reset_start = 2;
+  longint ring_reset_start = 0;
   always @(posedge clk_ring) begin
-    if (!rst_ring_n && ring_cycle > ring_reset_start && ring_out_valid) fail("ring_out_valid is 1 during ring reset");
+    if (!rst_ring_n && ring_cycle > ring_reset_start && ring_out_valid !== 1'b0) fail("ring_out_valid is not 0 during ring reset");
   end
 
   // Result stream
@@ -381,8 +414,9 @@ module xip_tb;
 
   always @(posedge clk_core) begin
     if (rst_core_n && cycle > core_release_cycle + 2 && !in_start_reset) begin
-      if (held_valid && (!res_tvalid || res_tdata !== held_data || res_tlast !== held_last))
+      if (held_valid && (res_tvalid !== 1'b1 || res_tdata !== held_data || res_tlast !== held_last))
         fail($sformatf("result beat changed before it transferred (was %08h)", held_data));
+      if (res_tvalid && record_beat == 0 && !held_valid) check_lane_order(int'(res_tdata[31:30]));
       if (res_tvalid && res_tready) begin
         record_beats[record_beat] = res_tdata;
         if (res_tlast !== (record_beat == 3)) fail($sformatf("res_tlast is %0b on beat %0d of a record", res_tlast, record_beat));
@@ -408,6 +442,23 @@ module xip_tb;
       head[31:30], head[29:22], head[21], head[20:19], head[18], head[17], head[16], head[15:12], head[11:8], head[7:0],
       record[95:64], record[63:32], record[31:0]);
   endfunction
+
+  // A judged pack's record is ready within the verdict latency limit of its last beat
+  localparam longint READY_CYCLES = 5000;
+
+  task automatic check_lane_order(int lane);
+    logic [127:0] head;
+    int sequence_number;
+    for (int j = 0; j < lane; j++) begin
+      if (expected_queue[j].size() != 0) begin
+        head = expected_queue[j][0];
+        sequence_number = int'(head[125:118]);
+        if (head[116:115] == 2'd0 && pack_end_known[j][sequence_number] && cycle - pack_end_cycle[j][sequence_number] > READY_CYCLES)
+          fail($sformatf("lane %0d record offered while lane %0d record %0d, whose pack ended %0d cycles ago, waits",
+                         lane, j, sequence_number, cycle - pack_end_cycle[j][sequence_number]));
+      end
+    end
+  endtask
 
   task automatic take_record(logic [127:0] record);
     int lane;
@@ -461,7 +512,7 @@ module xip_tb;
   int          partial_bytes = 0;
 
   always @(posedge clk_ring) begin
-    if (!rst_ring_n) begin
+    if (!rst_ring_n || in_start_reset) begin
       partial_bytes = 0;
     end else if (ring_out_valid) begin
       if (ring_out_sof) begin
@@ -495,8 +546,28 @@ module xip_tb;
     return {1'b0, hop, 7'h00, write, address, data};
   endfunction
 
-  // Bytes go out on consecutive clk_ring cycles, starting at the next edge
-  task automatic send_bytes(logic [55:0] packet, int count = 7, bit with_sof = 1, int gap = 0);
+  // First ring edge at which the node takes bytes again after a ring reset
+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
+  longint ring_accept_edge = 0;
+
+  task automatic ring_reset_assert();
+    rst_ring_n <= #(DRIVE_DELAY) 1'b0;
+    ring_reset_start = ring_cycle;
+    ring_accept_edge = NEVER;
+  endtask
+
+  // Called just after a ring edge. Bytes at the next two edges are dropped.
+  task automatic ring_reset_release();
+    rst_ring_n <= #(DRIVE_DELAY) 1'b1;
+    ring_accept_edge = ring_edges + 3;
+  endtask
+
+  // Bytes go out on consecutive clk_ring cycles from the next edge. A caller that is too close to that edge
+  // waits one more, so that byte 0 is never shorter than a cycle. Unless early is set, byte 0 also waits for
+  // the node to take bytes after a ring reset.
+  task automatic send_bytes(logic [55:0] packet, int count = 7, bit with_sof = 1, int gap = 0, bit early = 0);
+    if (ring_edge_time + ring_period - $realtime <= DRIVE_DELAY) @(posedge clk_ring);
+    if (!early) while (ring_edges + 1 < ring_accept_edge) @(posedge clk_ring);
     for (int i = 0; i < count; i++) begin
       ring_in_valid <= #(DRIVE_DELAY) 1'b1;
       ring_in_sof <= #(DRIVE_DELAY) with_sof && (i == 0);
@@ -522,13 +593,14 @@ module xip_tb;
     end
   endtask
 
+  // Bits 7:2 of response byte 1 are not defined, so they are not compared
   function automatic bit response_ok(logic [55:0] packet, bit write, logic [7:0] address);
     bit done;
     done = packet[41];
-    if (packet[55:48] != 8'h80) return 0;
-    if (packet[47:42] != 6'h0 || packet[40] != write) return 0;
-    if (packet[39:32] != address) return 0;
-    if ((write || !done) && packet[31:0] != 32'h0) return 0;
+    if (packet[55:48] !== 8'h80) return 0;
+    if (packet[40] !== write || packet[41] === 1'bx) return 0;
+    if (packet[39:32] !== address) return 0;
+    if ((write || !done) && packet[31:0] !== 32'h0) return 0;
     return 1;
   endfunction
 
@@ -543,15 +615,23 @@ module xip_tb;
     return write ? "write" : "read";
   endfunction
 
+  // The node answers not-done while it sees the core in reset, which lags the pin by its synchronizer
+  realtime core_reset_change_time = -1.0e9;
+  always @(rst_core_n) core_reset_change_time = $realtime;
+  bit access_near_core_reset = 0;
+
   // One request to this node, answered by one response
   task automatic ring_access(bit write, logic [7:0] address, logic [31:0] data, output bit done, output logic [31:0] read_data);
     logic [55:0] packet;
     bit got;
+    realtime start;
     check_idle_ring();
+    start = $realtime;
     write_in_flight = write ? int'(address) : -1;
     send_bytes(request_packet(7'd0, write, address, data));
     wait_packet(packet, got);
     write_in_flight = -1;
+    access_near_core_reset = (rst_core_n !== 1'b1) || (core_reset_change_time > start - 4.0 * ring_period);
     done = 0;
     read_data = '0;
     if (!got) begin
@@ -583,6 +663,11 @@ module xip_tb;
     return 32'h0;
   endfunction
 
+  // Only the pending recipe and COMMIT can refuse a write
+  function automatic bit refusable(logic [7:0] address);
+    return address <= ADDRESS_COMMIT && address != 8'h03;
+  endfunction
+
   task automatic clear_shadow();
     for (int i = 0; i < 32; i++) begin
       shadow[i] = '0;
@@ -596,6 +681,7 @@ module xip_tb;
     forever begin
       ring_access(1, address, data, done, read_data);
       if (done) break;
+      if (!refusable(address) && !access_near_core_reset) fail($sformatf("write of register %02h answered not-done", address));
       repeat (16) @(posedge clk_ring);
     end
     if (address < 8'h14) begin
@@ -609,6 +695,7 @@ module xip_tb;
     forever begin
       ring_access(0, address, 32'h0, done, read_data);
       if (done) break;
+      if (!access_near_core_reset) fail($sformatf("read of register %02h answered not-done", address));
       repeat (8) @(posedge clk_ring);
     end
   endtask
@@ -634,7 +721,9 @@ module xip_tb;
     address = {1'b0, word[31:25]};
     data = word[63:32];
     mask = word[95:64];
-    wait (current_line >= start_line);
+    // A blocking operation holds the stream before its line, the others wait for the line's first beat
+    if (word[24]) wait (current_line >= start_line);
+    else wait (begun_line >= start_line);
     ring_acquire();
     case (kind)
       1: write_until_done(address, data);
@@ -660,8 +749,6 @@ module xip_tb;
   endtask
 
   task automatic run_operations();
-    // Other runs keep clear of the first ring cycles after reset, which the resets run tests on its own
-    if (test_name != "resets") repeat (4) @(posedge clk_ring);
     for (int i = 0; i < operation_count; i++) begin
       run_operation(ring_words[i + 1]);
       operations_done = i + 1;
@@ -676,14 +763,13 @@ module xip_tb;
     logic [55:0] outputs [$];
     bit got;
     bit seen_read;
-    bit seen_busy;
     bit seen_passing;
     bit seen_response;
-    logic [31:0] value;
 
     ring_acquire();
 
     // Second request while the first is pending, third dropped
+    check_idle_ring();
     send_bytes(request_packet(7'd0, 0, ADDRESS_ITEM_THRESHOLD, 32'h0));
     send_bytes(request_packet(7'd0, 0, ADDRESS_TRAY_THRESHOLD, 32'h0));
     send_bytes(request_packet(7'd0, 0, ADDRESS_SPLIT, 32'h0));
@@ -692,21 +778,16 @@ module xip_tb;
       wait_packet(packet, got, 60);
       if (got) outputs.push_back(packet);
     end
-    seen_read = 0;
-    seen_busy = 0;
-    foreach (outputs[i]) begin
-      if (response_ok(outputs[i], 0, ADDRESS_ITEM_THRESHOLD) && outputs[i][41]) begin
-        seen_read = 1;
-        if (shadow_known[0] && outputs[i][31:0] !== shadow[0]) fail($sformatf("busy check: first read gave %08h, expected %08h", outputs[i][31:0], shadow[0]));
-      end else if (response_ok(outputs[i], 0, ADDRESS_TRAY_THRESHOLD) && !outputs[i][41]) begin
-        seen_busy = 1;
-      end else begin
-        fail($sformatf("busy check: unexpected ring output %014h", outputs[i]));
-      end
-    end
-    if (!seen_read) fail("busy check: first request got no done response");
-    if (!seen_busy) fail("busy check: second request got no not-done response");
     $display("ring busy check: %0d responses to three back-to-back requests", outputs.size());
+    if (outputs.size() != 2) begin
+      fail($sformatf("busy check: %0d responses, expected 2", outputs.size()));
+      foreach (outputs[i]) $display("  response %014h", outputs[i]);
+    end else begin
+      // Responses from the two slots leave in the order of their requests
+      if (!response_ok(outputs[0], 0, ADDRESS_ITEM_THRESHOLD) || !outputs[0][41]) fail($sformatf("busy check: first response %014h, expected a done read of register 00", outputs[0]));
+      else if (shadow_known[0] && outputs[0][31:0] !== shadow[0]) fail($sformatf("busy check: first read gave %08h, expected %08h", outputs[0][31:0], shadow[0]));
+      if (!response_ok(outputs[1], 0, ADDRESS_TRAY_THRESHOLD) || outputs[1][41]) fail($sformatf("busy check: second response %014h, expected a not-done read of register 01", outputs[1]));
+    end
 
     // Response against passing packets and a stray byte
     check_idle_ring();
@@ -726,9 +807,11 @@ module xip_tb;
     seen_passing = 0;
     seen_response = 0;
     foreach (outputs[i]) begin
-      if (outputs[i] == {1'b0, 7'd0, passing[47:0]}) seen_passing = 1;
-      else if (outputs[i] == passing_response) seen_response = 1;
-      else if (response_ok(outputs[i], 0, ADDRESS_ITEM_THRESHOLD) && outputs[i][41]) begin
+      if (outputs[i] === {1'b0, 7'd0, passing[47:0]}) seen_passing = 1;
+      else if (outputs[i] === passing_response) begin
+        if (!seen_passing) fail("passing check: the passing response overtook the passing request");
+        seen_response = 1;
+      end else if (response_ok(outputs[i], 0, ADDRESS_ITEM_THRESHOLD) && outputs[i][41]) begin
         seen_read = 1;
         if (shadow_known[0] && outputs[i][31:0] !== shadow[0]) fail($sformatf("passing check: read gave %08h, expected %08h", outputs[i][31:0], shadow[0]));
       end else fail($sformatf("passing check: unexpected ring output %014h", outputs[i]));
@@ -736,7 +819,7 @@ module xip_tb;
     if (!seen_read) fail("passing check: read response missing");
     if (!seen_passing) fail("passing check: request with hop count 1 did not leave with hop count 0");
     if (!seen_response) fail("passing check: passing response did not leave unchanged");
-    if (ring_stray.size() != 1 || ring_stray[0] != 8'h5A) fail($sformatf("passing check: %0d stray bytes left the node, expected one 5a", ring_stray.size()));
+    if (ring_stray.size() != 1 || ring_stray[0] !== 8'h5A) fail($sformatf("passing check: %0d stray bytes left the node, expected one 5a", ring_stray.size()));
     ring_stray.delete();
 
     // Request with spaced bytes, hop count decrement
@@ -757,28 +840,69 @@ module xip_tb;
     ring_release();
   endtask
 
-  // Ring reset alone during traffic
+  // Ring reset alone, called just after a ring edge
   task automatic ring_reset_pulse();
-    rst_ring_n <= #(DRIVE_DELAY) 1'b0;
-    ring_reset_start = ring_cycle;
+    ring_reset_assert();
     repeat (4) @(posedge clk_ring);
-    rst_ring_n <= #(DRIVE_DELAY) 1'b1;
+    ring_reset_release();
   endtask
 
+  // Line for the ring reset of the resets run, in the middle of the widest stretch without ring operations or core resets
+  int ring_reset_line = 0;
+
+  task automatic choose_ring_reset_line();
+    int events [$];
+    int widest;
+    for (int i = 0; i < operation_count; i++) events.push_back(int'(ring_words[i + 1][19:0]));
+    for (int line = 0; line < line_count; line++) if (stream_words[line + 1][27]) events.push_back(line);
+    events.sort();
+    widest = -1;
+    for (int i = 0; i + 1 < events.size(); i++) begin
+      if (events[i + 1] - events[i] > widest) begin
+        widest = events[i + 1] - events[i];
+        ring_reset_line = (events[i] + events[i + 1]) / 2;
+      end
+    end
+    if (widest < 0) ring_reset_line = line_count / 2;
+  endtask
+
+  // Ring resets while pixels and records flow. A request whose first byte comes in the first or the second
+  // ring cycle after the release loses its leading bytes and the rest pass as bytes outside a packet. One
+  // that starts in the third cycle is answered.
   task automatic ring_reset_in_traffic();
     logic [55:0] packet;
+    logic [55:0] probe;
     bit got;
     ring_acquire();
+    check_idle_ring();
+    probe = request_packet(7'd0, 0, ADDRESS_TRAY_THRESHOLD, 32'hC35A_963C);
+    for (int late = 0; late < 2; late++) begin
+      @(posedge clk_ring);
+      ring_reset_pulse();
+      repeat (late) @(posedge clk_ring);
+      send_bytes(probe, 7, 1, 0, 1);
+      wait_packet(packet, got, 40);
+      if (got) fail($sformatf("ring reset: request from release cycle %0d was answered with %014h", late + 1, packet));
+      if (ring_stray.size() != 5 + late) begin
+        fail($sformatf("ring reset: request from release cycle %0d left %0d bytes outside a packet, expected %0d", late + 1, ring_stray.size(), 5 + late));
+      end else begin
+        for (int i = 0; i < 5 + late; i++)
+          if (ring_stray[i] !== probe[8 * (4 - i + late) +: 8])
+            fail($sformatf("ring reset: byte %0d of the request from release cycle %0d left as %02h", i + 2 - late, late + 1, ring_stray[i]));
+      end
+      ring_stray.delete();
+    end
+
     @(posedge clk_ring);
     ring_reset_pulse();
-    // The first byte is presented in the first ring cycle after the release
-    send_bytes(request_packet(7'd0, 0, ADDRESS_ITEM_THRESHOLD, 32'h0));
+    send_bytes(request_packet(7'd0, 0, ADDRESS_ITEM_THRESHOLD, 32'h96C3_A55A));
     wait_packet(packet, got);
-    if (!got) fail("no response to the request right after ring reset");
+    if (!got) fail("no response to the request in the first ring cycle that the node takes after ring reset");
     else if (!response_ok(packet, 0, ADDRESS_ITEM_THRESHOLD) || !packet[41]) fail($sformatf("bad response right after ring reset: %014h", packet));
     else if (shadow_known[0] && packet[31:0] !== shadow[0]) fail($sformatf("read right after ring reset gave %08h, expected %08h", packet[31:0], shadow[0]));
+    check_idle_ring();
     ring_release();
-    $display("ring reset in traffic at line %0d", current_line);
+    $display("ring resets in traffic at line %0d", current_line);
   endtask
 
   // Short pack on one lane after a core reset, giving a known error record
@@ -801,13 +925,9 @@ module xip_tb;
     write_in_flight = write ? int'(address) : -1;
     send_bytes(request_packet(7'd0, write, address, data));
     if (core_side) begin
-      fork
-        begin
-          repeat (offset) @(posedge clk_core);
-          core_reset_pulse();
-        end
-        wait_packet(packet, got, 200);
-      join
+      start_core_reset(offset, 0);
+      wait_packet(packet, got, 200);
+      wait (!core_reset_running);
     end else begin
       repeat (offset) @(posedge clk_ring);
       ring_reset_pulse();
@@ -822,6 +942,7 @@ module xip_tb;
     logic [31:0] old_value;
     logic [31:0] new_value;
     bit got;
+    bit done;
 
     ring_acquire();
 
@@ -869,18 +990,14 @@ module xip_tb;
     end
 
     // Ring accesses while the core is held in reset
-    fork
-      core_reset_pulse(30);
-      begin
-        bit done;
-        repeat (4) @(posedge clk_ring);
-        send_and_collect_plain(1, ADDRESS_ITEM_THRESHOLD, 32'h0000_7777, 1);
-        send_and_collect_plain(0, ADDRESS_ITEM_THRESHOLD, 32'h0, 1);
-        wait (rst_core_n === 1'b1);
-        ring_access(0, ADDRESS_ITEM_THRESHOLD, 32'h0, done, value);
-        if (done && value !== 32'h0) fail($sformatf("read right after core reset gave %08h", value));
-      end
-    join
+    start_core_reset(0, 30);
+    repeat (4) @(posedge clk_ring);
+    send_and_collect_plain(1, ADDRESS_ITEM_THRESHOLD, 32'h0000_7777, 1);
+    send_and_collect_plain(0, ADDRESS_ITEM_THRESHOLD, 32'h0, 1);
+    wait (rst_core_n === 1'b1);
+    ring_access(0, ADDRESS_ITEM_THRESHOLD, 32'h0, done, value);
+    if (done && value !== 32'h0) fail($sformatf("read right after core reset gave %08h", value));
+    wait (!core_reset_running);
     check_shadow(ADDRESS_ITEM_THRESHOLD, "write during core reset");
 
     ring_release();
@@ -898,39 +1015,41 @@ module xip_tb;
   task automatic both_resets_pulse();
     longint core_start;
     @(posedge clk_ring);
-    ring_reset_start = ring_cycle;
-    rst_ring_n <= #(DRIVE_DELAY) 1'b0;
+    ring_reset_assert();
     @(posedge clk_core);
     core_start = cycle;
     core_reset_begin();
     repeat (4) @(posedge clk_ring);
     while (cycle < core_start + 16) @(posedge clk_ring);
-    rst_ring_n <= #(DRIVE_DELAY) 1'b1;
+    ring_reset_release();
     @(posedge clk_core);
     rst_core_n <= #(DRIVE_DELAY) 1'b1;
     core_release_cycle = cycle;
   endtask
 
-  // Both resets, then a beat and a ring byte in the first cycle after them
+  // Both resets, then a beat in the first cycle after them and a ring read in the first cycle that the node takes
+  bit short_pack_running = 0;
+
   task automatic both_resets();
     logic [55:0] packet;
     bit got;
     ring_acquire();
     both_resets_pulse();
     core_resets_after_start++;
+    short_pack_running = 1;
     fork
       begin
         #(DRIVE_DELAY);
         short_pack_after_reset(2, 0);
+        short_pack_running = 0;
       end
-      begin
-        send_bytes(request_packet(7'd0, 0, ADDRESS_TRAY_THRESHOLD, 32'h0));
-        wait_packet(packet, got);
-        if (!got || !response_ok(packet, 0, ADDRESS_TRAY_THRESHOLD)) fail($sformatf("both resets: response %014h", packet));
-        else if (packet[41] && packet[31:0] !== 32'h0) fail($sformatf("both resets: read gave %08h after reset", packet[31:0]));
-        check_shadow(ADDRESS_TRAY_THRESHOLD, "both resets");
-      end
-    join
+    join_none
+    send_bytes(request_packet(7'd0, 0, ADDRESS_TRAY_THRESHOLD, 32'h0));
+    wait_packet(packet, got);
+    if (!got || !response_ok(packet, 0, ADDRESS_TRAY_THRESHOLD)) fail($sformatf("both resets: response %014h", packet));
+    else if (packet[41] && packet[31:0] !== 32'h0) fail($sformatf("both resets: read gave %08h after reset", packet[31:0]));
+    check_shadow(ADDRESS_TRAY_THRESHOLD, "both resets");
+    wait (!short_pack_running);
     ring_release();
   endtask
 
@@ -970,6 +1089,7 @@ module xip_tb;
   endtask
 
   int expected_per_lane [0:3];
+  int traffic_left = 3;
 
   // Main sequence
   initial begin
@@ -978,12 +1098,7 @@ module xip_tb;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 13.333;
     random_state = name_hash(test_name) | 32'h1;
     ring_offset = 37.0 + 2.0 * real'(name_hash(test_name) % 25);
-    stalls_enabled = (test_name != "workload" && test_name != "overflow");
     clocks_configured = 1;
-    if (test_name == "overflow") begin
-      void'($value$plusargs("hold_from=%d", hold_from_line));
-      void'($value$plusargs("hold_to=%d", hold_to_line));
-    end
     $display("test %s, clk_core %0.3f ns, clk_ring %0.1f ns from %0.0f ns", test_name, core_period, ring_period, ring_offset);
 
     // Case files
@@ -1014,6 +1129,9 @@ module xip_tb;
       expected_queue[record[127:126]].push_back(record);
       expected_per_lane[record[127:126]]++;
     end
+    for (int line = 0; line < line_count; line++) if (stream_words[line + 1][124]) hold_used = 1;
+    stalls_enabled = (test_name != "workload" && !hold_used);
+    if (test_name == "resets") choose_ring_reset_line();
     for (int i = 0; i < operation_count; i++) begin
       int line;
       line = int'(ring_words[i + 1][19:0]);
@@ -1026,34 +1144,36 @@ module xip_tb;
     clear_framing();
     clear_shadow();
 
-    // Both resets at their minimum length
-    // A falling edge before the first clock edge starts the reset from any state
-    #(DRIVE_DELAY);
-    rst_core_n = 1'b0;
-    rst_ring_n = 1'b0;
-    repeat (4) @(posedge clk_ring);
-    while (cycle < 16) @(posedge clk_ring);
-    rst_ring_n <= #(DRIVE_DELAY) 1'b1;
-    @(posedge clk_core);
-    rst_core_n <= #(DRIVE_DELAY) 1'b1;
-    core_release_cycle = cycle;
+    // Both resets at their minimum length, from any state
+    // They are held at 1 for three cycles of each clock first. The simulator may start a reset synchronizer
+    // at 0, and flops behind it on a gated clock clear only on a falling edge of its output.
+    while (cycle < 3 || ring_cycle < 3) @(posedge clk_core);
+    both_resets_pulse();
     ring_packets.delete();
     ring_stray.delete();
     @(posedge clk_core);
     run_start_cycle = cycle;
     in_start_reset = 0;
 
-    // Traffic
+    // Traffic, without fork-join, which the simulator mishandles in long procedures
     fork
-      run_stream();
-      run_operations();
+      begin
+        run_stream();
+        traffic_left--;
+      end
+      begin
+        run_operations();
+        traffic_left--;
+      end
       begin
         if (test_name == "resets") begin
-          wait (current_line >= line_count / 2);
+          wait (begun_line >= ring_reset_line);
           ring_reset_in_traffic();
         end
+        traffic_left--;
       end
-    join
+    join_none
+    wait (traffic_left == 0);
 
     // Node checks after the case, so that they cannot move its timed operations
     if (test_name == "ring") ring_node_checks();
