@@ -1,0 +1,637 @@
+// Region and contact tables of one lane, and the resolve step after a pass.
+// During a pass each labeled bin updates the tables in one cycle (new region,
+// peak raise, contact and group join), and every entry compares its root with
+// both roots of the join so that the rewrite is a late select. The resolve
+// step makes each region of a closed group an item, takes the contacts by
+// falling saddle and rising entry number through the same join logic, counts
+// the item roots and frees the closed entries.
+module xip_merge_table #(
+  parameter int ENTRIES = xip_pkg::MERGE_ENTRIES
+) (
+  input  logic       clk,
+  input  logic       gated_clk,
+  input  logic       rst_n,
+  input  logic       clear,
+  input  logic       pass_start,
+  output logic       clock_enable,
+
+  input  logic       op_valid,
+  input  logic       op_above,
+  input  logic       op_right_ok,
+  input  logic       op_below_ok,
+  input  logic       op_set_open,
+  input  logic [7:0] op_distance,
+  input  logic [7:0] op_right_distance,
+  input  logic [7:0] op_other_distance,
+  input  logic [7:0] op_other_label,
+  input  logic [2:0] op_compartment,
+  output logic [7:0] label,
+
+  input  logic       resolve_start,
+  input  logic [7:0] margin,
+  output logic       resolve_done,
+  output logic       item_valid,
+  output logic [2:0] item_compartment,
+  output logic       overflow
+);
+
+  localparam int INDEX_WIDTH = $clog2(ENTRIES);
+  localparam logic [7:0] NONE = xip_pkg::NO_LABEL;
+
+  typedef logic [INDEX_WIDTH-1:0] index_t;
+
+  // Tables
+  logic [ENTRIES-1:0]            region_valid;
+  logic [ENTRIES-1:0]            region_open;
+  logic [ENTRIES-1:0][7:0]       region_peak;
+  logic [ENTRIES-1:0][2:0]       region_compartment;
+  logic [ENTRIES-1:0][INDEX_WIDTH-1:0] region_root;
+  logic [ENTRIES-1:0]            contact_valid;
+  logic [ENTRIES-1:0][INDEX_WIDTH-1:0] contact_first;
+  logic [ENTRIES-1:0][INDEX_WIDTH-1:0] contact_second;
+  logic [ENTRIES-1:0][7:0]       contact_saddle;
+  logic [7:0]                    max_saddle;
+
+  // Operation registers
+  logic       bin_valid;
+  logic       bin_above;
+  logic       bin_right_ok;
+  logic       bin_below_ok;
+  logic       bin_set_open;
+  logic [7:0] bin_distance;
+  logic [2:0] bin_compartment;
+  logic [7:0] operand_a;
+  logic [7:0] operand_b;
+  logic [INDEX_WIDTH-1:0] carried_root;
+  logic [7:0] bin_saddle;
+  logic       bin_right_wins;
+  logic [7:0] bin_right_distance;
+  logic       bin_above_right;
+  logic       bin_below_right;
+  logic       right_falling;
+
+  // Resolve state
+  typedef enum logic [3:0] {
+    RESOLVE_IDLE,
+    RESOLVE_INIT,
+    RESOLVE_WAIT,
+    RESOLVE_GROUP,
+    RESOLVE_ITEM,
+    RESOLVE_MERGE,
+    RESOLVE_COUNT,
+    RESOLVE_FREE
+  } resolve_state_t;
+
+  resolve_state_t state;
+
+  // Lookups
+  index_t index_a;
+  index_t index_b;
+  logic [ENTRIES-1:0] select_a;
+  logic [ENTRIES-1:0] select_b;
+  index_t     root_a;
+  index_t     root_b;
+  logic [7:0] peak_a;
+  logic [7:0] peak_b;
+  logic [2:0] compartment_a;
+  logic [2:0] compartment_b;
+  logic       open_a;
+  logic       open_b;
+  logic       valid_a;
+
+  assign index_a = operand_a[INDEX_WIDTH-1:0];
+  assign index_b = operand_b[INDEX_WIDTH-1:0];
+
+  // Reads are plain indexed selects, so that synthesis builds mux trees on
+  // the index bits. An index past the last entry only comes from label 255,
+  // which is never a candidate.
+  assign select_a = ENTRIES'(1) << index_a;
+  assign select_b = ENTRIES'(1) << index_b;
+  assign root_a = (state == RESOLVE_IDLE) ? carried_root : region_root[index_a];
+  assign root_b = region_root[index_b];
+  assign peak_a = region_peak[index_a];
+  assign peak_b = region_peak[index_b];
+  assign compartment_a = region_compartment[index_a];
+  assign compartment_b = region_compartment[index_b];
+  assign open_a = region_open[index_a];
+  assign open_b = region_open[index_b];
+  assign valid_a = region_valid[index_a];
+
+  // Lowest free entries
+  logic [ENTRIES-1:0] region_free;
+  logic [ENTRIES-1:0] contact_free;
+  logic               region_free_any;
+  logic               contact_free_any;
+  index_t             region_free_index;
+
+  function automatic logic [ENTRIES-1:0] lowest_one(input logic [ENTRIES-1:0] bits);
+    logic [ENTRIES-1:0] lower;
+    lower = bits << 1;
+    for (int shift = 1; shift < ENTRIES; shift = shift * 2) begin
+      lower = lower | (lower << shift);
+    end
+    lowest_one = bits & ~lower;
+  endfunction
+
+  function automatic index_t index_of(input logic [ENTRIES-1:0] one_hot);
+    index_of = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      index_of = index_of | (index_t'(i) & {INDEX_WIDTH{one_hot[i]}});
+    end
+  endfunction
+
+  assign region_free = lowest_one(~region_valid);
+  assign contact_free = lowest_one(~contact_valid);
+  assign region_free_index = index_of(region_free);
+
+  assign region_free_any = !(&region_valid);
+  assign contact_free_any = !(&contact_valid);
+
+  // Bin decision
+  logic pass_update;
+  logic foreground;
+  logic candidate_a;
+  logic candidate_b;
+  logic same_label;
+  logic take_a;
+  logic new_region;
+  logic join_label;
+  logic two_regions;
+  logic valley;
+  logic falling;
+  logic valley_contact;
+  logic valley_join;
+  logic new_is_root;
+  logic [7:0] saddle;
+
+  assign pass_update = bin_valid && state == RESOLVE_IDLE;
+  assign foreground = bin_distance != 8'd0;
+  assign same_label = operand_a == operand_b;
+  assign candidate_a = operand_a != NONE && (bin_above || bin_right_ok);
+  assign candidate_b = operand_b != NONE && bin_below_ok;
+  assign take_a = bin_above || (candidate_a && (!candidate_b || same_label || bin_right_wins));
+  assign new_region = !bin_above && foreground && ((!candidate_a && !candidate_b) || valley);
+  assign join_label = !bin_above && foreground && (candidate_a || candidate_b) && !valley;
+  assign two_regions = foreground && candidate_a && candidate_b && !same_label;
+  assign saddle = bin_saddle;
+
+  // Valley case: a rise after a falling stretch with only the right
+  // neighbor as candidate starts a new region in contact with it
+  assign falling = foreground && bin_right_ok && bin_right_distance != 8'd0
+    && (bin_below_right || (!bin_above_right && right_falling));
+  assign valley = !bin_above && foreground && candidate_a && !candidate_b
+    && bin_above_right && right_falling;
+  assign valley_contact = pass_update && valley && region_free_any;
+  assign valley_join = valley_contact && contact_free_any;
+  assign new_is_root = region_free_index < root_a;
+
+  always_ff @(posedge clk) begin
+    if (pass_update && !bin_above) begin
+      right_falling <= falling;
+    end
+  end
+
+  // Contact lookup
+  logic [ENTRIES-1:0] contact_match;
+  logic               contact_match_any;
+  logic               contact_recorded;
+
+  always_comb begin
+    for (int j = 0; j < ENTRIES; j++) begin
+      contact_match[j] = contact_valid[j]
+        && ((contact_first[j] == index_a && contact_second[j] == index_b)
+         || (contact_first[j] == index_b && contact_second[j] == index_a));
+    end
+  end
+
+  assign contact_match_any = |contact_match;
+  assign contact_recorded = contact_match_any || contact_free_any;
+
+  // Resolve merge decision, registered one cycle before the join
+  logic       merge_items;
+  logic [7:0] smaller_peak;
+  logic [8:0] merge_limit;
+  logic       a_wins;
+  logic       a_is_root;
+  logic [7:0] current_saddle;
+  logic       item_merge;
+  logic [7:0] item_peak;
+  logic [2:0] item_winner_compartment;
+  logic       item_a_is_root;
+  logic       join_to_a;
+
+  assign smaller_peak = (peak_a < peak_b) ? peak_a : peak_b;
+  assign merge_limit = {1'b0, current_saddle} + {1'b0, margin};
+  assign a_is_root = root_a < root_b;
+  assign a_wins = (peak_a > peak_b) || (peak_a == peak_b && a_is_root);
+
+  always_ff @(posedge gated_clk) begin
+    if (state == RESOLVE_ITEM) begin
+      item_merge <= root_a != root_b && {1'b0, smaller_peak} <= merge_limit;
+      item_peak <= a_wins ? peak_a : peak_b;
+      item_winner_compartment <= a_wins ? compartment_a : compartment_b;
+      item_a_is_root <= a_is_root;
+    end
+  end
+
+  assign merge_items = state == RESOLVE_MERGE && item_merge;
+
+  // Group and item joins
+  logic       join_groups;
+  index_t     joined_root;
+  logic       joined_open;
+  logic       set_open;
+  logic [ENTRIES-1:0] in_group_a;
+  logic [ENTRIES-1:0] in_group_b;
+
+  assign join_groups = (pass_update && two_regions && contact_recorded) || merge_items;
+  assign join_to_a = (state == RESOLVE_MERGE) ? item_a_is_root : a_is_root;
+  assign joined_root = join_to_a ? root_a : root_b;
+  assign joined_open = open_a || open_b || bin_set_open;
+  assign set_open = pass_update && join_label && bin_set_open;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      in_group_a[i] = region_root[i] == root_a;
+      in_group_b[i] = region_root[i] == root_b;
+    end
+  end
+
+  // Peak write
+  logic               write_peak;
+  logic [ENTRIES-1:0] peak_select;
+  logic [7:0]         peak_value;
+  logic [2:0]         peak_compartment;
+
+  // Each entry compares its own peak during a pass, which keeps the peak
+  // lookup out of the write enable.
+  logic [ENTRIES-1:0] winner_select;
+  logic [ENTRIES-1:0] peak_raise;
+
+  assign winner_select = take_a ? select_a : select_b;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      peak_raise[i] = bin_distance > region_peak[i];
+    end
+  end
+
+  always_comb begin
+    if (state == RESOLVE_MERGE) begin
+      write_peak = merge_items;
+      peak_select = item_a_is_root ? select_a : select_b;
+      peak_value = item_peak;
+      peak_compartment = item_winner_compartment;
+    end else begin
+      write_peak = pass_update && join_label;
+      peak_select = winner_select & peak_raise;
+      peak_value = bin_distance;
+      peak_compartment = bin_compartment;
+    end
+  end
+
+  // Contact selection in Kruskal order
+  logic [ENTRIES-1:0] contact_pending;
+  logic [7:0]         level;
+  logic [ENTRIES-1:0] level_hit;
+  logic [ENTRIES-1:0] level_first;
+  logic               level_hit_any;
+  logic               chosen_valid;
+  logic [ENTRIES-1:0] chosen;
+  index_t             chosen_first;
+  index_t             chosen_second;
+  logic [7:0]         chosen_saddle;
+  logic               chosen_take;
+  logic               selecting;
+  logic [ENTRIES-1:0] current_contact;
+
+  // The search alternates between comparing every saddle with the level and
+  // picking the lowest pending match, two cycles a step.
+  logic               search_pick;
+  logic [ENTRIES-1:0] level_match;
+  logic               search_done;
+
+  always_ff @(posedge gated_clk) begin
+    for (int j = 0; j < ENTRIES; j++) begin
+      level_match[j] <= contact_saddle[j] == level;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      search_pick <= 1'b0;
+    end else begin
+      search_pick <= selecting && !search_pick && (!chosen_valid || chosen_take);
+    end
+  end
+
+  assign level_hit = contact_pending & level_match & {ENTRIES{search_pick}};
+  assign level_first = lowest_one(level_hit);
+  assign search_done = contact_pending == '0 || (search_pick && !level_hit_any && level == 8'd0);
+
+  // The chosen contact's regions are read from its one-hot register, one
+  // cycle after the search.
+  always_comb begin
+    chosen_first = '0;
+    chosen_second = '0;
+    for (int j = 0; j < ENTRIES; j++) begin
+      chosen_first = chosen_first | (contact_first[j] & {INDEX_WIDTH{chosen[j]}});
+      chosen_second = chosen_second | (contact_second[j] & {INDEX_WIDTH{chosen[j]}});
+    end
+  end
+
+  assign level_hit_any = |level_hit;
+  assign selecting = state == RESOLVE_WAIT || state == RESOLVE_GROUP || state == RESOLVE_ITEM || state == RESOLVE_MERGE;
+
+  always_ff @(posedge gated_clk) begin
+    if (state == RESOLVE_INIT) begin
+      contact_pending <= contact_valid;
+      level <= max_saddle;
+    end else if (search_pick && (!chosen_valid || chosen_take)) begin
+      if (level_hit_any) begin
+        contact_pending <= contact_pending & ~level_first;
+        chosen <= level_first;
+        chosen_saddle <= level;
+      end else if (level != 8'd0) begin
+        level <= level - 8'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chosen_valid <= 1'b0;
+    end else if (clear || state == RESOLVE_INIT) begin
+      chosen_valid <= 1'b0;
+    end else if (!chosen_valid || chosen_take) begin
+      chosen_valid <= level_hit_any;
+    end
+  end
+
+  // Resolve sequence
+  logic   resolve_next;
+  logic   count_last;
+  logic   closed_a;
+
+  assign closed_a = valid_a && !open_a;
+  assign resolve_next = chosen_valid;
+  assign chosen_take = resolve_next
+    && (state == RESOLVE_WAIT || state == RESOLVE_MERGE || (state == RESOLVE_GROUP && !closed_a));
+  assign count_last = index_a == index_t'(ENTRIES - 1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= RESOLVE_IDLE;
+      resolve_done <= 1'b0;
+    end else if (clear) begin
+      state <= RESOLVE_IDLE;
+      resolve_done <= 1'b0;
+    end else begin
+      resolve_done <= 1'b0;
+      case (state)
+        RESOLVE_IDLE: begin
+          if (resolve_start) begin
+            state <= RESOLVE_INIT;
+          end
+        end
+        RESOLVE_INIT: begin
+          state <= RESOLVE_WAIT;
+        end
+        RESOLVE_WAIT: begin
+          if (chosen_take) begin
+            state <= RESOLVE_GROUP;
+          end else if (!chosen_valid && !level_hit_any && search_done) begin
+            state <= RESOLVE_COUNT;
+          end
+        end
+        RESOLVE_GROUP: begin
+          if (closed_a) begin
+            state <= RESOLVE_ITEM;
+          end else if (!chosen_take) begin
+            state <= RESOLVE_WAIT;
+          end
+        end
+        RESOLVE_ITEM: begin
+          state <= RESOLVE_MERGE;
+        end
+        RESOLVE_MERGE: begin
+          if (chosen_take) begin
+            state <= RESOLVE_GROUP;
+          end else begin
+            state <= RESOLVE_WAIT;
+          end
+        end
+        RESOLVE_COUNT: begin
+          if (count_last) begin
+            state <= RESOLVE_FREE;
+          end
+        end
+        default: begin
+          state <= RESOLVE_IDLE;
+          resolve_done <= 1'b1;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (chosen_take) begin
+      current_contact <= chosen;
+      current_saddle <= chosen_saddle;
+    end
+  end
+
+  // Item counting
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      item_valid <= 1'b0;
+    end else begin
+      item_valid <= state == RESOLVE_COUNT && closed_a && root_a == index_a && !clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    item_compartment <= compartment_a;
+  end
+
+  // The saddle of two candidates is known before the bin's cycle, because
+  // the loser is fixed by the two distances alone.
+  logic       op_right_wins;
+  logic [7:0] op_loser_distance;
+
+  assign op_right_wins = op_right_distance > op_other_distance;
+  assign op_loser_distance = (op_above || op_right_wins) ? op_other_distance : op_right_distance;
+
+  // Operation registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bin_valid <= 1'b0;
+    end else begin
+      bin_valid <= op_valid && !clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bin_above <= op_above;
+    bin_right_ok <= op_right_ok;
+    bin_below_ok <= op_below_ok;
+    bin_set_open <= op_set_open;
+    bin_compartment <= op_compartment;
+    bin_distance <= op_distance;
+    bin_right_wins <= op_right_wins;
+    bin_right_distance <= op_right_distance;
+    bin_above_right <= op_distance > op_right_distance;
+    bin_below_right <= op_distance < op_right_distance;
+    bin_saddle <= (op_distance < op_loser_distance) ? op_distance : op_loser_distance;
+  end
+
+
+  logic [7:0] next_label;
+
+  always_comb begin
+    if (bin_above) begin
+      next_label = operand_a;
+    end else if (new_region) begin
+      next_label = region_free_any ? 8'(region_free_index) : NONE;
+    end else if (join_label) begin
+      next_label = take_a ? operand_a : operand_b;
+    end else begin
+      next_label = NONE;
+    end
+  end
+
+  // The root of the last label goes with it, so that the right neighbor
+  // needs no lookup in the next cycle.
+  always_ff @(posedge clk) begin
+    if (pass_update) begin
+      if (new_region) begin
+        carried_root <= (valley_join && !new_is_root) ? root_a : region_free_index;
+      end else if (join_groups) begin
+        carried_root <= joined_root;
+      end else if (!take_a) begin
+        carried_root <= root_b;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == RESOLVE_IDLE) begin
+      if (pass_update) begin
+        operand_a <= next_label;
+      end
+      operand_b <= op_other_label;
+    end else if (state == RESOLVE_INIT) begin
+      operand_a <= '0;
+    end else if (state == RESOLVE_GROUP && closed_a) begin
+      operand_a <= 8'(root_a);
+      operand_b <= 8'(root_b);
+    end else if (chosen_take) begin
+      operand_a <= 8'(chosen_first);
+      operand_b <= 8'(chosen_second);
+    end else if (state == RESOLVE_WAIT && !chosen_valid && !level_hit_any && search_done) begin
+      operand_a <= '0;
+    end else if (state == RESOLVE_COUNT) begin
+      operand_a <= operand_a + 8'd1;
+    end
+  end
+
+  assign label = operand_a;
+
+  // Table updates
+  logic new_contact;
+  logic raise_contact;
+
+  assign new_contact = (pass_update && two_regions && !contact_match_any && contact_free_any) || valley_join;
+  assign raise_contact = pass_update && two_regions && contact_match_any;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      region_valid <= '0;
+      contact_valid <= '0;
+    end else if (clear) begin
+      region_valid <= '0;
+      contact_valid <= '0;
+    end else begin
+      if (pass_update && new_region) begin
+        region_valid <= region_valid | region_free;
+      end
+      if (new_contact) begin
+        contact_valid <= contact_valid | contact_free;
+      end
+      if (state == RESOLVE_MERGE) begin
+        contact_valid <= contact_valid & ~current_contact;
+      end
+      if (state == RESOLVE_FREE) begin
+        region_valid <= region_valid & region_open;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (state == RESOLVE_INIT && region_valid[i] && !region_open[i]) begin
+        region_root[i] <= index_t'(i);
+      end else if (pass_update && new_region && region_free[i]) begin
+        region_root[i] <= (valley_join && !new_is_root) ? root_a : index_t'(i);
+      end else if (join_groups && (in_group_a[i] || in_group_b[i])) begin
+        region_root[i] <= joined_root;
+      end else if (valley_join && new_is_root && in_group_a[i]) begin
+        region_root[i] <= region_free_index;
+      end
+      if (pass_start) begin
+        region_open[i] <= 1'b0;
+      end else if (pass_update && new_region && region_free[i]) begin
+        region_open[i] <= bin_set_open || (valley_join && open_a);
+      end else if (valley_join && bin_set_open && in_group_a[i]) begin
+        region_open[i] <= 1'b1;
+      end else if (pass_update && join_groups && (in_group_a[i] || in_group_b[i])) begin
+        region_open[i] <= joined_open;
+      end else if (set_open && (take_a ? in_group_a[i] : in_group_b[i])) begin
+        region_open[i] <= 1'b1;
+      end
+      if (pass_update && new_region && region_free[i]) begin
+        region_peak[i] <= bin_distance;
+        region_compartment[i] <= bin_compartment;
+      end else if (write_peak && peak_select[i]) begin
+        region_peak[i] <= peak_value;
+        region_compartment[i] <= peak_compartment;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    for (int j = 0; j < ENTRIES; j++) begin
+      if (new_contact && contact_free[j]) begin
+        contact_first[j] <= valley ? region_free_index : index_a;
+        contact_second[j] <= valley ? index_a : index_b;
+        contact_saddle[j] <= valley ? bin_right_distance : saddle;
+      end else if (raise_contact && contact_match[j] && saddle > contact_saddle[j]) begin
+        contact_saddle[j] <= saddle;
+      end
+    end
+  end
+
+  // Overflow and the highest saddle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overflow <= 1'b0;
+      max_saddle <= '0;
+    end else if (clear) begin
+      overflow <= 1'b0;
+      max_saddle <= '0;
+    end else if (pass_update) begin
+      if ((new_region && !region_free_any) || (two_regions && !contact_recorded)
+          || (valley_contact && !contact_free_any)) begin
+        overflow <= 1'b1;
+      end
+      if (two_regions && contact_recorded && saddle > max_saddle) begin
+        max_saddle <= saddle;
+      end else if (valley_join && bin_right_distance > max_saddle) begin
+        max_saddle <= bin_right_distance;
+      end
+    end
+  end
+
+  assign clock_enable = clear || pass_start || bin_valid || state != RESOLVE_IDLE;
+
+endmodule
