@@ -372,26 +372,28 @@ has a label.
 * With two candidates of different labels, x takes the label of the one with
   the larger D, or of the one below when they are equal. The other one is in
   contact with x.
+* Valley case: when the right neighbor is the only candidate, D(x) > D(right)
+  and the row was falling at the right neighbor, x starts a new region as if
+  it had no candidate, and is in contact with the right neighbor.
 * When x joins a region and D(x) is above its peak, the peak becomes D(x) and
   the peak compartment becomes that of x.
 
-Every labeled bin also carries a falling flag, which says that its label came
-down to it from a higher bin. It is decided by the neighbor n whose label x
-takes, which for two candidates is the one with the larger D, or the one
-below when they are equal, whatever their labels: x is falling if
-D(n) > D(x), or if D(n) = D(x) and n is falling. A bin that starts a region
-is not falling, and neither is a bin without a label.
+The row is falling at a bin y if y is foreground, its right neighbor is
+foreground, and either D(y) < D(right of y), or D(y) = D(right of y) and the
+row was falling at the right of y. It is not falling at c = 63. The valley case
+cuts a row at each low point between two rises wherever no labeled row lies
+below, as on a pass's bottom labeled row. Without it, that row would carry one
+label from item to item through every neck it crosses, so the count would
+depend on where the pass edge falls. For example, two items side by side with
+peaks 33 that touch through a one-bin neck whose highest saddle is 18 count as
+two at a margin of 10, wherever the pass edge cuts the neck.
 
-Valley case: when D(x) > D(n), n is falling, and no other candidate has a
-different label, x starts a new region as if it had no candidate, and is in
-contact with n. The sweep then cuts a region wherever it climbs out of a low
-point that it reached going down, in the row or up a column. Without this
-rule, a label would run from item to item through every neck that the sweep
-first meets from one side, such as a pass's bottom labeled row crossing a
-neck, or a neck that the sweep climbs from the lower item, so the count would
-depend on where the pass edge falls. For example, two items side by side
-with peaks 33 that touch through a one-bin neck whose highest saddle is 18
-count as two at a margin of 10, wherever the pass edge cuts the neck.
+The rule looks along the row only. A neck that the sweep climbs up a column
+from the lower item, with a second candidate beside it, is not cut there, so
+for some shapes (a stacked pair joined by a neck several bins wide, or a
+two-bin stub between two items) the count can still depend on where a pass
+edge falls. The Robinia-XIP plan, section Known limits, lists the shapes and
+offsets that the model's band-edge check finds.
 
 Bin x is also in contact with the bin above it, (r-1, c), when r is the top
 labeled row of the pass, u > 0 and the bin above, from the previous pass, has

@@ -150,6 +150,8 @@ def recipe_for(tray_corner, interiors, margin, rule_enable=0):
                     margin=margin, rule_enable=rule_enable)
     corner_row, corner_column = tray_corner
     for i, (top, left, height, width) in enumerate(interiors[:4]):
+        if height == 0 or width == 0:
+            continue
         recipe.top[i] = top - corner_row
         recipe.left[i] = left - corner_column
         recipe.height[i] = height
@@ -198,6 +200,7 @@ class Case:
         self.beats = {}
         self.idle = {}
         self.resets = set()
+        self.held = set()
         self.ops = []
         self.pending = {}
         self.total = 0
@@ -237,6 +240,10 @@ class Case:
 
     def judge(self, plan, recipe):
         return model.judge_lane(self.bins(plan), recipe)
+
+    def hold_ready(self, first, last):
+        """res_tready held at 0 from line `first` to the first beat of line `last`."""
+        self.held.update(range(first, last))
 
     def flag(self, line, bits):
         self.user[line] = self.user.get(line, 0) | bits
@@ -280,6 +287,7 @@ class Case:
         for index in range(self.total):
             line = StreamLine(self.beats.get(index, model.LINE_BEATS), self.user.get(index, 0),
                               self.idle.get(index, 0), index in self.resets)
+            line.hold_ready = index in self.held
             lines.append(line)
         for plan in sorted(self.packs, key=lambda p: p.start):
             for n in range(plan.length):
@@ -292,13 +300,14 @@ class Case:
                 lines[plan.start + plan.length - 1].user |= 1 << (4 + plan.lane)
         return lines
 
-    def write_files(self, stall=None):
+    def write_files(self):
         folder = CASES / self.name
         folder.mkdir(parents=True, exist_ok=True)
         lines = self.stream_lines()
         images = np.array(self.images)
-        packs, lost = model.run_stream(lines, images, self.ops, stall=stall)
+        packs, lost = model.run_stream(lines, images, self.ops)
         check_timing(self, packs, lost)
+        check_stalls(self, lines, packs)
 
         model.write_hex(folder / "stream.hex", [len(lines)] + [line.word() for line in lines], 32)
         model.write_hex(folder / "images.hex", [int(v) for v in images.flatten()], 4)
@@ -365,7 +374,8 @@ def check_timing(case, packs, lost):
             end = start + (0 if op.block else RING_OP_LINES)
         outstanding = taken is not None and max(taken) > start - 1
 
-        if op.kind == OP_WRITE:
+        refusable = op.address in model.PENDING_ADDRESSES or op.address == model.COMMIT
+        if op.kind == OP_WRITE and refusable:
             assert not outstanding, (case.name, "write while a commit is outstanding", op.line)
             if op.address == model.COMMIT:
                 before = [rule_at(k, start) for k in range(LANES)]
@@ -384,6 +394,7 @@ def check_timing(case, packs, lost):
             elif op.address in model.PENDING_ADDRESSES:
                 pending[op.address] = op.data & model.register_mask(op.address)
         elif op.kind == OP_REFUSED:
+            assert refusable, (case.name, "only the recipe and COMMIT refuse writes", op.line)
             assert taken is not None and max(taken) > end + 2, (
                 case.name, "refused write without an outstanding commit", op.line)
         elif op.kind == OP_READ and getattr(op, "automatic", False):
@@ -424,6 +435,18 @@ def check_timing(case, packs, lost):
     for k in range(LANES):
         for pack in packs[k]:
             assert pack.end + TAIL_LINES < case.total, (case.name, "pack ends too late", k, pack.end)
+
+
+def check_stalls(case, lines, packs):
+    """Every pack ends clear of the edges of a res_tready stall, and no error
+    record is ready in one, so the records that survive are plain to see."""
+    for first, last in model.stall_windows(lines):
+        for lane in packs:
+            for pack in lane:
+                assert not first - TAIL_LINES - 2 < pack.end < first, (case.name, "pack before a stall", pack.end)
+                assert not last - TAIL_LINES - 2 <= pack.end <= last + 1, (case.name, "pack at a stall end", pack.end)
+                if first <= pack.end <= last:
+                    assert pack.error == model.ERROR_NONE, (case.name, "error record in a stall", pack.end)
 
 
 # Products
@@ -535,17 +558,17 @@ def strip(rng, items):
 def framing():
     case = Case("framing", 1002)
     rng = case.rng
-    case.total = 860
+    case.total = 814
 
     def meal(rows, product=2, defect=None):
         return meal_tray(rng, rows, product, defect)
 
     # Packs of 770, 513, 257 and 258 lines, each with rows arriving during a pass
     tray, interiors = meal(97)
-    long_pack = case.pack(0, 3, 770, tray.image(), note="770 lines")
-    case.pack(1, 3, 513, meal(65)[0].image(), note="513 lines")
-    case.pack(1, 517, 257, meal(33)[0].image(), note="257 lines")
-    case.pack(2, 3, 258, meal(33)[0].image(), note="258 lines")
+    long_pack = case.pack(0, 2, 770, tray.image(), note="770 lines")
+    case.pack(1, 2, 513, meal(65)[0].image(), note="513 lines")
+    case.pack(1, 516, 257, meal(33)[0].image(), note="257 lines")
+    case.pack(2, 2, 258, meal(33)[0].image(), note="258 lines")
 
     # Back-to-back packs with a recipe change between them, then a one-line pack
     twin, twin_interiors = meal(15, 0)
@@ -571,18 +594,18 @@ def framing():
     case.pack(3, 330, 370, meal(47)[0].image(), note="370 lines")
 
     # Broken lines once the long packs are done: a short line and a long line
-    case.pack(3, 780, 40, end_flag=False, note="broken by a short line")
-    case.pack(0, 786, 20, end_flag=False, note="broken by a short line")
-    case.beats[790] = 700
-    case.pack(1, 800, 11, note="last line is a long line")
-    case.pack(2, 802, 30, end_flag=False, note="broken by a long line")
-    case.pack(0, 810, 1, end_flag=False, note="opened on a long line")
-    case.beats[810] = 1500
+    case.pack(3, 776, 20, end_flag=False, note="broken by a short line")
+    case.pack(0, 777, 20, end_flag=False, note="broken by a short line")
+    case.beats[779] = 700
+    case.pack(1, 781, 8, note="last line is a long line")
+    case.pack(2, 782, 30, end_flag=False, note="broken by a long line")
+    case.pack(0, 788, 1, end_flag=False, note="opened on a long line")
+    case.beats[788] = 1500
     for lane in range(LANES):
-        case.pack(lane, 820 + 3 * lane, 24, sweets_tray(rng, 3)[0].image(), note="after the broken lines")
+        case.pack(lane, 790 + lane, 16, sweets_tray(rng, 2)[0].image(), note="after the broken lines")
 
     # Idle cycles on a few lines outside the long packs
-    for line in range(776, 850, 7):
+    for line in range(776, 810, 5):
         case.idle[line] = int(rng.integers(1, 40))
 
     # Compartment 3 takes every bin of the tray outside the others, so the
@@ -604,10 +627,10 @@ def framing():
 def long_packs():
     case = Case("long", 1003)
     rng = case.rng
-    case.total = 1040
+    case.total = 1031
     tray, interiors = meal_tray(rng, 128, 2)
-    case.pack(0, 3, 1024, tray.image(), note="1,024 lines")
-    case.pack(1, 4, 1025, meal_tray(rng, 129, 2)[0].image(), note="1,025 lines, long")
+    case.pack(0, 2, 1024, tray.image(), note="1,024 lines")
+    case.pack(1, 2, 1025, meal_tray(rng, 129, 2)[0].image(), note="1,025 lines, long")
     case.pack(2, 10, 500, meal_tray(rng, 63, 2, "missing")[0].image(), note="500 lines")
     case.pack(2, 520, 400, meal_tray(rng, 50, 2)[0].image(), note="400 lines")
     case.pack(3, 20, 1000, meal_tray(rng, 125, 2, "extra")[0].image(), note="1,000 lines")
@@ -650,10 +673,26 @@ def edge_pair(rows, column, upper_radius, lower_radius, width, overlap, aspect=1
     return mask
 
 
+def blob_grid(rows, blob_rows, size=3, gap=1):
+    """Square blobs in a grid, each joined to its right and lower neighbors by
+    a one-bin neck. The labeling makes about 1.7 contacts per region."""
+    mask = np.zeros((rows, COLUMNS), bool)
+    pitch = size + gap
+    for j in range(blob_rows):
+        top = 1 + j * pitch
+        for left in range(1, COLUMNS - size, pitch):
+            mask[top:top + size, left:left + size] = True
+            if left + pitch + size <= COLUMNS - 1:
+                mask[top + size // 2, left + size:left + pitch] = True
+            if j + 1 < blob_rows:
+                mask[top + size:top + pitch, left + size // 2] = True
+    return mask
+
+
 def touching():
     case = Case("touching", 1004)
     rng = case.rng
-    case.total = 522
+    case.total = 520
 
     def directed(rows, masks):
         tray = Tray(rng, rows)
@@ -683,18 +722,41 @@ def touching():
 
     # Lanes 2 and 3: a pair across the edge of rows 31 and 32, and the same pair inside one pass
     rows = 48
-    across = directed(rows, [pair_columns(rows, 17, 5, 26, (22, 32))]).image()
+    across = directed(rows, [pair_columns(rows, 17, 5, 26, (24, 32))]).image()
     case.pack(2, 12, 384, across, note="pair across rows 31 and 32")
     rows = 30
-    within = directed(rows, [pair_columns(rows, 4, 5, 26, (9, 19))]).image()
+    within = directed(rows, [pair_columns(rows, 4, 5, 26, (11, 19))]).image()
     inside = case.pack(3, 12, 240, within, note="pair inside one pass")
+
+    # A grid of 15 blobs per row fills the contact table while the regions
+    # still fit. The rows of blobs follow the table size (3 rows, 45 regions
+    # and 72 contacts at 48 entries).
+    blob_rows = model.MERGE_ENTRIES // 15
+    rows = 4 * blob_rows + 2
+    grid = case.pack(1, 360, 8 * rows, directed(rows, [blob_grid(rows, blob_rows)]).image(),
+                     note="contact overflow")
+    case.total = max(case.total, 360 + 8 * rows + TAIL_LINES + 2)
 
     first = recipe_for((1, 1), quadrants, margin=4)
     first = tune(first, case.judge(band_edges, first), slack=0.2)
     case.recipe(2, first)
-    second = recipe_for((1, 1), halves, margin=10)
+    second = recipe_for((1, 1), halves, margin=10, rule_enable=1)
     second = tune(second, case.judge(inside, second), slack=0.2)
     case.recipe(12, second)
+
+    # The reserved rule bit of the second recipe must change nothing but
+    # record bit 16. The half-saddle rule would merge the pairs of lanes 2
+    # and 3, so a block that obeys the bit fails here.
+    plain = Recipe.from_registers(second.registers())
+    plain.rule_enable = 0
+    for plan in (case.packs[3], inside):
+        marked = case.judge(plan, second)
+        assert marked.counts == case.judge(plan, plain).counts == [1, 1, 0, 0], marked.counts
+        merged = model.judge_lane(case.bins(plan), second, half_saddle_rule=True)
+        assert merged.counts != marked.counts, merged.counts
+    filled = model.judge_lane(case.bins(grid), second)
+    largest = max(sum(r is not None for r in p["table"]["regions"]) for p in filled.passes)
+    assert filled.overflow and largest <= model.MERGE_ENTRIES, largest
     return case
 
 
@@ -720,7 +782,8 @@ def overflow():
     case.pack(1, 5, 90, sweets(12), note="before the stall")
     case.pack(2, 8, 88, sweets(11), note="before the stall")
 
-    # The testbench holds res_tready low from line 104 to line 190
+    # res_tready is held low from line 104 to the first beat of line 190
+    case.hold_ready(104, 190)
     tray, interiors = sweets_tray(rng, 3)
     reference = case.pack(0, 105, 24, tray.image(), note="in the stall, first of all lanes")
     case.pack(0, 129, 24, sweets(3), note="in the stall")
@@ -770,6 +833,11 @@ def ring():
         case.read(line, address, mask=0xFFFFFFFF)
     case.refused(line, model.ITEM_THRESHOLD, 77777)
     case.refused(line, model.COMMIT, 1)
+    # Unnamed and read-only addresses take writes, answered done, meanwhile
+    case.write(line, 0x03, 0xFFFFFFFF)
+    case.write(line, 0x19, 0x5A5A5A5A)
+    case.write(line, model.ACTIVE_RULE, 0xF)
+    case.read(line, model.ACTIVE_RULE)
     case.read(line, model.ITEM_THRESHOLD)
     case.read(line, 0x03)
     case.read(line, 0x19)
@@ -920,7 +988,7 @@ def main():
     total = 0
     for name in arguments.names or builders:
         case = builders[name]()
-        packs, lost = case.write_files(stall=model.STALLS.get(name))
+        packs, lost = case.write_files()
         total += case.total
         print(summary(case, packs, lost))
     print(f"total lines {total}")

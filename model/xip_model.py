@@ -51,11 +51,6 @@ OP_READ = 2
 OP_POLL = 3
 OP_REFUSED = 4
 
-# Result-ready stalls the testbench applies, as (first line, last line) of
-# the stream, during which res_tready is held at 0.
-STALLS = {"overflow": (104, 190)}
-
-
 def register_mask(address):
     if address in (ITEM_THRESHOLD, TRAY_THRESHOLD):
         return 0x3FFFF
@@ -108,15 +103,15 @@ class Recipe:
         values = {
             ITEM_THRESHOLD: self.item_threshold,
             TRAY_THRESHOLD: self.tray_threshold,
-            SPLIT: self.margin | (self.rule_enable << 8),
+            SPLIT: (self.margin & 0xFF) | (self.rule_enable & 1) << 8,
         }
         for i in range(4):
-            values[0x04 + 4 * i] = (self.top[i] | self.left[i] << 8
-                                    | self.height[i] << 16 | self.width[i] << 24)
-            values[0x05 + 4 * i] = self.coefficient[i]
-            values[0x06 + 4 * i] = self.mass_min[i] | self.mass_max[i] << 16
-            values[0x07 + 4 * i] = self.expected_count[i]
-        return values
+            values[0x04 + 4 * i] = ((self.top[i] & 0xFF) | (self.left[i] & 0xFF) << 8
+                                    | (self.height[i] & 0xFF) << 16 | (self.width[i] & 0xFF) << 24)
+            values[0x05 + 4 * i] = self.coefficient[i] & 0xFFFF
+            values[0x06 + 4 * i] = (self.mass_min[i] & 0xFFFF) | (self.mass_max[i] & 0xFFFF) << 16
+            values[0x07 + 4 * i] = self.expected_count[i] & 0xFF
+        return {address: value & register_mask(address) for address, value in values.items()}
 
 
 def add(value, step):
@@ -344,8 +339,9 @@ class LaneResult:
     rule_enable: int
 
 
-def judge_lane(bins, recipe, entries=None, half_saddle_rule=False):
-    """Judge one pack of R x 64 bin sums under a recipe."""
+def judge_lane(bins, recipe, entries=None, half_saddle_rule=False, valley=True):
+    """Judge one pack of R x 64 bin sums under a recipe. Without `valley` the
+    valley case is left out, which only the band-edge check uses."""
     entries = MERGE_ENTRIES if entries is None else entries
     bins = [[int(v) for v in row] for row in bins]
     rows = len(bins)
@@ -373,29 +369,47 @@ def judge_lane(bins, recipe, entries=None, half_saddle_rule=False):
             if entry is not None:
                 entry.open = False
 
+        falling = [[False] * COLUMNS for _ in range(rows)]
         for r in range(label_bottom, label_top - 1, -1):
             for c in range(COLUMNS - 1, -1, -1):
                 if not foreground[r][c]:
                     continue
                 distance = distances[r][c]
                 compartment = compartments[r][c]
-                candidates = []
-                if c < COLUMNS - 1 and labels[r][c + 1] != NO_LABEL:
-                    candidates.append((labels[r][c + 1], distances[r][c + 1]))
-                if r < label_bottom and labels[r + 1][c] != NO_LABEL:
-                    candidates.append((labels[r + 1][c], distances[r + 1][c]))
 
+                # Falling along the row, from D alone
+                if c < COLUMNS - 1 and foreground[r][c + 1]:
+                    right_distance = distances[r][c + 1]
+                    falling[r][c] = (distance < right_distance
+                                     or (distance == right_distance and falling[r][c + 1]))
+
+                right = None
+                below = None
+                if c < COLUMNS - 1 and labels[r][c + 1] != NO_LABEL:
+                    right = (labels[r][c + 1], distances[r][c + 1])
+                if r < label_bottom and labels[r + 1][c] != NO_LABEL:
+                    below = (labels[r + 1][c], distances[r + 1][c])
+
+                # Label choice: larger D, the one below on a tie
                 other = None
-                if not candidates:
+                valley_cut = False
+                if right is None and below is None:
                     label = table.new_region(distance, compartment)
-                elif len(candidates) == 1 or candidates[0][0] == candidates[1][0]:
-                    label = candidates[0][0]
-                else:
-                    right, below = candidates
-                    if right[1] > below[1]:
-                        label, other = right[0], below
+                elif below is None:
+                    valley_cut = (valley and distance > right[1] and falling[r][c + 1])
+                    if valley_cut:
+                        label = table.new_region(distance, compartment)
+                        other = right
                     else:
-                        label, other = below[0], right
+                        label = right[0]
+                elif right is None or right[0] == below[0]:
+                    label = below[0]
+                elif right[1] > below[1]:
+                    label = right[0]
+                    other = below
+                else:
+                    label = below[0]
+                    other = right
 
                 if label is None:
                     continue
@@ -421,6 +435,7 @@ def judge_lane(bins, recipe, entries=None, half_saddle_rule=False):
             "labeled": (label_top, label_bottom),
             "periodic": periodic,
             "distances": distances,
+            "falling": falling,
             "table": before,
             "items": items,
             "counts": list(counts),
@@ -481,16 +496,18 @@ class StreamLine:
     reset: bool = False
     image_rows: list = field(default_factory=lambda: [0] * 4)
     phases: list = field(default_factory=lambda: [0] * 4)
+    hold_ready: bool = False
 
     def word(self):
         value = self.beats | self.user << 11 | self.idle << 19 | int(self.reset) << 27
         for k in range(LANES):
             value |= (self.image_rows[k] | self.phases[k] << 10) << (28 + 24 * k)
-        return value
+        return value | int(self.hold_ready) << 124
 
     @classmethod
     def from_word(cls, value):
         line = cls(value & 0x7FF, (value >> 11) & 0xFF, (value >> 19) & 0xFF, bool((value >> 27) & 1))
+        line.hold_ready = bool((value >> 124) & 1)
         for k in range(LANES):
             lane = value >> (28 + 24 * k)
             line.image_rows[k] = lane & 0x3FF
@@ -508,8 +525,9 @@ class RingOp:
     block: bool = False
 
     def word(self):
-        return (self.line | self.kind << 20 | int(self.block) << 24 | self.address << 25
-                | self.data << 32 | self.mask << 64)
+        return ((self.line & 0xFFFFF) | (self.kind & 0xF) << 20 | int(self.block) << 24
+                | (self.address & 0x7F) << 25 | (self.data & 0xFFFFFFFF) << 32
+                | (self.mask & 0xFFFFFFFF) << 64)
 
     @classmethod
     def from_word(cls, value):
@@ -601,8 +619,21 @@ def split_lines(lines):
     return seen
 
 
-def run_stream(lines, images, ops, entries=None, stall=None):
-    """All packs of a stream, in pack order per lane."""
+def stall_windows(lines):
+    """Runs of lines with res_tready held at 0, as (first line, last line)."""
+    windows = []
+    for index, line in enumerate(lines):
+        if not line.hold_ready:
+            continue
+        if windows and windows[-1][1] == index - 1:
+            windows[-1] = (windows[-1][0], index)
+        else:
+            windows.append((index, index))
+    return windows
+
+
+def run_stream(lines, images, ops, entries=None):
+    """All packs of a stream, in pack order per lane, and the lost records per lane."""
     entries = MERGE_ENTRIES if entries is None else entries
     cache = BinCache(images)
     reset_lines = [i for i, line in enumerate(lines) if line.reset]
@@ -681,8 +712,9 @@ def run_stream(lines, images, ops, entries=None, stall=None):
             pack.record = pack_record(k, pack.sequence, pack.result, recipe)
 
     lost = [0] * LANES
-    if stall is not None:
-        lost = apply_stall(packs, stall)
+    for window in stall_windows(lines):
+        for k, n in enumerate(apply_stall(packs, window)):
+            lost[k] += n
     return packs, lost
 
 
@@ -690,8 +722,10 @@ def apply_stall(packs, stall):
     """Drop the records that a res_tready stall overwrites, and count them."""
     first, last = stall
     window = [[p for p in packs[k] if first <= p.end <= last] for k in range(LANES)]
-    earliest = min((p.end, p.lane) for k in range(LANES) for p in window[k])
     lost = [0] * LANES
+    if not any(window):
+        return lost
+    earliest = min((p.end, p.lane) for k in range(LANES) for p in window[k])
     for k in range(LANES):
         keep = {id(window[k][-1])} if window[k] else set()
         if window[k] and (window[k][0].end, k) == earliest:
@@ -715,7 +749,7 @@ def expected_words(packs):
 def check_case(folder, entries=None):
     folder = Path(folder)
     lines, images, ops = read_case(folder)
-    packs, _ = run_stream(lines, images, ops, entries, STALLS.get(folder.name))
+    packs, _ = run_stream(lines, images, ops, entries)
     computed = expected_words(packs)
     stored = read_hex(folder / "expected.hex")
     stored = stored[:1 + 4 * stored[0]]
