@@ -58,6 +58,7 @@ module xip_lane
   logic        stage3_valid;
   logic [17:0] stage3_sum;
   logic [2:0]  stage3_compartment;
+  logic        stage4_valid;
   logic [7:0]  sequence_number;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -65,10 +66,12 @@ module xip_lane
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
       stage3_valid <= 1'b0;
+      stage4_valid <= 1'b0;
     end else begin
       stage1_valid <= bin_valid && (engaged || first_bin) && !abort;
       stage2_valid <= stage1_valid && !abort;
       stage3_valid <= stage2_valid && !abort;
+      stage4_valid <= stage3_valid && !abort;
     end
   end
 
@@ -108,7 +111,7 @@ module xip_lane
   logic merge_enable;
   logic sum_enable;
 
-  assign sum_enable = start || stage3_valid;
+  assign sum_enable = start || stage3_valid || stage4_valid;
 
   xip_clock_gate u_forward_gate (
     .clk         (clk),
