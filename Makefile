@@ -91,5 +91,25 @@ signoff: signoff-run $(OWN_CHECKS)
 signoff-run: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(SRAM_LEFS)
 	signoff run $(SIGNOFF_CONFIG)
 
+# Each lane's active rule-enable flop must be in the last netlist and drive
+# logic, since the ECO builds on those four flops. The negative test drops one
+# from a copy and expects the check to fail.
+.PHONY: check-rule-flops check-rule-flops-negative check-band-edges
+
+check-rule-flops: $(EQUIV_NETLIST)
+	python3 scripts/check_rule_flops.py $(EQUIV_NETLIST)
+
+check-rule-flops-negative: $(EQUIV_NETLIST)
+	mkdir -p $(BUILD)/negative
+	grep -v 'g_lane\[2\]\.active\[' $(EQUIV_NETLIST) > $(BUILD)/negative/rule_flops.v
+	! python3 scripts/check_rule_flops.py $(BUILD)/negative/rule_flops.v
+
+# The counts of the model's directed shapes must not depend on where a pass
+# edge falls. Two shapes still do (signoff/pending), so this stays out of CI.
+check-band-edges:
+	python3 model/check_band_edges.py
+
+OWN_CHECKS += check-rule-flops check-band-edges
+
 # Landing checks
-ci: bench $(CI_FLOW_TARGETS) equivalence early
+ci: bench $(CI_FLOW_TARGETS) equivalence check-rule-flops check-rule-flops-negative early

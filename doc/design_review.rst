@@ -12,8 +12,10 @@ scheme, the resolve order, the handling of short packs, the ring node and the
 register map.
 
 The fix column gives the design as it now stands. A name such as
-``+test=touching`` is a run of the top-level testbench. None of the runs or
-checks named here has been made yet.
+``+test=touching`` is a run of the top-level testbench. Every bench run named
+here passes against the RTL, and the layout checks named were run on the
+first placement (runs/ has the records). The model's band-edge check is the
+one check here that still fails.
 
 .. list-table::
    :header-rows: 1
@@ -81,8 +83,9 @@ checks named here has been made yet.
      - The opposite row order of the first fix was replaced by the 32-slot
        layout. A pass covers 30 slots, the only row that can arrive during it
        goes into the free slot, and the row above stays in the slot after it.
-     - ``+test=long`` (packs of 241, 257, 258, 369, 513 and 770 lines against
-       the model)
+     - ``+test=framing`` (packs of 257, 258, 370, 513 and 770 lines against
+       the model; with passes at row 16g + 13, a 370-line pack is the one
+       whose one-line last row lands while a pass runs)
    * - DR-6
      - A reset of one side mid-crossing changed the payload that the other
        side sampled. A ring reset 25 ns after a write request cleared address
@@ -219,8 +222,16 @@ checks named here has been made yet.
      - serious
      - Passes of 30 rows overlap, with 14 look-ahead rows. A periodic pass
        labels only its top 16 rows, which lie at least 15 rows above its
-       boundary, so every distance below 45 is exact.
-     - ``+test=long`` (items centred on every pass edge), ``+test=random1``
+       boundary, so every distance below 45 is exact. The same case showed
+       that labels also ran along a pass's bottom labeled row through any
+       neck it crossed (two side-by-side items with peaks 33 and saddle 18
+       counted as one at margin 10 when the edge cut the neck), so the
+       labeling now cuts a region at each low point along a row. Two shapes
+       whose neck the sweep climbs up a column still depend on the pass edge
+       (Robinia-XIP plan, section Known limits), which stays open.
+     - ``+test=long`` (items centred on every pass edge), ``+test=touching``,
+       ``+test=random1``, the model's band-edge check (fails on the two open
+       shapes, listed in the pending list)
    * - DR-22
      - A closed region touching an open one was resolved before the open
        one's peak was known. Item A (peak 9) closed inside a band and touched

@@ -613,8 +613,17 @@ column's x position change. The spine never narrows below the binning SRAM
 with its halos and 40 um on each side (570 um), because lane 3's control
 wires pass beside it.
 
+The first placement (run place-2 in runs/, 87,311 synthesized cells at
+N = 48) measured the cell area instead. Repair at placement added 9.8% of
+cell area, so the floorplan script now sizes the spine with a 1.10 allowance
+for it. That run gave a spine of 1,293.98 um, a core of 2,660.18 x 1,947.52 um
+and a die of 2,680.42 x 1,969.28 um (aspect 1.36), at 48.0% of the
+2,375,321 um2 left after macros, halos and keep-outs. The channels are
+59.56 um and 100.96 um rather than 60 and 100, so that every lane SRAM's top
+edge sits 0.8 um above a multiple of 6.9 um.
+
 The binning SRAM leaves about 80 um between itself and each column at the
-estimated width. Lane 3's logic cannot sit level with its own SRAMs, because
+estimated width, and over 400 um at the measured one. Lane 3's logic cannot sit level with its own SRAMs, because
 the binning SRAM fills that part of the spine, so it sits above the binning
 SRAM. Its control wires to band 3 and label 3 run down these two strips, and
 the global-route overflow map of the first placement run checks them together
@@ -660,8 +669,17 @@ Power grid
 Supplies are ``vccd1`` and ``vssd1``. Standard cells take them on met1 rails,
 which the grid joins to met4 straps 1.6 um wide at a 54.28 um pitch over the
 spine and the channels. Each SRAM has its own ring on met3 and met4 inside
-its outline, and met3 straps at a 40 um pitch cross the ring's met4 sides and
-join it to the met4 straps beside it.
+its outline. The kit's abstract wraps the whole outline in met3 and met4
+obstructions, broken only by the signal pins, and the ring starts 1.36 um
+inside it, so the ring cannot be reached from met3 or met4 in the abstract as
+shipped (the first placement found each supply net in nine parts, one per
+SRAM). The flow therefore reads a run-time copy of the SRAM LEF that widens
+the ring's two met3 sides along the data edge out to the outline and trims
+the obstruction beside them. The SRAM GDS holds nothing but the ring in those
+corners. A met3 strap runs from each of these ring sides into the spine and
+crosses two core met4 straps of its net, with vias at the crossings, which
+makes 20 joins for nine SRAMs and two nets. DRC and LVS of the merged GDS
+must still confirm that the opened corners are clear.
 Nothing is drawn on met5, which belongs to the chip grid.
 
 The chip's met5 straps cross the block and meet our met4 straps, and the
@@ -732,7 +750,11 @@ Size estimate
 -------------
 
 This estimate at N = 64 was made before design work. The first synthesis
-replaces it, and its figures will be added here.
+replaced it (record size-trial in runs/): 87,311 cells at N = 48, 104,752 at
+64 and 147,948 at 96, with the merge table at 13,257, 17,543 and 28,734 cells
+a lane. We set N = 48, the size nearest 36,000, and correct the planned size
+to about 87,000 cells, keeping the function. At 48 the merge update kept
++1.183 ns at the slow corner after placement (run place-2).
 
 .. list-table::
    :header-rows: 1
@@ -765,3 +787,40 @@ table in the estimate.
 update keeps 1.0 ns of setup slack at the slow corner after placement, as the
 size whose cell count comes nearest 36,000. If the design is still above
 36,000 cells at 48, the planned size is corrected and the function is kept.
+
+Known limits
+------------
+
+The labeling rule cuts a region where the sweep climbs out of a low point
+along a row, which makes the counts of items that touch side by side
+independent of where a pass edge falls. A neck that the sweep climbs up a
+column from the lower item is not cut when a second candidate lies beside
+it, so for two shapes the count still depends on the pass edge. The model's
+band-edge check (``make check-band-edges``) moves each directed shape over
+16 offsets, one pass period, and expects the true count at every offset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Shape
+     - True count
+     - Offsets (of 16) that count wrong
+   * - stacked pair joined by a wide neck (peaks 31 and 24, saddle 18, margin 4)
+     - 2
+     - 0, 1 and 10 to 15, where it counts 1
+   * - the same pair upside down
+     - 2
+     - 0 to 6 and 15, where it counts 1
+   * - two items joined by a two-bin stub (peaks 14, saddle 3, margin 10)
+     - 2
+     - 2 to 15, where it counts 1
+
+The other shapes (side-by-side pairs, narrow-neck stacked pairs, single round
+and flat items, the pair of review finding DR-2) count right at all 16
+offsets. We tried a falling flag carried up the columns as well, which fixed
+only part of the offsets, made the DR-1 pack overflow its 48 contact entries
+and doubled the rule's cost, so it was not adopted. A rule that also cuts when
+a second candidate has another label gave the true count everywhere in the
+model, but it needs two contacts in one cycle and fills the tables faster.
+The check stays in ``make signoff`` as a listed miss.
