@@ -248,12 +248,12 @@ proc buffered_nets {net} {
       if {![$iterm isInputSignal]} {
         continue
       }
-      if {[regexp {__(buf|clkbuf|dlygate|dlymetal)} $master]} {
-        set output [$inst findITerm X]
-        set next_parity $parity
-      } elseif {[regexp {__(inv|clkinv)_} $master]} {
+      if {[regexp {__(inv|clkinv|bufinv)_} $master]} {
         set output [$inst findITerm Y]
         set next_parity [expr {1 - $parity}]
+      } elseif {[regexp {__(buf|clkbuf|clkdlybuf4s|dlygate|dlymetal)} $master]} {
+        set output [$inst findITerm X]
+        set next_parity $parity
       } else {
         continue
       }
