@@ -80,13 +80,11 @@ EQUIV_NETLIST = $(BUILD)/pnr/3_place.v
 
 include flow/flow.mk
 include tools/tools.mk
+include checks.mk
 
 # Early sign-off on the placed layout
 early: $(PLACED_DEF) $(SRAM_LEFS)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
-
-# Whole sign-off, with the project's own checks listed in OWN_CHECKS
-signoff: signoff-run $(OWN_CHECKS)
 
 signoff-run: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(SRAM_LEFS)
 	signoff run $(SIGNOFF_CONFIG)
@@ -111,5 +109,10 @@ check-band-edges:
 
 OWN_CHECKS += check-rule-flops check-band-edges
 
+# Whole sign-off, with the project's own checks listed in OWN_CHECKS. The
+# rule comes last because make expands prerequisites as it reads them.
+signoff: signoff-run $(OWN_CHECKS)
+
 # Landing checks
-ci: bench $(CI_FLOW_TARGETS) equivalence check-rule-flops check-rule-flops-negative early
+ci: bench $(CI_FLOW_TARGETS) equivalence check-rule-flops check-rule-flops-negative \
+    check-scan check-scan-negative check-xstate check-xstate-negative early
