@@ -87,6 +87,7 @@ early: $(PLACED_DEF) $(SRAM_LEFS)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 signoff-run: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(SRAM_LEFS)
+	python3 scripts/power_sources.py $(FINAL_DEF) --check $(SIGNOFF_CONFIG)
 	signoff run $(SIGNOFF_CONFIG)
 
 # Each lane's active rule-enable flop must be in the last netlist and drive

@@ -1,1 +1,256 @@
-# Clock tree stage, not written yet
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] reports.tcl]
+
+set_placement_padding -masters $tie_master -left 1 -right 1
+
+# A repeater is any cell with one input A and one output, so the inverter
+# pairs that repair uses are followed too.
+proc repeater_output {inst} {
+  set inputs {}
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      lappend outputs $iterm
+    } else {
+      lappend inputs [[$iterm getMTerm] getName]
+    }
+  }
+  if {$inputs eq "A" && [llength $outputs] == 1} {
+    return [[lindex $outputs 0] getNet]
+  }
+  return ""
+}
+
+# Register leaves of a clock, found by walking its tree through buffers,
+# inverters and delay cells only, so that no SRAM lands behind a clock gate
+proc register_leaves {port} {
+  set leaves {}
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      set driver ""
+      set flops 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+          continue
+        }
+        set inst [$iterm getInst]
+        set output [repeater_output $inst]
+        if {$output ne ""} {
+          lappend next $output
+        } elseif {[$inst findITerm SCE] ne "NULL" && ![string match *sdlclkp* [[$inst getMaster] getName]]} {
+          incr flops
+        }
+      }
+      if {$driver ne "" && $flops > 0} {
+        lappend leaves [list $net [$driver getInst]]
+      }
+    }
+    set nets [lsearch -all -inline -not $next NULL]
+  }
+  return $leaves
+}
+
+# SRAM clock pins off the tree
+# The tree builder would put the nine SRAMs on a macro tree of their own,
+# clocked well ahead of the registers. They are taken off clk_core here and
+# hung on the register tree once it stands.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk0]
+    lappend srams [list $inst [$pin getNet]]
+    $pin disconnect
+  }
+}
+
+# Input buffers
+# Some inputs reach logic straight from the pin (pix_tdata into the intake
+# mux, rst_core_n into its gates), and sign-off wants a buffer at every port.
+buffer_ports -inputs
+detailed_placement
+
+# Clock trees
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 -buf_list $clock_buffers \
+  -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) -apply_ndr root_only
+
+# SRAM clock pins onto the register tree
+# Each SRAM takes the nearest register leaf. Where that leaf's driver stands
+# farther off than SRAM_CLOCK_REACH, the SRAM gets a copy of the driver at
+# its pin, fed from the same parent net, so that it sees the leaves' arrival
+# without their long wire. Direct wires of 45 to 55 um gave these pins 0.30 ns
+# of slew at the slow corner, against 0.20 ns at the registers.
+set leaves [register_leaves clk_core]
+puts "cts: [llength $leaves] register leaf nets on clk_core"
+foreach entry $srams {
+  lassign $entry inst root_net
+  set pin [$inst findITerm clk0]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf net driver
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  lassign $best net driver
+  set distance_um [expr {$best_distance / double($dbu)}]
+  if {$distance_um <= $::env(SRAM_CLOCK_REACH)} {
+    $pin connect $net
+    puts [format "cts: %s/clk0 on %s, driver %.1f um away" [$inst getName] [$net getName] $distance_um]
+    continue
+  }
+  set name "[string map {. _} [$inst getName]]_clock"
+  set copy [odb::dbInst_create $block [$driver getMaster] ${name}_buffer]
+  set copy_net [odb::dbNet_create $block ${name}_net]
+  $copy_net setSigType CLOCK
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal]} {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    } elseif {[$iterm isOutputSignal]} {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect $copy_net
+    }
+  }
+  $pin connect $copy_net
+  lassign [$driver getLocation] driver_x driver_y
+  set step [expr {20.0 * $dbu / $best_distance}]
+  $copy setLocation [expr {round($pin_x + ($driver_x - $pin_x) * $step)}] [expr {round($pin_y + ($driver_y - $pin_y) * $step)}]
+  $copy setPlacementStatus PLACED
+  puts [format "cts: %s/clk0 on its own copy of %s, %.1f um from the leaf driver" [$inst getName] [$driver getName] $distance_um]
+}
+connect_supplies
+detailed_placement
+
+# Constraints against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(DESIGN_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# clk_ring as late as clk_core
+# In scan shift both clocks come from the tester and the crossings are timed
+# as synchronous paths. The ring tree is about a fifth as deep as the core
+# tree, so its root gets a chain of delay buffers up to the core's mean
+# arrival, or the ring-to-core crossings miss hold in shift by up to 1.6 ns.
+# Delay cells go in while the shortfall exceeds each one's threshold, so the
+# coarse cells come first and the small buffers trim the rest.
+set ring_port [[$block findBTerm clk_ring] getNet]
+set ring_delays 0
+set target [mean_clock_arrival clk_core slow]
+foreach {master threshold} $::env(RING_DELAY_CELLS) {
+  while {$target - [mean_clock_arrival clk_ring slow] > $threshold && $ring_delays < 40} {
+    set_dont_touch [insert_buffer -net [$ring_port getName] -buffer_cell $master \
+      -buffer_name clk_ring_delay -net_name clk_ring_delayed]
+    incr ring_delays
+    estimate_parasitics -placement
+  }
+}
+puts [format "cts: %d delay cells on clk_ring, mean arrival %.3f ns against clk_core %.3f ns" \
+  $ring_delays [mean_clock_arrival clk_ring slow] $target]
+puts [format "cts: at the fast corner clk_ring %.3f ns, clk_core %.3f ns" \
+  [mean_clock_arrival clk_ring fast] [mean_clock_arrival clk_core fast]]
+
+# Core reset into the ring node
+# The ring node's copy of rst_core_n feeds clk_ring flops straight from the
+# port buffer. With the ring tree as late as the core tree, the removal check
+# in shift, which counts from the core's mean arrival, misses by about 0.4 ns
+# at the slow corner, so that branch gets a delay cell of its own.
+set ring_leaves [lmap leaf [register_leaves clk_ring] {lindex $leaf 0}]
+set reset_pins {}
+set nets [list [[$block findBTerm rst_core_n] getNet]]
+while {[llength $nets]} {
+  set next {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set output [repeater_output $inst]
+      if {$output ne ""} {
+        lappend next $output
+      } elseif {[[$iterm getMTerm] getName] in {RESET_B SET_B}
+                && [[$inst findITerm CLK] getNet] in $ring_leaves} {
+        lappend reset_pins [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  set nets [lsearch -all -inline -not $next NULL]
+}
+# Repair would size the delay cell back into a buffer, since in the
+# functional mode this path has no hold check, so it is kept from repair.
+if {[llength $reset_pins]} {
+  set reset_delay [insert_buffer -load_pins [get_pins $reset_pins] -buffer_cell $::env(RESET_DELAY_MASTER) \
+    -buffer_name ring_core_reset_delay -net_name ring_core_reset_delayed]
+  set_dont_touch $reset_delay
+}
+puts "cts: delay cell ahead of [llength $reset_pins] ring reset pins: $reset_pins"
+detailed_placement
+estimate_parasitics -placement
+
+# Design rules behind the tree
+repair_design
+estimate_parasitics -placement
+
+# Timing repair
+# Setup at the slow corner, hold at both with a margin. Registers stay
+# uncopied so that every flop keeps its place on its chain.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -copy_registers off
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -copy_registers off
+detailed_placement
+connect_supplies
+check_placement -verbose
+
+write_db $results_dir/4_cts.odb
+write_def $results_dir/4_cts.def
+write_verilog $results_dir/4_cts.v
+
+# Reports
+estimate_parasitics -placement
+clock_report $results_dir/4_cts_clock.rpt
+set report [open $results_dir/4_cts_clock.rpt a]
+
+# Buffer trees on the test pins
+foreach port {scan_en test_mode} {
+  set repeaters 0
+  set widest 0
+  set loads 0
+  set depth 0
+  set nets [list [[$block findBTerm $port] getNet]]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      set fanout 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        incr fanout
+        set output [repeater_output [$iterm getInst]]
+        if {$output ne ""} {
+          incr repeaters
+          lappend next $output
+        } else {
+          incr loads
+        }
+      }
+      set widest [expr {max($widest, $fanout)}]
+    }
+    set nets [lsearch -all -inline -not $next NULL]
+    incr depth
+  }
+  puts $report "== $port: $repeaters repeaters in $depth levels, $loads loads, widest fanout $widest"
+}
+close $report
+
+timing_report $results_dir/4_cts_timing.rpt
+report_design_area

@@ -1,4 +1,4 @@
-# Layout stages through placement
+# Layout stages
 
 ifndef FLOW_MK_INCLUDED
 FLOW_MK_INCLUDED := 1
@@ -40,6 +40,48 @@ export ROUTING_ADJUSTMENTS := met1 0.45 met2 0.35 met3 0.1 met4 0.1
 # are repaired with the functional ones.
 export SDC_TEST_PINS := free
 
+# Clock tree: skew bound, with the tree's own reserve for routing, and the
+# slew aimed at on register clock pins at the slow corner
+export CTS_MAX_SKEW := 0.15
+export CTS_MAX_SLEW := 0.20
+
+# Longest wire from a register leaf's driver to an SRAM clock pin, um
+export SRAM_CLOCK_REACH := 25
+
+# Delay cells for the clk_ring root, each with the shortfall against the
+# clk_core mean arrival (ns, slow corner) above which another one goes in
+export RING_DELAY_CELLS := sky130_fd_sc_hd__clkdlybuf4s50_2 0.8 sky130_fd_sc_hd__clkbuf_2 0.12
+
+# Delay cell ahead of the ring node's core reset synchronizer
+export RESET_DELAY_MASTER := sky130_fd_sc_hd__dlygate4sd3_1
+
+# Capacity taken off each layer for the route after the clock tree. The
+# tree and its repair crowd the horizontal layers at the binning SRAM's
+# north-west corner, where lane 3's wires to band 3 turn. That corner
+# overflowed at the placement values above and, by one or two tracks, at
+# 0.15 or 0.2 on met1 and met2, and routed globally clean at 0.1.
+export ROUTE_ADJUSTMENTS := met1 0.1 met2 0.1 met3 0.0 met4 0.0
+export ROUTE_CONGESTION_ITERATIONS := 200
+
+# Routing: antenna diodes and their margin below the rule, the setup miss at
+# the global-route estimate that still lets detailed routing start, and its
+# time limit in seconds. Detailed routing runs on more threads than the rest.
+export DIODE_MASTER := sky130_fd_sc_hd__diode_2
+export ANTENNA_MARGIN := 30
+export ROUTE_SETUP_ALLOWANCE := 0.1
+export ROUTE_LIMIT_MARGIN := 15
+export ROUTE_TIME_LIMIT ?= 4500
+ROUTE_THREADS ?= 8
+
+# Fill, widest first; decap cells take the gaps before plain fill
+export FILL_MASTERS := sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
+  sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+
+# GDS of the cells and SRAMs, merged into the routed DEF
+LAYOUT_TECH := $(PLATFORM_DIR)/sky130hd.lyt
+CELL_GDS := $(PDK_REF)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(SRAM_MASTERS:%=$(PDK_REF)/sky130_sram_macros/gds/%.gds)
+LAYOUT_EXE ?= klayout
+
 # Utilization target over the area left after macros, halos and keep-outs,
 # and the tolerance that the floorplan check allows
 export UTILIZATION_TARGET := 48
@@ -47,12 +89,16 @@ export UTILIZATION_TOLERANCE := 2
 
 CI_FLOW_TARGETS := place check-floorplan check-floorplan-negative
 
-.PHONY: floorplan pdn place global-route check-floorplan check-floorplan-negative
+.PHONY: floorplan pdn place global-route cts route finish gds power-sources check-floorplan check-floorplan-negative
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 pdn: $(PNR_DIR)/2_pdn.odb
 place: $(PNR_DIR)/3_place.odb $(PNR_DIR)/place.png
 global-route: $(PNR_DIR)/3_groute.odb $(PNR_DIR)/congestion.png
+cts: $(PNR_DIR)/4_cts.odb
+route: $(PNR_DIR)/5_2_route.odb
+finish: $(PNR_DIR)/final.odb $(PNR_DIR)/final.png
+gds: $(PNR_DIR)/final.gds
 
 $(PNR_DIR)/1_floorplan.odb: $(PNR_NETLIST) $(PNR_SDC) $(PNR_SCRIPTS) flow/floorplan.tcl $(MACRO_LEFS) $(SRAM_TIMING_LIBS)
 	mkdir -p $(PNR_DIR)
@@ -79,11 +125,47 @@ $(PNR_DIR)/congestion.png: $(PNR_DIR)/3_groute.odb scripts/congestion_picture.py
 	python3 scripts/congestion_picture.py $(PNR_DIR)/3_groute.def $(PNR_DIR)/3_groute_congestion.rpt \
 	  $(PNR_DIR)/3_groute_mouths.rpt $@
 
+# Clock tree, repair behind it and detailed placement
+$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/3_place.odb $(PNR_SCRIPTS) flow/reports.tcl flow/cts.tcl
+	DESIGN_INPUT=$< $(call run_router,flow/cts.tcl,$(PNR_DIR)/4_cts.log) \
+	  || { tail -n 30 $(PNR_DIR)/4_cts.log; exit 1; }
+
+$(PNR_DIR)/4_cts.def $(PNR_DIR)/4_cts.v: $(PNR_DIR)/4_cts.odb ;
+
+# Global route, antenna repair and detailed route on met1 to met4
+$(PNR_DIR)/5_2_route.odb: private PNR_THREADS = $(ROUTE_THREADS)
+$(PNR_DIR)/5_2_route.odb: $(PNR_DIR)/4_cts.odb $(PNR_SCRIPTS) flow/reports.tcl flow/route.tcl
+	PNR_THREADS=$(ROUTE_THREADS) DESIGN_INPUT=$< $(call run_router,flow/route.tcl,$(PNR_DIR)/5_route.log) \
+	  || { tail -n 30 $(PNR_DIR)/5_route.log; exit 1; }
+
+# Fill, final checks, and the final database, DEF and netlist
+$(PNR_DIR)/final.odb: $(PNR_DIR)/5_2_route.odb $(PNR_SCRIPTS) flow/reports.tcl flow/finish.tcl
+	DESIGN_INPUT=$< $(call run_router,flow/finish.tcl,$(PNR_DIR)/6_finish.log) \
+	  || { tail -n 30 $(PNR_DIR)/6_finish.log; exit 1; }
+
+$(PNR_DIR)/final.def $(PNR_DIR)/final.v: $(PNR_DIR)/final.odb ;
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def scripts/def_to_gds.py $(MACRO_LEFS)
+	QT_QPA_PLATFORM=offscreen $(LAYOUT_EXE) -zz -r scripts/def_to_gds.py \
+	  -rd def=$(PNR_DIR)/final.def -rd out=$@ -rd top=robinia_xip -rd tech=$(LAYOUT_TECH) \
+	  -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" -rd gds="$(CELL_GDS)" > $(PNR_DIR)/gds.log 2>&1 \
+	  || { tail -n 30 $(PNR_DIR)/gds.log; exit 1; }
+
+$(PNR_DIR)/final.png: $(PNR_DIR)/final.odb flow/final_picture.tcl
+	DESIGN_DEF=$(PNR_DIR)/final.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(PICTURE_EXE) -no_init -exit flow/final_picture.tcl > $(PNR_DIR)/final_picture.log 2>&1 \
+	  || { tail -n 30 $(PNR_DIR)/final_picture.log; exit 1; }
+
 # The router draws no pictures, so OpenROAD renders the placed DEF.
 $(PNR_DIR)/place.png: $(PNR_DIR)/3_place.odb flow/picture.tcl
 	DESIGN_DEF=$(PNR_DIR)/3_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(PICTURE_EXE) -no_init -exit flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
 	  || { tail -n 30 $(PNR_DIR)/picture.log; exit 1; }
+
+# IR-drop feed points in the sign-off configuration, at the crossings of our
+# met4 straps with the chip's met5 straps (200 um pitch)
+power-sources: $(PNR_DIR)/final.def
+	python3 scripts/power_sources.py $< --update $(SIGNOFF_CONFIG)
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(PNR_DIR)/3_place.odb

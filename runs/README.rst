@@ -63,3 +63,39 @@ SRAM is an estimate. A dash means that the stage did not produce the figure.
      - 39 edges, 41 tracks; 0 at the channel mouths
      - 
      - 48.0% of 2,375,321 um2, die 2680.42 x 1969.28 um
+   * - `route-1 <first-route.rst>`_, N = 48
+     - 976a04e+
+     - sign-off groups slack, electrical, clocks
+     - +0.921
+     - 0
+     - +0.093 (func), -1.621 (shift)
+     - 0 edges at 0.1, 0.1, 0, 0
+     - 0 router violations
+     - 48.2% placed, die 2758.62 x 1969.28 um
+   * - `route-2 <first-route.rst>`_, N = 48
+     - 976a04e+
+     - sign-off groups slack, electrical, clocks
+     - +0.940
+     - 0
+     - +0.077 (func), -0.436 (shift removal)
+     - 0 edges
+     - 0 router violations
+     - as route-1
+   * - `route-3 <first-route.rst>`_, N = 48
+     - 976a04e+
+     - sign-off groups slack, electrical, clocks
+     - +1.016
+     - 0
+     - +0.076 (func), -0.419 (shift removal)
+     - 0 edges
+     - 0 router violations
+     - as route-1
+   * - `route-4 <first-route.rst>`_, N = 48
+     - 976a04e+
+     - GDS; sign-off groups slack, electrical, clocks pass
+     - +0.817
+     - 0
+     - +0.082 (func), +0.045 (shift)
+     - 0 edges
+     - 0 router violations
+     - 48.2% placed, 310,135 instances with fill
