@@ -64,7 +64,7 @@ SRAM is an estimate. A dash means that the stage did not produce the figure.
      - 
      - 48.0% of 2,375,321 um2, die 2680.42 x 1969.28 um
    * - `route-1 <first-route.rst>`_, N = 48
-     - 976a04e+
+     - 6d8eb27
      - sign-off groups slack, electrical, clocks
      - +0.921
      - 0
@@ -73,7 +73,7 @@ SRAM is an estimate. A dash means that the stage did not produce the figure.
      - 0 router violations
      - 48.2% placed, die 2758.62 x 1969.28 um
    * - `route-2 <first-route.rst>`_, N = 48
-     - 976a04e+
+     - 6d8eb27
      - sign-off groups slack, electrical, clocks
      - +0.940
      - 0
@@ -82,7 +82,7 @@ SRAM is an estimate. A dash means that the stage did not produce the figure.
      - 0 router violations
      - as route-1
    * - `route-3 <first-route.rst>`_, N = 48
-     - 976a04e+
+     - 6d8eb27
      - sign-off groups slack, electrical, clocks
      - +1.016
      - 0
@@ -91,7 +91,7 @@ SRAM is an estimate. A dash means that the stage did not produce the figure.
      - 0 router violations
      - as route-1
    * - `route-4 <first-route.rst>`_, N = 48
-     - 976a04e+
+     - 6d8eb27
      - GDS; sign-off groups slack, electrical, clocks pass
      - +0.817
      - 0
