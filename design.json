@@ -44,7 +44,8 @@
       "+test=ring",
       "+test=resets",
       "+test=random1",
-      "+test=random2"
+      "+test=random2",
+      "+test=lanes"
     ]
   },
   "spec": "doc/interface.rst",

@@ -885,7 +885,7 @@ def resets():
     case.flag(109, 1 << 7)
     case.pack(2, 92, 64, sweets(8), note="judged with the cleared recipe")
     case.pack(0, 101, 64, sweets(8), note="after the reset")
-    case.pack(1, 105, 64, sweets(8), note="after the reset")
+    case.pack(1, 92, 64, Tray(rng, 8, top=5, height=2).image(), note="cleared recipe, no tray in rows 0 to 3")
     case.pack(3, 112, 64, sweets(8), note="after the reset")
 
     recipe = recipe_for(tray.corner, interiors, margin=6, rule_enable=1)
@@ -897,6 +897,115 @@ def resets():
     case.recipe(100, recipe, everything=True)
     case.read(101, model.ACTIVE_RULE)
     case.read(180, model.LOST)
+    return case
+
+
+# Run: lanes
+
+def crowded_tray(rng, rows, corner_column):
+    """A tray whose corner is off column 0, with small items left of it on the
+    belt, many items inside and a few touching pairs."""
+    tray = Tray(rng, rows, top=1, left=corner_column, height=rows - 2, width=COLUMNS - corner_column - 1)
+    for row in range(4, rows - 2, 3):
+        for column in range(1, corner_column - 2, 3):
+            tray.solid(mask_rect(rows, row, column, 2, 2))
+    spots = [(r, c) for r in range(5, rows - 2, 3) for c in range(corner_column + 1, COLUMNS - 4, 6)]
+    order = rng.permutation(len(spots))
+    for n in order[:int(len(spots) * 0.8)]:
+        row, column = spots[n]
+        row += float(rng.uniform(-0.6, 0.6))
+        column += float(rng.uniform(-1.0, 1.0))
+        radius = float(rng.uniform(1.3, 2.6))
+        tray.dome(row, column, radius, radius * rng.uniform(0.8, 1.3), int(rng.integers(1900, 3600)))
+        if rng.uniform() < 0.35:
+            tray.dome(row + float(rng.uniform(-1.5, 1.5)), column + radius * 1.6, radius * 0.8, radius,
+                      int(rng.integers(1900, 3600)))
+    return tray
+
+
+def chain_grid(rng, rows, blob_rows, width):
+    """The blob grid cut to a width, with a quarter of its blobs shrunk to a
+    cross and a few necks two bins wide. Peaks and saddles then differ, so at
+    a margin of 2 only some pairs merge."""
+    mask = blob_grid(rows, blob_rows)
+    mask[:, width:] = False
+    for j in range(blob_rows):
+        top = 1 + 4 * j
+        for left in range(1, COLUMNS - 3, 4):
+            if rng.uniform() < 0.25:
+                mask[top + 2, left:left + 3] = False
+                mask[top:top + 3, left + 2] = False
+                mask[top + 2, left + 1] = True
+                mask[top + 1, left + 2] = True
+            elif left + 7 <= COLUMNS - 1 and rng.uniform() < 0.1:
+                mask[top + 1:top + 3, left + 3] = True
+    mask[:, width:] = False
+    return mask
+
+
+def lane_tables(result):
+    regions = max(sum(r is not None for r in p["table"]["regions"]) for p in result.passes)
+    contacts = max(sum(c is not None for c in p["table"]["contacts"]) for p in result.passes)
+    return regions, contacts
+
+
+def lanes():
+    case = Case("lanes", 1010)
+    rng = case.rng
+
+    # Compartments off the corner with widths past the lane edge. Bins left of
+    # a compartment must stay out of it, since the bounds do not wrap.
+    rectangles = [(1, 1, 5, 20), (1, 24, 5, 240), (7, 10, 250, 250), (6, 0, 1, 255)]
+
+    # Crowded trays in every lane at once, corners on columns 5 to 8
+    crowded = []
+    for lane in range(LANES):
+        rows = 12
+        tray = crowded_tray(rng, rows, 5 + lane)
+        crowded.append(case.pack(lane, 3 + lane, 8 * rows - lane, tray.image(), note="crowded tray"))
+
+    # Grids of joined blobs, drawn until the contact table holds 43 to 48 pairs
+    # without overflow and only some of the pairs merge
+    base = recipe_for((0, 0), rectangles, margin=2)
+    grids = []
+    for lane in range(LANES):
+        start = crowded[lane].start + crowded[lane].length + 1
+        blob_rows = 3
+        rows = 4 * blob_rows + 2
+        for attempt in range(200):
+            tray = Tray(rng, rows, top=1, left=5 + lane, height=rows - 2, width=COLUMNS - 6 - lane)
+            tray.solid(chain_grid(rng, rows, blob_rows, int(rng.choice([40, 44, 48]))))
+            image = tray.image()
+            plan = PackPlan(lane, start, 8 * rows, image[:rows])
+            plan.image_rows = case.add_rows(plan.image)
+            plan.phases = [int(q) for q in rng.integers(0, 8, size=plan.length)]
+            result = case.judge(plan, base)
+            regions, contacts = lane_tables(result)
+            if (not result.overflow and 43 <= contacts <= model.MERGE_ENTRIES and regions >= 20
+                    and 2 < sum(result.counts) < 12):
+                break
+            case.images = case.images[:plan.image_rows[0][0]]
+            case.cache = None
+        else:
+            raise AssertionError(("lanes", "no contact grid fits", lane))
+        plan.note = "contact grid"
+        case.packs.append(plan)
+        grids.append(plan)
+
+    # A short line in the middle of each lane's beats, on the last line of a
+    # row, cuts every open pack while that lane's bins are going out.
+    line = max(p.start + p.length for p in grids) + 6
+    for lane, beats in enumerate((132, 388, 602, 858)):
+        for k in range(LANES):
+            case.pack(k, line + k % 2, 20, sweets_tray(rng, 3)[0].image(), end_flag=False, note="cut by a short line")
+        case.beats[line + 8] = beats
+        line += 10
+    case.pack(2, line, 24, sweets_tray(rng, 3)[0].image(), note="after the short lines")
+    case.total = line + 24 + TAIL_LINES + 3
+
+    # Masses in the middle of their range, with limits close around them
+    recipe = tune(base, case.judge(crowded[0], base), slack=0.02, targets=(21000, 16000, 14000, 20000))
+    case.recipe(2, recipe)
     return case
 
 
@@ -983,6 +1092,7 @@ def main():
     arguments = parser.parse_args()
     builders = {"workload": workload, "framing": framing, "long": long_packs,
                 "touching": touching, "overflow": overflow, "ring": ring, "resets": resets,
+                "lanes": lanes,
                 "random1": lambda: random_run("random1", 2008),
                 "random2": lambda: random_run("random2", 2002)}
     total = 0

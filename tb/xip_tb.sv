@@ -128,6 +128,17 @@ module xip_tb;
     return random_state;
   endfunction
 
+  // Beat gaps
+  logic [31:0] gap_state = 32'h1;
+  bit      gaps_enabled = 0;
+
+  function automatic int next_gap();
+    gap_state ^= gap_state << 13;
+    gap_state ^= gap_state >> 17;
+    gap_state ^= gap_state << 5;
+    return (gap_state[4:0] == 5'd0) ? 1 + int'(gap_state[9:8] == 2'd0) : 0;
+  endfunction
+
   function automatic logic [31:0] name_hash(string text);
     logic [31:0] hash = 32'h811C9DC5;
     for (int i = 0; i < text.len(); i++) begin
@@ -334,6 +345,14 @@ module xip_tb;
       int x;
       bit taken;
       longint taken_cycle;
+      if (gaps_enabled && b > 0) begin
+        int gap;
+        gap = next_gap();
+        if (gap > 0) begin
+          pix_tvalid = 1'b0;
+          repeat (gap) core_edge();
+        end
+      end
       lane = (b % 1024) / 256;
       x = 2 * (b % 256);
       pix_tdata = {pixel_value(row[lane], phase[lane], x + 1), pixel_value(row[lane], phase[lane], x)};
@@ -1053,6 +1072,49 @@ module xip_tb;
     ring_release();
   endtask
 
+  // Test mode bypasses both reset synchronizers, so each reset releases in the first cycle of its clock
+  task automatic test_mode_resets();
+    logic [55:0] packet;
+    bit got;
+    longint core_start;
+    longint ring_start;
+    ring_acquire();
+    @(posedge clk_core);
+    test_mode <= #(DRIVE_DELAY) 1'b1;
+
+    @(posedge clk_core);
+    core_start = cycle;
+    ring_start = ring_cycle;
+    core_reset_begin();
+    do @(posedge clk_core);
+    while (cycle < core_start + 16 || ring_cycle < ring_start + 4);
+    rst_core_n <= #(DRIVE_DELAY) 1'b1;
+    @(posedge clk_core);
+    #(DRIVE_DELAY);
+    if (pix_tready !== 1'b1) fail("test mode: pix_tready is not 1 in the first cycle after rst_core_n rises");
+    core_resets_after_start++;
+
+    // A passing request while rst_ring_n is low must be dropped
+    @(posedge clk_ring);
+    ring_reset_assert();
+    send_bytes(request_packet(7'd1, 0, ADDRESS_TRAY_THRESHOLD, 32'h0), 7, 1, 0, 1);
+    repeat (4) @(posedge clk_ring);
+    rst_ring_n <= #(DRIVE_DELAY) 1'b1;
+    ring_accept_edge = ring_edges + 1;
+    send_bytes(request_packet(7'd0, 0, ADDRESS_TRAY_THRESHOLD, 32'h0), 7, 1, 0, 1);
+    wait_packet(packet, got);
+    if (!got || !response_ok(packet, 0, ADDRESS_TRAY_THRESHOLD) || !packet[41] || packet[31:0] !== 32'h0)
+      fail($sformatf("test mode: read in the first ring cycle after rst_ring_n rises, response %014h", packet));
+    repeat (20) @(posedge clk_ring);
+    check_idle_ring();
+
+    @(posedge clk_core);
+    test_mode <= #(DRIVE_DELAY) 1'b0;
+    both_resets_pulse();
+    core_resets_after_start++;
+    ring_release();
+  endtask
+
   // End of run
   task automatic wait_records(longint limit);
     longint start;
@@ -1131,6 +1193,8 @@ module xip_tb;
     end
     for (int line = 0; line < line_count; line++) if (stream_words[line + 1][124]) hold_used = 1;
     stalls_enabled = (test_name != "workload" && !hold_used);
+    gaps_enabled = (test_name == "lanes" || test_name == "random1" || test_name == "random2");
+    gap_state = name_hash({test_name, "gaps"}) | 32'h1;
     if (test_name == "resets") choose_ring_reset_line();
     for (int i = 0; i < operation_count; i++) begin
       int line;
@@ -1199,6 +1263,7 @@ module xip_tb;
       crossing_resets();
       both_resets();
       wait_records(20000);
+      test_mode_resets();
     end
 
     if (driven_beats != seen_beats) fail($sformatf("stream driver counted %0d beats, the port saw %0d", driven_beats, seen_beats));
