@@ -104,18 +104,35 @@ module xip_merge_table #(
 
   // Reads are plain indexed selects, so that synthesis builds mux trees on
   // the index bits. An index past the last entry only comes from label 255,
-  // which is never a candidate.
+  // which is never a candidate. The tables are read through copies padded
+  // with zeros to every index value, because a select past the end of a
+  // packed array is unknown and that unknown reached registers when
+  // MERGE_ENTRIES is not a power of two, which left equivalence undecided.
+  localparam int SLOTS = 1 << INDEX_WIDTH;
+
+  logic [SLOTS-1:0]                  valid_slots;
+  logic [SLOTS-1:0]                  open_slots;
+  logic [SLOTS-1:0][7:0]             peak_slots;
+  logic [SLOTS-1:0][2:0]             compartment_slots;
+  logic [SLOTS-1:0][INDEX_WIDTH-1:0] root_slots;
+
+  assign valid_slots = $bits(valid_slots)'(region_valid);
+  assign open_slots = $bits(open_slots)'(region_open);
+  assign peak_slots = $bits(peak_slots)'(region_peak);
+  assign compartment_slots = $bits(compartment_slots)'(region_compartment);
+  assign root_slots = $bits(root_slots)'(region_root);
+
   assign select_a = ENTRIES'(1) << index_a;
   assign select_b = ENTRIES'(1) << index_b;
-  assign root_a = (state == RESOLVE_IDLE) ? carried_root : region_root[index_a];
-  assign root_b = region_root[index_b];
-  assign peak_a = region_peak[index_a];
-  assign peak_b = region_peak[index_b];
-  assign compartment_a = region_compartment[index_a];
-  assign compartment_b = region_compartment[index_b];
-  assign open_a = region_open[index_a];
-  assign open_b = region_open[index_b];
-  assign valid_a = region_valid[index_a];
+  assign root_a = (state == RESOLVE_IDLE) ? carried_root : root_slots[index_a];
+  assign root_b = root_slots[index_b];
+  assign peak_a = peak_slots[index_a];
+  assign peak_b = peak_slots[index_b];
+  assign compartment_a = compartment_slots[index_a];
+  assign compartment_b = compartment_slots[index_b];
+  assign open_a = open_slots[index_a];
+  assign open_b = open_slots[index_b];
+  assign valid_a = valid_slots[index_a];
 
   // Lowest free entries
   logic [ENTRIES-1:0] region_free;
