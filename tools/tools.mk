@@ -28,32 +28,42 @@ run_router = $(PNR_EXE) -exit -no_init -threads $(PNR_THREADS) $(1) > $(2) 2>&1
 SIM_EXE := poppy
 run_sim = $(SIM_EXE) sim -f $(1) --top $(2) --seed $(3)
 
-# Equivalence of the last netlist against the RTL. The checker refuses paths
-# through a link and inputs in its working folder, so it runs in the real
-# build folder with its inputs one level down.
+# Equivalence of the last netlist against the RTL, in two proofs. The
+# synthesized netlist is proved against the RTL with the synthesis hints, and
+# the flow's last netlist against the synthesized one register by register,
+# with scan held off. A single proof of the laid-out netlist against the RTL
+# found no register relation within 30 minutes, while the two steps take under
+# a minute together. The checker refuses paths through a link and inputs in
+# its working folder, so each job runs in a real build folder with its inputs
+# one level down.
 EQUIV_DIR = $(realpath $(BUILD))/eqcheck
 EQUIV_WALL_S := 1800
+EQUIV_LIBS = [$(subst $(space),$(comma)$(space),$(strip $(SLOW_CELL_LIB) $(SRAM_LIBS)))]
 
 eqcheck: equivalence
 
 .SECONDEXPANSION:
 
-equivalence: $$(EQUIV_NETLIST) $(SYNTH_SOURCES) tools/drop_port.py
-	rm -rf $(EQUIV_DIR)
-	mkdir -p $(EQUIV_DIR)/in
+.PHONY: equivalence equivalence-rtl equivalence-layout
+
+equivalence: equivalence-rtl equivalence-layout
+
+equivalence-rtl: $(SYNTH_NETLIST) $(SYNTH_SOURCES) tools/drop_port.py
+	rm -rf $(EQUIV_DIR)/rtl
+	mkdir -p $(EQUIV_DIR)/rtl/in
 	$(SYNTH_EXE) ref --top $(TOP) $(addprefix --lib ,$(SLOW_CELL_LIB) $(SRAM_LIBS)) \
-	  --remove-port scan_out --findings $(EQUIV_DIR)/in/findings.txt \
-	  -o $(EQUIV_DIR)/in/ref.v $(SYNTH_SOURCES) > $(EQUIV_DIR)/ref.log 2>&1 \
-	  || { tail -n 40 $(EQUIV_DIR)/ref.log; exit 1; }
-	python3 tools/drop_port.py scan_out $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	  --remove-port scan_out --findings $(EQUIV_DIR)/rtl/in/findings.txt \
+	  -o $(EQUIV_DIR)/rtl/in/ref.v $(SYNTH_SOURCES) > $(EQUIV_DIR)/rtl/ref.log 2>&1 \
+	  || { tail -n 40 $(EQUIV_DIR)/rtl/ref.log; exit 1; }
+	python3 tools/drop_port.py scan_out $(SYNTH_NETLIST) $(EQUIV_DIR)/rtl/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/rtl/in/stages
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
 	  "  - ['in/net.v', 'in/ref.v.boxes']" \
 	  "verilog_design1_top: '$(TOP)'" \
 	  "verilog_design2_top: '$(TOP)'" \
-	  "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(SLOW_CELL_LIB) $(SRAM_LIBS)))]" \
+	  "liberty_files: $(EQUIV_LIBS)" \
 	  "mode: replace" \
 	  "golden_x: free" \
 	  "coarse_cells: true" \
@@ -64,5 +74,28 @@ equivalence: $$(EQUIV_NETLIST) $(SYNTH_SOURCES) tools/drop_port.py
 	  "threads: 4" \
 	  "budget_wall_s: $(EQUIV_WALL_S)" \
 	  "report_json: report.json" \
-	  "log_file: eqcheck.log" > $(EQUIV_DIR)/job.yaml
-	cd $(EQUIV_DIR) && eqcheck --config job.yaml
+	  "log_file: eqcheck.log" > $(EQUIV_DIR)/rtl/job.yaml
+	cd $(EQUIV_DIR)/rtl && eqcheck --config job.yaml
+
+equivalence-layout: $$(EQUIV_NETLIST) $(SYNTH_NETLIST) tools/drop_port.py equivalence-rtl
+	rm -rf $(EQUIV_DIR)/layout
+	mkdir -p $(EQUIV_DIR)/layout/in
+	python3 tools/drop_port.py scan_out $(SYNTH_NETLIST) $(EQUIV_DIR)/layout/in/golden.v
+	python3 tools/drop_port.py scan_out $(EQUIV_NETLIST) $(EQUIV_DIR)/layout/in/net.v
+	cp $(EQUIV_DIR)/rtl/in/ref.v.boxes $(EQUIV_DIR)/layout/in/boxes.v
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/golden.v', 'in/boxes.v']" \
+	  "  - ['in/net.v', 'in/boxes.v']" \
+	  "verilog_design1_top: '$(TOP)'" \
+	  "verilog_design2_top: '$(TOP)'" \
+	  "liberty_files: $(EQUIV_LIBS)" \
+	  "registers: paired" \
+	  "clock: [clk_core, clk_ring]" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0}" \
+	  "threads: 4" \
+	  "budget_wall_s: $(EQUIV_WALL_S)" \
+	  "report_json: report.json" \
+	  "log_file: eqcheck.log" > $(EQUIV_DIR)/layout/job.yaml
+	cd $(EQUIV_DIR)/layout && eqcheck --config job.yaml
