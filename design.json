@@ -45,7 +45,8 @@
       "+test=resets",
       "+test=random1",
       "+test=random2",
-      "+test=lanes"
+      "+test=lanes",
+      "+test=tables"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1009,6 +1009,150 @@ def lanes():
     return case
 
 
+# Run: tables
+
+HOOK = ("..#####",
+        ".####.#",
+        "###...#",
+        "#######")
+
+
+def hook_mask(rows, top, left):
+    """Two regions that meet twice, first with the later region on the right
+    of the contact bin and then with the earlier one."""
+    mask = np.zeros((rows, COLUMNS), bool)
+    for row, text in enumerate(HOOK):
+        for column, mark in enumerate(text):
+            mask[top + row, left + column] = mark == "#"
+    return mask
+
+
+def contact_lookups(result):
+    """The contact table's lookups in the last pass of a pack, in sweep order,
+    as (kind, entry, right label, other label). A new pair is stored as (right,
+    below), or as (new region, right) in the valley case, and a pair met again
+    is found from the same side or from the other side."""
+    top, bottom = result.passes[-1]["labeled"]
+    labels = result.labels
+    stored = []
+    lookups = []
+    for r in range(bottom, top - 1, -1):
+        for c in range(COLUMNS - 1, -1, -1):
+            label = labels[r][c]
+            right = labels[r][c + 1] if c < COLUMNS - 1 else model.NO_LABEL
+            below = labels[r + 1][c] if r < bottom else model.NO_LABEL
+            if label == model.NO_LABEL or right == model.NO_LABEL:
+                continue
+            if below == model.NO_LABEL:
+                if label != right:
+                    stored.append((label, right))
+                    lookups.append(("new", len(stored) - 1, right, label))
+                continue
+            if right == below:
+                continue
+            if (right, below) in stored:
+                lookups.append(("same", stored.index((right, below)), right, below))
+            elif (below, right) in stored:
+                lookups.append(("other", stored.index((below, right)), right, below))
+            else:
+                stored.append((right, below))
+                lookups.append(("new", len(stored) - 1, right, below))
+    return lookups
+
+
+def first_pass_items(rows, corner_column):
+    """The first pass of a table pack, in the order in which the sweep creates
+    their regions: an open bar on column 0, 15 pairs of bins on rows 13 and
+    14, an item on band 3 just right of the corner, a bin that touches the bar
+    and joins its group, an item on band 2, four items that start on band 2
+    and peak on band 1, items on bands 1 and 0, and 23 bins on row 3."""
+    mask = np.zeros((rows, COLUMNS), bool)
+    mask |= mask_rect(rows, 2, 0, 14, 1)
+    for n in range(15):
+        mask |= mask_rect(rows, 13, corner_column + 9 + 2 * n, 2, 1)
+    mask |= mask_rect(rows, 11, corner_column + 4, 3, 3)
+    mask |= mask_rect(rows, 13, 1, 1, 1)
+    mask |= mask_rect(rows, 8, corner_column, 3, 3)
+    for offset in (40, 30, 20, 12):
+        mask |= mask_rect(rows, 6, corner_column + offset, 3, 3)
+    mask |= mask_rect(rows, 5, corner_column + 4, 3, 3)
+    mask |= mask_rect(rows, 2, corner_column, 3, 3)
+    for n in range(23):
+        mask |= mask_rect(rows, 3, corner_column + 10 + 2 * n, 1, 1)
+    return mask
+
+
+def tables():
+    case = Case("tables", 1011)
+    rng = case.rng
+
+    # Compartment bands of three rows that start 8 columns right of the corner
+    # and reach past the lane edge
+    rectangles = [(1, 8, 3, 255), (4, 8, 3, 255), (7, 8, 3, 255), (10, 8, 250, 255)]
+    base = recipe_for((0, 0), rectangles, margin=2)
+
+    # One pack per lane of 39 rows, so a periodic pass labels rows 0 to 15 and
+    # the final pass rows 16 to 38. The first pass fills the region table and
+    # carries the bar's group, two regions and a contact. The final pass holds
+    # seven hooks on rows 35 to 38, a grid of four blob rows above them, drawn
+    # until the contact table is exactly full, and single bins on row 16 that
+    # fill the region table too.
+    rows = 39
+    packs = []
+    for lane in range(LANES):
+        corner = 5 + lane
+        for attempt in range(1000):
+            mask = first_pass_items(rows, corner)
+            grid = np.zeros((rows, COLUMNS), bool)
+            grid[18:35] = chain_grid(rng, 17, 4, int(rng.integers(24, 41)))
+            grid = np.roll(grid, corner, axis=1)
+            grid[:, :corner + 1] = False
+            mask |= grid
+            for k in range(7):
+                mask |= hook_mask(rows, 35, 57 - 8 * k)
+            labels = model.judge_lane(np.where(mask, 200000, 0), base).labels
+            spare = model.MERGE_ENTRIES - 2 - len({l for row in labels[16:] for l in row} - {model.NO_LABEL})
+            if not 0 <= spare <= 26:
+                continue
+            for n in range(spare):
+                mask |= mask_rect(rows, 16, corner + 2 + 2 * n, 1, 1)
+            tray = Tray(rng, rows, top=1, left=corner, height=rows - 2, width=COLUMNS - 1 - corner)
+            tray.solid(mask)
+            plan = PackPlan(lane, 3 + lane, 8 * rows, tray.image())
+            plan.image_rows = case.add_rows(plan.image)
+            plan.phases = [int(q) for q in rng.integers(0, 8, size=plan.length)]
+            result = case.judge(plan, base)
+
+            # Entry numbers of the final pass start at 1, after the carried contact
+            lookups = [(kind, entry + 1, right, other) for kind, entry, right, other in contact_lookups(result)]
+            stored = sum(kind == "new" for kind, _, _, _ in lookups)
+            again = {entry for kind, entry, _, _ in lookups if kind != "new"}
+            other = {entry for kind, entry, _, _ in lookups if kind == "other"}
+            other_even = {entry for kind, entry, right, _ in lookups if kind == "other" and right % 2 == 0}
+            regions = [sum(r is not None for r in p["table"]["regions"]) for p in result.passes]
+            if (not result.overflow and stored == model.MERGE_ENTRIES - 1 and {10, 29, 42} <= again
+                    and 7 in other and 4 in other_even and regions == [model.MERGE_ENTRIES, model.MERGE_ENTRIES]):
+                break
+            case.images = case.images[:plan.image_rows[0][0]]
+            case.cache = None
+        else:
+            raise AssertionError(("tables", "no full tables", lane))
+
+        # Region 19 peaks on band 1, and only the bar's group is carried
+        first = result.passes[0]["table"]["regions"]
+        assert first[19] == (6, 1, False), ("tables", lane, first[19])
+        assert [i for i, r in enumerate(first) if r[2]] == [0], ("tables", lane)
+        assert sum(c is not None for c in result.passes[0]["table"]["contacts"]) == 1
+        plan.note = "full tables"
+        case.packs.append(plan)
+        packs.append(plan)
+
+    case.total = max(p.start + p.length for p in packs) + TAIL_LINES + 3
+    recipe = tune(base, case.judge(packs[0], base), slack=0.05)
+    case.recipe(2, recipe)
+    return case
+
+
 # Runs: random
 
 def random_product(rng):
@@ -1092,7 +1236,7 @@ def main():
     arguments = parser.parse_args()
     builders = {"workload": workload, "framing": framing, "long": long_packs,
                 "touching": touching, "overflow": overflow, "ring": ring, "resets": resets,
-                "lanes": lanes,
+                "lanes": lanes, "tables": tables,
                 "random1": lambda: random_run("random1", 2008),
                 "random2": lambda: random_run("random2", 2002)}
     total = 0
