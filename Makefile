@@ -19,7 +19,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_PACKAGE := $(SYNTH_DIR)/rtl/xip_pkg.sv
 SYNTH_SOURCES := $(SYNTH_PACKAGE) $(filter-out rtl/xip_pkg.sv,$(RTL_FILES))
 
-.PHONY: all cases model bench synth equivalence early signoff signoff-run ci FORCE
+.PHONY: all cases model bench bench-full synth equivalence early signoff signoff-run ci FORCE
 
 all: synth
 
@@ -27,9 +27,12 @@ all: synth
 cases model:
 	python3 model/make_cases.py
 
-# Testbench on the RTL
+# Testbench on the RTL, and with coverage and mutants for the landing checks
 bench: $(SRAM_LEFS)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+bench-full: $(SRAM_LEFS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench-full
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
@@ -115,5 +118,5 @@ OWN_CHECKS += check-rule-flops check-band-edges
 signoff: signoff-run $(OWN_CHECKS)
 
 # Landing checks
-ci: bench $(CI_FLOW_TARGETS) equivalence check-rule-flops check-rule-flops-negative \
+ci: bench-full $(CI_FLOW_TARGETS) equivalence check-rule-flops check-rule-flops-negative \
     check-scan check-scan-negative check-xstate check-xstate-negative early
