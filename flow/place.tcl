@@ -218,7 +218,7 @@ connect_supplies
 
 # Placement with the chains and spares
 global_placement -incremental -density 0.6 -pad_left 1 -pad_right 1
-set_placement_padding -masters $tie_master -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
 
 # Timing repair

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] reports.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(DESIGN_SDC)
 set_propagated_clock [all_clocks]
-set_placement_padding -masters $tie_master -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 
 # Layer adjustments
 foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {

@@ -44,6 +44,11 @@ source $::env(SET_RC_TCL)
 set site_name unithd
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tie_master sky130_fd_sc_hd__conb_1
+
+# The tie cell and the smallest AND gate break the npc.2 spacing rule beside
+# some cells (o21ai_0 and o21ai_1 among them; the first routed GDS had four
+# such markers at and2_0 cells), so both keep a site free on each side.
+set padded_masters [list $tie_master sky130_fd_sc_hd__and2_0]
 set track_table {
   li1  0.23 0.46 0.17 0.34
   met1 0.17 0.34 0.17 0.34
