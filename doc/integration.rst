@@ -57,9 +57,12 @@ met5, which is left to the chip grid.
 The supplies are ``vccd1`` and ``vssd1``. Inside the block they run on met1
 rails and on vertical met4 straps over the spine and the channels, 1.6 um wide
 at a 54.28 um pitch. The chip's horizontal met5 straps are expected at a 200 um
-pitch across the whole block and must be joined by vias to our met4 straps
-wherever they cross them. The block's static IR-drop analysis feeds both rails
-at those crossings, so its figure holds only for that pitch and those vias.
+pitch across the whole block, the first one 100 um above the block's south
+edge (y = 100 + 200k um in block coordinates), and must be joined by vias to
+our met4 straps wherever they cross them. The block's static IR-drop analysis
+feeds both rails at those crossings (271 points a rail, generated from the
+routed DEF by ``scripts/power_sources.py``), so its figure holds only for
+that pitch, that offset and those vias.
 
 The block is held to 3% drop on each rail, counted from those crossings. In a
 hierarchy the limit is shared between the levels, because their drops add, so

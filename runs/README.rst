@@ -99,3 +99,12 @@ SRAM is an estimate. A dash means that the stage did not produce the figure.
      - 0 edges
      - 0 router violations
      - 48.2% placed, 310,135 instances with fill
+   * - `signoff-1 <signoff-1.rst>`_, N = 48
+     - ba2bef8 (RTL 976a04e)
+     - whole sign-off, both modes, every corner
+     - +0.817 (func ss)
+     - 0
+     - +0.045 (shift ff), +0.082 (func ff)
+     - 
+     - 4 (npc.2), 0 router markers
+     - 1,203,742 um2 of cells, die 2758.62 x 1969.28 um, IR 1.78%
