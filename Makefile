@@ -113,8 +113,24 @@ check-band-edges:
 
 OWN_CHECKS += check-rule-flops check-band-edges
 
+# SRAM clock pins against the register mean in the routed layout's clock
+# report, which the sign-off's own clock figures leave out
+.PHONY: check-clock-tree check-clock-tree-negative
+
+check-clock-tree: $(BUILD)/pnr/final.odb
+	python3 scripts/check_clock_report.py $(BUILD)/pnr/final_clock.rpt
+
+check-clock-tree-negative: $(BUILD)/pnr/final.odb
+	mkdir -p $(BUILD)/negative
+	sed 's/^\(  u_lane0.u_band_sram.u_macro\/clk0 *[-0-9.]*  *\)([-+0-9.]*)/\1(+0.900)/' $(BUILD)/pnr/final_clock.rpt > $(BUILD)/negative/clock.rpt
+	! python3 scripts/check_clock_report.py $(BUILD)/negative/clock.rpt
+
+OWN_CHECKS += check-clock-tree check-clock-tree-negative
+
 # Whole sign-off, with the project's own checks listed in OWN_CHECKS. The
 # rule comes last because make expands prerequisites as it reads them.
+signoff: SCAN_NETLIST = $(BUILD)/pnr/final.v
+signoff: XSTATE_NETLIST = $(BUILD)/pnr/final.v
 signoff: signoff-run $(OWN_CHECKS)
 
 # Landing checks

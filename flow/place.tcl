@@ -112,16 +112,25 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 lappend chains $ring_order
 
-# A chain must not end on a synchronizer's first stage, so such a flop
-# trades places with the one before it.
+# A chain must not end on a synchronizer's first stage, and it ends on a
+# flop with an asynchronous reset or set, so that scan_out is known from reset
+# on in functional mode (the four-state check found it unknown when chains
+# ended on data flops without reset). The nearest such flop before the end
+# trades places with the last one.
 proc is_first_stage {inst} {
   return [regexp $::sync_first_pattern [$inst getName]]
+}
+proc good_chain_end {inst} {
+  if {[is_first_stage $inst]} {
+    return 0
+  }
+  return [expr {[$inst findITerm RESET_B] ne "NULL" || [$inst findITerm SET_B] ne "NULL"}]
 }
 set scan_enable [[$block findBTerm scan_en] getNet]
 for {set chain 0} {$chain < 9} {incr chain} {
   set flops [lindex $chains $chain]
   set position [expr {[llength $flops] - 1}]
-  while {$position > 0 && [is_first_stage [lindex $flops $position]]} {
+  while {$position > 0 && ![good_chain_end [lindex $flops $position]]} {
     incr position -1
   }
   if {$position != [llength $flops] - 1} {

@@ -107,8 +107,10 @@ module xstate_tb;
           end
         end
       end
+      // scan_out stays out of the trace: the laid-out netlist drives it from
+      // each chain's last flop, where the RTL ties it to 0
       if (trace != 0) begin
-        $fdisplay(trace, "core %0d %b %b %b %b %h", core_cycle, pix_tready, res_tvalid, res_tlast, scan_out,
+        $fdisplay(trace, "core %0d %b %b %b %h", core_cycle, pix_tready, res_tvalid, res_tlast,
                   res_tvalid === 1'b1 ? res_tdata : 32'h0);
       end
     end
