@@ -183,8 +183,11 @@ gives the protocol and the registers.
 Scan
 ----
 
-Every flop is on one of nine chains. The lengths come from the first stitched
-netlist and will be added here.
+Every flop is on one of nine chains, 20,208 flops in all. The lengths below
+are those of the routed netlist of run signoff-3, traced by the project's
+scan check, which shifts a pattern through all nine chains at once. Each
+chain ends on a flop with an asynchronous reset, so ``scan_out`` is known
+from reset on in functional mode.
 
 .. list-table::
    :header-rows: 1
@@ -197,11 +200,11 @@ netlist and will be added here.
    * - 0 to 7
      - clk_core
      - ``scan_in[0..7]``, ``scan_out[0..7]``
-     - to be added, balanced within 1%
+     - 2,496 (even chains) and 2,497 (odd chains)
    * - 8
      - clk_ring
      - ``scan_in[8]``, ``scan_out[8]``
-     - to be added
+     - 236
 
 Chains do not cross clocks and have no lockup latches. In shift both clocks
 run at 20 MHz with ``scan_en`` and ``test_mode`` at 1.

@@ -143,7 +143,18 @@ estimate_parasitics -placement
 # arrival, or the ring-to-core crossings miss hold in shift by up to 1.6 ns.
 # Delay cells go in while the shortfall exceeds each one's threshold, so the
 # coarse cells come first and the small buffers trim the rest.
+# Each delay cell moves beside the tree's root buffer as it goes in, so that
+# the long wire from the pin stays driven by the port's own driver. Left
+# where insert_buffer puts it, the last delay cell drove that wire at a
+# 1.07 ns slew.
 set ring_port [[$block findBTerm clk_ring] getNet]
+set ring_root ""
+foreach iterm [$ring_port getITerms] {
+  if {[$iterm isInputSignal]} {
+    set ring_root [$iterm getInst]
+  }
+}
+lassign [$ring_root getLocation] root_x root_y
 set ring_delays 0
 set target [mean_clock_arrival clk_core slow]
 foreach {master threshold} $::env(RING_DELAY_CELLS) {
@@ -151,6 +162,11 @@ foreach {master threshold} $::env(RING_DELAY_CELLS) {
     set_dont_touch [insert_buffer -net [$ring_port getName] -buffer_cell $master \
       -buffer_name clk_ring_delay -net_name clk_ring_delayed]
     incr ring_delays
+    foreach inst [$block getInsts] {
+      if {[string match clk_ring_delay* [$inst getName]]} {
+        $inst setLocation $root_x $root_y
+      }
+    }
     estimate_parasitics -placement
   }
 }
