@@ -703,6 +703,22 @@ mean arrival, so their branches are balanced with the rest of the tree and
 not shortened to reach them early. The clk_ring tree is small and feeds only
 the ring node at the spine's north end.
 
+As built (first whole sign-off, run signoff-1), the clk_core tree has about
+1,500 buffers for some 20,000 sinks, with an insertion of 3.52 ns at the slow
+corner, 1.97 ns at typical and 1.31 ns at fast, a skew of 0.214 ns and a
+port-register skew of 0.110 ns. The tree builder would otherwise put the SRAM
+clock pins on a tree of their own, so they are taken off before the tree is
+built and hung on the register tree after it, each on a copy of its leaf's
+driver when it lies more than 25 um from it. The project's clock check holds
+them within 500 ps of the register mean (worst -0.202 ns at the slow corner).
+
+In scan shift both clocks come from the tester and the crossings between them
+are timed as synchronous paths. The ring tree is only a fifth as deep as the
+core tree, so its root gets a chain of delay cells, placed beside the tree's
+root buffer, until its mean arrival matches clk_core's (3.89 against
+3.87 ns at the slow corner). Without it the ring-to-core crossings missed
+hold in shift by 1.6 ns.
+
 Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind ``xip_clock_gate``,
 one per enable group. The groups are each lane's forward pass, band pass,
 merge table, sums and active recipe, and the binning, verdict and register

@@ -108,3 +108,12 @@ SRAM is an estimate. A dash means that the stage did not produce the figure.
      - 
      - 4 (npc.2), 0 router markers
      - 1,203,742 um2 of cells, die 2758.62 x 1969.28 um, IR 1.78%
+   * - `signoff-2 <signoff-2.rst>`_, N = 48
+     - 5d175ca (RTL ba5cad8)
+     - whole sign-off, both modes, every corner; SIGNOFF OPEN (mutants)
+     - +0.264 (func ss)
+     - 0
+     - +0.078 (worst), +0.112 (func ff)
+     - 0 edges
+     - 0 (DRC), 0 router markers
+     - 1,210,412 um2 of cells, die 2758.16 x 1969.28 um, 47.9%, IR 1.78%
