@@ -101,3 +101,9 @@ max = 5000
 figure = "die_aspect_ratio"
 value = "max(die_width_um, die_height_um) / min(die_width_um, die_height_um)"
 max = 1.6
+
+# Outline fixed at RTL freeze: 48% utilization of the area left after
+# macros, halos and keep-outs gave a die of 2,758.16 x 1,969.28 um
+[[goal]]
+figure = "die_area_um2"
+max = 5440000
