@@ -107,11 +107,23 @@ check-rule-flops-negative: $(EQUIV_NETLIST)
 	! python3 scripts/check_rule_flops.py $(BUILD)/negative/rule_flops.v
 
 # The counts of the model's directed shapes must not depend on where a pass
-# edge falls. Two shapes still do (signoff/pending), so this stays out of CI.
+# edge falls. The negative test lets descending candidates pass their labels
+# up a rise and expects the check to fail. The random shapes are compared
+# with the split rule on the whole pack, and five of them still miss
+# (signoff/pending), so that check stays out of CI.
+.PHONY: check-band-edges-negative check-band-edges-random
+BAND_EDGE_JOBS ?= 4
+
 check-band-edges:
 	python3 model/check_band_edges.py
 
-OWN_CHECKS += check-rule-flops check-band-edges
+check-band-edges-negative:
+	! python3 model/check_band_edges.py --no-cut
+
+check-band-edges-random:
+	python3 model/check_band_edges.py --random 1000 --seed 1 --jobs $(BAND_EDGE_JOBS)
+
+OWN_CHECKS += check-rule-flops check-band-edges check-band-edges-negative check-band-edges-random
 
 # SRAM clock pins against the register mean in the routed layout's clock
 # report, which the sign-off's own clock figures leave out
@@ -135,4 +147,5 @@ signoff: signoff-run $(OWN_CHECKS)
 
 # Landing checks
 ci: bench-full $(CI_FLOW_TARGETS) equivalence check-rule-flops check-rule-flops-negative \
-    check-scan check-scan-negative check-xstate check-xstate-negative early
+    check-scan check-scan-negative check-xstate check-xstate-negative early \
+    check-band-edges check-band-edges-negative

@@ -9,13 +9,13 @@ recomputed its budgets and reported only faults that they could show with a
 failing case. The plan was then fixed, giving DR-1 to DR-20. A later reading
 of the fixed plan added six more cases, DR-21 to DR-26, which changed the pass
 scheme, the resolve order, the handling of short packs, the ring node and the
-register map.
+register map. The model's band-edge sweep added DR-27, which changed the
+labeling rule.
 
 The fix column gives the design as it now stands. A name such as
 ``+test=touching`` is a run of the top-level testbench. Every bench run named
 here passes against the RTL, and the layout checks named were run on the
-first placement (runs/ has the records). The model's band-edge check is the
-one check here that still fails.
+first placement (runs/ has the records).
 
 .. list-table::
    :header-rows: 1
@@ -49,8 +49,9 @@ one check here that still fails.
      - The first fix resolved each band on final peaks. It is now replaced by
        a resolve after each pass, over closed groups only, taking contacts in
        order of falling saddle (see DR-22).
-     - ``+test=touching`` (this case counts 2 at margin 4, also on the ECO
-       revision with the rule bit set)
+     - ``+test=touching`` (this case counts 2 at margin 4 on the base RTL,
+       with the rule bit clear). The run on the ECO revision with the rule
+       bit set is still to come.
    * - DR-3
      - The ECO's one new flop could not keep recipes to pack boundaries. A
        pending bit and four active bits are five flops, and a single global
@@ -225,13 +226,13 @@ one check here that still fails.
        boundary, so every distance below 45 is exact. The same case showed
        that labels also ran along a pass's bottom labeled row through any
        neck it crossed (two side-by-side items with peaks 33 and saddle 18
-       counted as one at margin 10 when the edge cut the neck), so the
-       labeling now cuts a region at each low point along a row. Two shapes
-       whose neck the sweep climbs up a column still depend on the pass edge
-       (Robinia-XIP plan, section Known limits), which stays open.
+       counted as one at margin 10 when the edge cut the neck). A cut along
+       rows alone still left a stacked pair with a wide neck and a pair
+       joined by a two-bin stub at one item for some edge rows, so a
+       descending candidate now passes no label up a rise, in rows and
+       columns alike (DR-27).
      - ``+test=long`` (items centred on every pass edge), ``+test=touching``,
-       ``+test=random1``, the model's band-edge check (fails on the two open
-       shapes, listed in the pending list)
+       ``+test=random1``, the model's band-edge check
    * - DR-22
      - A closed region touching an open one was resolved before the open
        one's peak was known. Item A (peak 9) closed inside a band and touched
@@ -289,3 +290,21 @@ one check here that still fails.
        present.
      - ``+test=ring`` (``ACTIVE_RULE`` and record bit 16), netlist check of
        the reserved flops
+   * - DR-27
+     - Counts still depended on where a pass edge fell. In the model's
+       band-edge check, two items stacked in one column with peaks 31 and
+       24, joined by a neck eleven bins wide with a saddle of 18, counted as
+       one at margin 4 at 8 of 16 offsets. The lower item's label climbed a
+       column of the neck beside a second candidate, where the cut along
+       rows does not apply, so one region held both peaks.
+     - serious
+     - Every labeled bin carries a descending flag, and a descending
+       candidate passes no label up a rise. A bin with no admitting
+       candidate starts a region in contact with each candidate, up to two
+       contacts in its cycle. Random shapes still miss at 15 of 16,000
+       offsets, where two rising chains leave one low bin (plan, Labeling
+       and pass edges), which stays open.
+     - the model's band-edge check (directed shapes), ``+test=touching``
+       (the stacked pairs of lane 0, the contact pair of lane 3),
+       ``+test=tables``, ``+test=lanes``; the random shapes stay in the
+       pending list

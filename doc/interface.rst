@@ -362,42 +362,37 @@ and 255 means no label.
 A foreground bin x at (r, c) looks at two earlier neighbors in the sweep:
 right, (r, c+1), and below, (r+1, c), where below counts only if row r+1 is
 labeled in the same pass. A neighbor is a candidate if it is foreground and
-has a label.
+has a label. Every labeled bin also carries a descending flag, which says
+that the sweep reached it going down from a higher bin of its region.
 
-* With no candidate, x starts a new region. Its entry gets peak D(x) and the
-  compartment of x as the peak compartment. If the region table is full, the
-  pack's overflow flag is set and x has no label.
-* With one candidate, or two with the same label, x takes that label, except
-  in the valley case below.
-* With two candidates of different labels, x takes the label of the one with
-  the larger D, or of the one below when they are equal. The other one is in
-  contact with x.
-* Valley case: when the right neighbor is the only candidate, D(x) > D(right)
-  and the row was falling at the right neighbor, x starts a new region as if
-  it had no candidate, and is in contact with the right neighbor.
+A candidate y admits x unless D(x) > D(y) and y is descending, so that a
+label never climbs out of a low point.
+
+* With no admitting candidate, x starts a new region. Its entry gets peak
+  D(x) and the compartment of x as the peak compartment, and x is not
+  descending. If the region table is full, the pack's overflow flag is set
+  and x has no label.
+* Otherwise x takes the label of the admitting candidate y with the larger
+  D, or of the one below when both admit with equal D. x is descending if
+  D(x) < D(y), or if D(x) = D(y) and y is descending.
+* x is in contact with every candidate whose label differs from its own.
+  A bin that starts a region next to two candidates of different labels
+  therefore makes two contacts, the one with the right candidate first.
 * When x joins a region and D(x) is above its peak, the peak becomes D(x) and
   the peak compartment becomes that of x.
 
-The row is falling at a bin y if y is foreground, its right neighbor is
-foreground, and either D(y) < D(right of y), or D(y) = D(right of y) and the
-row was falling at the right of y. It is not falling at c = 63. The valley case
-cuts a row at each low point between two rises wherever no labeled row lies
-below, as on a pass's bottom labeled row. Without it, that row would carry one
-label from item to item through every neck it crosses, so the count would
-depend on where the pass edge falls. For example, two items side by side with
-peaks 33 that touch through a one-bin neck whose highest saddle is 18 count as
-two at a margin of 10, wherever the pass edge cuts the neck.
-
-The rule looks along the row only. A neck that the sweep climbs up a column
-from the lower item, with a second candidate beside it, is not cut there, so
-for some shapes (a stacked pair joined by a neck several bins wide, or a
-two-bin stub between two items) the count can still depend on where a pass
-edge falls. The Robinia-XIP plan, section Known limits, lists the shapes and
-offsets that the model's band-edge check finds.
+With this rule every region climbs to its peak from wherever the sweep first
+met it, and each low point between two rises becomes a contact. An item is
+then cut into regions only where its own distances fall and rise again, and
+the resolve step joins those fragments at their high saddles, so the count
+does not depend on where the pass edges fall. For example, two items stacked
+in one column that touch through a neck several bins wide count as two at a
+margin of 4, whichever rows the passes start on.
 
 Bin x is also in contact with the bin above it, (r-1, c), when r is the top
 labeled row of the pass, u > 0 and the bin above, from the previous pass, has
-a label. Its distance is that bin's final distance.
+a label. Its distance is that bin's final distance, and this contact is
+recorded after the bin's other contacts.
 
 A contact between x and a neighbor y with a different label records the pair
 of their regions. The contact's saddle is min(D(x), D(y)), and each pair keeps

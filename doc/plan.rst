@@ -364,6 +364,15 @@ two roots wins a join, so the rewrite of the matching entries is only a late
 select on the match bits. The new-entry choice is a priority encoder on the
 valid bits, which come straight from flops.
 
+The descending flag of the right neighbor sits in a flop beside its label,
+and the flags of the row below in a 64-bit shift register that moves with
+every labeled bin, so the bin above reads its below neighbor's flag 64 bins
+later. A bin that starts a region next to two candidates of different labels
+writes two contact entries in its cycle. Both are new pairs, so they need no
+lookup, only a second priority encoder for the next free contact entry, and
+the new entry joins both groups through the same root compares, with the
+lowest of the three roots winning.
+
 The update must keep 1.0 ns of setup slack at the slow corner after placement,
 with scan flops, clock gates, 5% OCV and 0.40 ns of uncertainty, so the path
 may take at most 11.93 ns. The run record that sets ``MERGE_ENTRIES`` reports
@@ -804,39 +813,66 @@ update keeps 1.0 ns of setup slack at the slow corner after placement, as the
 size whose cell count comes nearest 36,000. If the design is still above
 36,000 cells at 48, the planned size is corrected and the function is kept.
 
-Known limits
-------------
+Labeling and pass edges
+-----------------------
 
-The labeling rule cuts a region where the sweep climbs out of a low point
-along a row, which makes the counts of items that touch side by side
-independent of where a pass edge falls. A neck that the sweep climbs up a
-column from the lower item is not cut when a second candidate lies beside
-it, so for two shapes the count still depends on the pass edge. The model's
-band-edge check (``make check-band-edges``) moves each directed shape over
-16 offsets, one pass period, and expects the true count at every offset.
+A count that depends on where a pass edge falls would reject good packs in
+the field, so the model's band-edge check (``make check-band-edges``) moves
+each directed shape over 16 offsets, one pass period, and expects the true
+count at every offset. It runs in ``make signoff``. With ``--random N`` it
+also draws N random shapes (up to four ellipses and two bars in rows 0 to 39)
+and compares the count at every offset with the split rule applied to the
+whole pack's distance map, flooded from the highest bins down with no passes
+or tables.
+
+The first labeling cut a region only at a low point along a row. Labels then
+climbed up a column out of a neck into the next item whenever a second
+candidate lay beside the bin, and the check counted a stacked pair with a
+wide neck and a pair joined by a two-bin stub as one item at 30 of 160
+offsets. The cause was that a region could hold two peaks with a low point
+between them, so its contacts no longer told the resolve step where the
+items met. With the descending flag (Robinia-XIP interface and function,
+section Labels and contacts) no label climbs out of a low point, each such
+point becomes a contact, and the directed shapes count right at every
+offset.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 45
+   :widths: 46 18 18 18
 
-   * - Shape
-     - True count
-     - Offsets (of 16) that count wrong
-   * - stacked pair joined by a wide neck (peaks 31 and 24, saddle 18, margin 4)
-     - 2
-     - 0, 1 and 10 to 15, where it counts 1
-   * - the same pair upside down
-     - 2
-     - 0 to 6 and 15, where it counts 1
-   * - two items joined by a two-bin stub (peaks 14, saddle 3, margin 10)
-     - 2
-     - 2 to 15, where it counts 1
+   * - Labeling rule
+     - Directed offsets wrong (of 160)
+     - Random shapes wrong (of 1,000, seeds 1 to 1,000)
+     - Workload band, regions and contacts at most
+   * - Cut along rows only (RTL freeze)
+     - 30
+     - 36 (469 offsets)
+     - 20, 14
+   * - Descending flag (this design)
+     - 0
+     - 5 (15 offsets)
+     - 22, 17
+   * - Descending flag, and one rising child per bin
+     - 0
+     - 0
+     - 42, 37
 
-The other shapes (side-by-side pairs, narrow-neck stacked pairs, single round
-and flat items, the pair of review finding DR-2) count right at all 16
-offsets. We tried a falling flag carried up the columns as well, which fixed
-only part of the offsets, made the DR-1 pack overflow its 48 contact entries
-and doubled the rule's cost, so it was not adopted. A rule that also cuts when
-a second candidate has another label gave the true count everywhere in the
-model, but it needs two contacts in one cycle and fills the tables faster.
-The check stays in ``make signoff`` as a listed miss.
+The five random shapes that still miss have a region that two rising chains
+leave from one low bin. A chain that climbs along the flank of one item and
+up through a neck into the next never falls, so no flag marks it, and the
+region then holds both peaks with only the neck between them. A third rule
+allowed each bin only one rising child and cut every other one. It counted
+every random shape right, but it cut each row of an item's lower half into a
+region of its own, doubled the entries that a band uses, and made packs of
+the framing and long runs overflow 48 entries. It was not adopted. A rule
+that sees the row above would need the distances one row ahead of the labels,
+64 more cycles a pass, past the 2,048-cycle limit. The residual stays listed
+(pending list, ``band_edges_random``).
+
+The flag costs 64 flops and a second free-entry encoder per lane. Synthesis
+grew from 94,351 to 99,612 cells (+5.6%) and from 3,404,117 to 3,438,555 um2
+of cell area (+1.0%), and the merge update kept +1.496 ns at the slow corner
+after placement. Items whose distances fall and rise again use more region
+and contact entries, so crowded packs reach the table limit sooner. The
+contact grids of the lanes run and the full tables of the tables run were
+redrawn for the new rule, since their old drawings now overflow.

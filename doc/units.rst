@@ -148,6 +148,12 @@ in parallel, so the rewrite needs only a late select. The next bin may read
 an entry that this bin changed, so there is no bypass and the loop is never
 pipelined.
 
+The descending flag of each labeled bin is registered for its left neighbor
+and shifted through a 64-bit register for the bin above. A bin that starts a
+region next to two candidates of different labels writes two new contacts,
+into the lowest and the second lowest free contact entries, and its new
+region joins both groups, with the lowest of the three roots as the root.
+
 The resolve step marks the regions of closed groups, makes each its own
 item, then repeatedly picks the valid contact of a closed group with the
 highest saddle (lowest entry on a tie) and applies the split rule on the

@@ -721,12 +721,22 @@ def touching():
     case.pack(1, 100, 256, edge, note="contact across rows 15 and 16")
 
     # Lanes 2 and 3: a pair across the edge of rows 31 and 32, and the same pair inside one pass
+    # Square-ish items with a long neck give a saddle of 18 between peaks of
+    # 32, apart at a margin of 10 but joined by the half-saddle rule
     rows = 48
-    across = directed(rows, [pair_columns(rows, 17, 5, 26, (24, 32))]).image()
+    across = directed(rows, [pair_columns(rows, 17, 5, 26, (23, 33), 3.0)]).image()
     case.pack(2, 12, 384, across, note="pair across rows 31 and 32")
     rows = 30
-    within = directed(rows, [pair_columns(rows, 4, 5, 26, (11, 19))]).image()
+    within = directed(rows, [pair_columns(rows, 4, 5, 26, (10, 20), 3.0)]).image()
     inside = case.pack(3, 12, 240, within, note="pair inside one pass")
+
+    # Lane 3: the contact pair six rows lower, which a labeling that cuts only
+    # along rows counts once
+    rows = 38
+    lower = np.zeros((rows, COLUMNS), bool)
+    lower[6:] = edge_pair(32, 46, 4.6, 4.6, 1, 1)
+    case.pack(3, 260, 8 * rows, directed(rows, [lower]).image(), note="contact pair six rows lower")
+    case.total = max(case.total, 260 + 8 * rows + TAIL_LINES + 2)
 
     # A grid of 15 blobs per row fills the contact table while the regions
     # still fit. The rows of blobs follow the table size (3 rows, 45 regions
@@ -923,7 +933,7 @@ def crowded_tray(rng, rows, corner_column):
     return tray
 
 
-def chain_grid(rng, rows, blob_rows, width):
+def chain_grid(rng, rows, blob_rows, width, wide=0.1):
     """The blob grid cut to a width, with a quarter of its blobs shrunk to a
     cross and a few necks two bins wide. Peaks and saddles then differ, so at
     a margin of 2 only some pairs merge."""
@@ -937,7 +947,7 @@ def chain_grid(rng, rows, blob_rows, width):
                 mask[top:top + 3, left + 2] = False
                 mask[top + 2, left + 1] = True
                 mask[top + 1, left + 2] = True
-            elif left + 7 <= COLUMNS - 1 and rng.uniform() < 0.1:
+            elif left + 7 <= COLUMNS - 1 and rng.uniform() < wide:
                 mask[top + 1:top + 3, left + 3] = True
     mask[:, width:] = False
     return mask
@@ -965,7 +975,7 @@ def lanes():
         crowded.append(case.pack(lane, 3 + lane, 8 * rows - lane, tray.image(), note="crowded tray"))
 
     # Grids of joined blobs, drawn until the contact table holds 43 to 48 pairs
-    # without overflow and only some of the pairs merge
+    # without overflow and at least eight of the regions merge
     base = recipe_for((0, 0), rectangles, margin=2)
     grids = []
     for lane in range(LANES):
@@ -982,7 +992,7 @@ def lanes():
             result = case.judge(plan, base)
             regions, contacts = lane_tables(result)
             if (not result.overflow and 43 <= contacts <= model.MERGE_ENTRIES and regions >= 20
-                    and 2 < sum(result.counts) < 12):
+                    and 2 < sum(result.counts) <= regions - 8):
                 break
             case.images = case.images[:plan.image_rows[0][0]]
             case.cache = None
@@ -1029,9 +1039,10 @@ def hook_mask(rows, top, left):
 
 def contact_lookups(result):
     """The contact table's lookups in the last pass of a pack, in sweep order,
-    as (kind, entry, right label, other label). A new pair is stored as (right,
-    below), or as (new region, right) in the valley case, and a pair met again
-    is found from the same side or from the other side."""
+    as (kind, entry, right label, other label). A pair of two candidates is
+    stored as (right, below) and found again from the same side or from the
+    other side. A new region stores (new region, right) and (new region,
+    below) for the candidates that it is cut from."""
     top, bottom = result.passes[-1]["labeled"]
     labels = result.labels
     stored = []
@@ -1041,14 +1052,15 @@ def contact_lookups(result):
             label = labels[r][c]
             right = labels[r][c + 1] if c < COLUMNS - 1 else model.NO_LABEL
             below = labels[r + 1][c] if r < bottom else model.NO_LABEL
-            if label == model.NO_LABEL or right == model.NO_LABEL:
+            if label == model.NO_LABEL:
                 continue
-            if below == model.NO_LABEL:
-                if label != right:
-                    stored.append((label, right))
-                    lookups.append(("new", len(stored) - 1, right, label))
+            if label not in (right, below):
+                for other in dict.fromkeys((right, below)):
+                    if other != model.NO_LABEL:
+                        stored.append((label, other))
+                        lookups.append(("new", len(stored) - 1, label, other))
                 continue
-            if right == below:
+            if right == model.NO_LABEL or below == model.NO_LABEL or right == below:
                 continue
             if (right, below) in stored:
                 lookups.append(("same", stored.index((right, below)), right, below))
@@ -1104,7 +1116,7 @@ def tables():
         for attempt in range(1000):
             mask = first_pass_items(rows, corner)
             grid = np.zeros((rows, COLUMNS), bool)
-            grid[18:35] = chain_grid(rng, 17, 4, int(rng.integers(24, 41)))
+            grid[18:35] = chain_grid(rng, 17, 4, int(rng.integers(16, 33)), 0.4)
             grid = np.roll(grid, corner, axis=1)
             grid[:, :corner + 1] = False
             mask |= grid
@@ -1130,7 +1142,11 @@ def tables():
             other = {entry for kind, entry, _, _ in lookups if kind == "other"}
             other_even = {entry for kind, entry, right, _ in lookups if kind == "other" and right % 2 == 0}
             regions = [sum(r is not None for r in p["table"]["regions"]) for p in result.passes]
-            if (not result.overflow and stored == model.MERGE_ENTRIES - 1 and {10, 29, 42} <= again
+            # Entries met again must set each of the upper index bits
+            upper = 0
+            for entry in again:
+                upper |= entry & 0b111000
+            if (not result.overflow and stored == model.MERGE_ENTRIES - 1 and upper == 0b111000
                     and 7 in other and 4 in other_even and regions == [model.MERGE_ENTRIES, model.MERGE_ENTRIES]):
                 break
             case.images = case.images[:plan.image_rows[0][0]]

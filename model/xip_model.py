@@ -339,9 +339,10 @@ class LaneResult:
     rule_enable: int
 
 
-def judge_lane(bins, recipe, entries=None, half_saddle_rule=False, valley=True):
-    """Judge one pack of R x 64 bin sums under a recipe. Without `valley` the
-    valley case is left out, which only the band-edge check uses."""
+def judge_lane(bins, recipe, entries=None, half_saddle_rule=False, cut=True):
+    """Judge one pack of R x 64 bin sums under a recipe. Without `cut` a
+    descending candidate passes its label up a rise, which only the band-edge
+    check uses, to show what the cut is for."""
     entries = MERGE_ENTRIES if entries is None else entries
     bins = [[int(v) for v in row] for row in bins]
     rows = len(bins)
@@ -369,7 +370,7 @@ def judge_lane(bins, recipe, entries=None, half_saddle_rule=False, valley=True):
             if entry is not None:
                 entry.open = False
 
-        falling = [[False] * COLUMNS for _ in range(rows)]
+        descending = [[False] * COLUMNS for _ in range(rows)]
         for r in range(label_bottom, label_top - 1, -1):
             for c in range(COLUMNS - 1, -1, -1):
                 if not foreground[r][c]:
@@ -377,46 +378,33 @@ def judge_lane(bins, recipe, entries=None, half_saddle_rule=False, valley=True):
                 distance = distances[r][c]
                 compartment = compartments[r][c]
 
-                # Falling along the row, from D alone
-                if c < COLUMNS - 1 and foreground[r][c + 1]:
-                    right_distance = distances[r][c + 1]
-                    falling[r][c] = (distance < right_distance
-                                     or (distance == right_distance and falling[r][c + 1]))
-
-                right = None
-                below = None
+                # Candidates as (label, D, descending), right first
+                candidates = []
                 if c < COLUMNS - 1 and labels[r][c + 1] != NO_LABEL:
-                    right = (labels[r][c + 1], distances[r][c + 1])
+                    candidates.append((labels[r][c + 1], distances[r][c + 1], descending[r][c + 1]))
                 if r < label_bottom and labels[r + 1][c] != NO_LABEL:
-                    below = (labels[r + 1][c], distances[r + 1][c])
+                    candidates.append((labels[r + 1][c], distances[r + 1][c], descending[r + 1][c]))
 
-                # Label choice: larger D, the one below on a tie
-                other = None
-                valley_cut = False
-                if right is None and below is None:
-                    label = table.new_region(distance, compartment)
-                elif below is None:
-                    valley_cut = (valley and distance > right[1] and falling[r][c + 1])
-                    if valley_cut:
-                        label = table.new_region(distance, compartment)
-                        other = right
-                    else:
-                        label = right[0]
-                elif right is None or right[0] == below[0]:
-                    label = below[0]
-                elif right[1] > below[1]:
-                    label = right[0]
-                    other = below
+                # A descending candidate does not pass its label up a rise
+                admitting = [k for k in candidates if not (cut and distance > k[1] and k[2])]
+                if admitting:
+                    source = admitting[0]
+                    for k in admitting[1:]:
+                        if k[1] >= source[1]:
+                            source = k
+                    label = source[0]
+                    falls = distance < source[1] or (distance == source[1] and source[2])
                 else:
-                    label = below[0]
-                    other = right
+                    label = table.new_region(distance, compartment)
+                    falls = False
 
                 if label is None:
                     continue
                 labels[r][c] = label
+                descending[r][c] = falls
                 table.join(label, distance, compartment)
-                if other is not None:
-                    table.contact(label, other[0], min(distance, other[1]))
+                for k in candidates:
+                    table.contact(label, k[0], min(distance, k[1]))
                 if r == label_top and label_top > 0 and labels[r - 1][c] != NO_LABEL:
                     table.contact(label, labels[r - 1][c], min(distance, final_distances[r - 1][c]))
 
@@ -435,7 +423,7 @@ def judge_lane(bins, recipe, entries=None, half_saddle_rule=False, valley=True):
             "labeled": (label_top, label_bottom),
             "periodic": periodic,
             "distances": distances,
-            "falling": falling,
+            "descending": descending,
             "table": before,
             "items": items,
             "counts": list(counts),

@@ -1,10 +1,10 @@
 // Region and contact tables of one lane, and the resolve step after a pass.
 // During a pass each labeled bin updates the tables in one cycle (new region,
-// peak raise, contact and group join), and every entry compares its root with
-// both roots of the join so that the rewrite is a late select. The resolve
-// step makes each region of a closed group an item, takes the contacts by
-// falling saddle and rising entry number through the same join logic, counts
-// the item roots and frees the closed entries.
+// peak raise, up to two contacts and a group join), and every entry compares
+// its root with both roots of the join so that the rewrite is a late select.
+// The resolve step makes each region of a closed group an item, takes the
+// contacts by falling saddle and rising entry number through the same join
+// logic, counts the item roots and frees the closed entries.
 module xip_merge_table #(
   parameter int ENTRIES = xip_pkg::MERGE_ENTRIES
 ) (
@@ -63,12 +63,15 @@ module xip_merge_table #(
   logic [7:0] operand_a;
   logic [7:0] operand_b;
   logic [INDEX_WIDTH-1:0] carried_root;
-  logic [7:0] bin_saddle;
   logic       bin_right_wins;
-  logic [7:0] bin_right_distance;
   logic       bin_above_right;
   logic       bin_below_right;
-  logic       right_falling;
+  logic       bin_above_other;
+  logic       bin_below_other;
+  logic [7:0] bin_right_saddle;
+  logic [7:0] bin_other_saddle;
+  logic       right_descending;
+  logic [63:0] descending_row;
 
   // Resolve state
   typedef enum logic [3:0] {
@@ -157,28 +160,33 @@ module xip_merge_table #(
     end
   endfunction
 
+  logic [ENTRIES-1:0] contact_second_free;
+  logic               contact_second_free_any;
+
   assign region_free = lowest_one(~region_valid);
   assign contact_free = lowest_one(~contact_valid);
+  assign contact_second_free = lowest_one(~contact_valid & ~contact_free);
   assign region_free_index = index_of(region_free);
 
   assign region_free_any = !(&region_valid);
   assign contact_free_any = !(&contact_valid);
+  assign contact_second_free_any = contact_second_free != '0;
 
   // Bin decision
   logic pass_update;
   logic foreground;
   logic candidate_a;
   logic candidate_b;
+  logic admit_a;
+  logic admit_b;
   logic same_label;
   logic take_a;
   logic new_region;
   logic join_label;
   logic two_regions;
-  logic valley;
-  logic falling;
-  logic valley_contact;
-  logic valley_join;
-  logic new_is_root;
+  logic pair_contact;
+  logic below_descending;
+  logic descending;
   logic [7:0] saddle;
 
   assign pass_update = bin_valid && state == RESOLVE_IDLE;
@@ -186,27 +194,46 @@ module xip_merge_table #(
   assign same_label = operand_a == operand_b;
   assign candidate_a = operand_a != NONE && (bin_above || bin_right_ok);
   assign candidate_b = operand_b != NONE && bin_below_ok;
-  assign take_a = bin_above || (candidate_a && (!candidate_b || same_label || bin_right_wins));
-  assign new_region = !bin_above && foreground && ((!candidate_a && !candidate_b) || valley);
-  assign join_label = !bin_above && foreground && (candidate_a || candidate_b) && !valley;
+
+  // A candidate on a descent passes no label up a rise, so that every
+  // region climbs to its peak from wherever the sweep entered it.
+  assign below_descending = descending_row[63];
+  assign admit_a = candidate_a && !(bin_above_right && right_descending);
+  assign admit_b = candidate_b && !(bin_above_other && below_descending);
+  assign take_a = bin_above || (admit_a && (!admit_b || bin_right_wins));
+  assign new_region = !bin_above && foreground && !admit_a && !admit_b;
+  assign join_label = !bin_above && foreground && (admit_a || admit_b);
   assign two_regions = foreground && candidate_a && candidate_b && !same_label;
-  assign saddle = bin_saddle;
+  assign pair_contact = pass_update && two_regions && !new_region;
+  assign saddle = take_a ? bin_other_saddle : bin_right_saddle;
 
-  // Valley case: a rise after a falling stretch with only the right
-  // neighbor as candidate starts a new region in contact with it
-  assign falling = foreground && bin_right_ok && bin_right_distance != 8'd0
-    && (bin_below_right || (!bin_above_right && right_falling));
-  assign valley = !bin_above && foreground && candidate_a && !candidate_b
-    && bin_above_right && right_falling;
-  assign valley_contact = pass_update && valley && region_free_any;
-  assign valley_join = valley_contact && contact_free_any;
-  assign new_is_root = region_free_index < root_a;
+  assign descending = join_label && (take_a
+    ? (bin_below_right || (!bin_above_right && right_descending))
+    : (bin_below_other || (!bin_above_other && below_descending)));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (pass_update && !bin_above) begin
-      right_falling <= falling;
+      right_descending <= descending;
+      descending_row <= {descending_row[62:0], descending};
     end
   end
+
+  // Cut contacts of a new region: the first with the right candidate, or the
+  // one below when there is none, and a second with the one below when the
+  // two carry different labels
+  logic       cut;
+  logic       cut_first;
+  logic       cut_second;
+  logic       cut_to_a;
+  logic [7:0] cut_saddle;
+
+  assign cut = pass_update && new_region && region_free_any && (candidate_a || candidate_b);
+  assign cut_first = cut && contact_free_any;
+  assign cut_second = cut && candidate_a && candidate_b && !same_label && contact_second_free_any;
+  assign cut_to_a = candidate_a;
+  assign cut_saddle = !candidate_a ? bin_other_saddle
+    : (candidate_b && same_label && bin_other_saddle > bin_right_saddle) ? bin_other_saddle
+    : bin_right_saddle;
 
   // Contact lookup
   logic [ENTRIES-1:0] contact_match;
@@ -261,10 +288,30 @@ module xip_merge_table #(
   logic [ENTRIES-1:0] in_group_a;
   logic [ENTRIES-1:0] in_group_b;
 
-  assign join_groups = (pass_update && two_regions && contact_recorded) || merge_items;
+  logic       join_a;
+  logic       join_b;
+  index_t     pair_root;
+
+  assign join_groups = (pair_contact && contact_recorded) || merge_items;
+  assign join_a = join_groups || (cut_first && cut_to_a);
+  assign join_b = join_groups || (cut_first && !cut_to_a) || cut_second;
   assign join_to_a = (state == RESOLVE_MERGE) ? item_a_is_root : a_is_root;
-  assign joined_root = join_to_a ? root_a : root_b;
-  assign joined_open = open_a || open_b || bin_set_open;
+  assign pair_root = join_to_a ? root_a : root_b;
+
+  // A cut region joins the groups of its contacts, and the lowest entry
+  // number becomes the root
+  always_comb begin
+    if (!cut_first) begin
+      joined_root = pair_root;
+    end else if (cut_second) begin
+      joined_root = (pair_root < region_free_index) ? pair_root : region_free_index;
+    end else begin
+      joined_root = (cut_to_a ? root_a : root_b) < region_free_index
+        ? (cut_to_a ? root_a : root_b) : region_free_index;
+    end
+  end
+
+  assign joined_open = (join_a && open_a) || (join_b && open_b) || bin_set_open;
   assign set_open = pass_update && join_label && bin_set_open;
 
   always_comb begin
@@ -471,13 +518,11 @@ module xip_merge_table #(
     item_compartment <= compartment_a;
   end
 
-  // The saddle of two candidates is known before the bin's cycle, because
-  // the loser is fixed by the two distances alone.
-  logic       op_right_wins;
-  logic [7:0] op_loser_distance;
+  // Both saddles are formed before the bin's cycle, which then only selects
+  // the one of the candidate that it does not take.
+  logic op_right_wins;
 
   assign op_right_wins = op_right_distance > op_other_distance;
-  assign op_loser_distance = (op_above || op_right_wins) ? op_other_distance : op_right_distance;
 
   // Operation registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -496,10 +541,12 @@ module xip_merge_table #(
     bin_compartment <= op_compartment;
     bin_distance <= op_distance;
     bin_right_wins <= op_right_wins;
-    bin_right_distance <= op_right_distance;
     bin_above_right <= op_distance > op_right_distance;
     bin_below_right <= op_distance < op_right_distance;
-    bin_saddle <= (op_distance < op_loser_distance) ? op_distance : op_loser_distance;
+    bin_above_other <= op_distance > op_other_distance;
+    bin_below_other <= op_distance < op_other_distance;
+    bin_right_saddle <= (op_distance < op_right_distance) ? op_distance : op_right_distance;
+    bin_other_saddle <= (op_distance < op_other_distance) ? op_distance : op_other_distance;
   end
 
 
@@ -522,7 +569,7 @@ module xip_merge_table #(
   always_ff @(posedge clk) begin
     if (pass_update) begin
       if (new_region) begin
-        carried_root <= (valley_join && !new_is_root) ? root_a : region_free_index;
+        carried_root <= cut_first ? joined_root : region_free_index;
       end else if (join_groups) begin
         carried_root <= joined_root;
       end else if (!take_a) begin
@@ -558,8 +605,8 @@ module xip_merge_table #(
   logic new_contact;
   logic raise_contact;
 
-  assign new_contact = (pass_update && two_regions && !contact_match_any && contact_free_any) || valley_join;
-  assign raise_contact = pass_update && two_regions && contact_match_any;
+  assign new_contact = (pair_contact && !contact_match_any && contact_free_any) || cut_first;
+  assign raise_contact = pair_contact && contact_match_any;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -573,7 +620,7 @@ module xip_merge_table #(
         region_valid <= region_valid | region_free;
       end
       if (new_contact) begin
-        contact_valid <= contact_valid | contact_free;
+        contact_valid <= contact_valid | contact_free | (cut_second ? contact_second_free : '0);
       end
       if (state == RESOLVE_MERGE) begin
         contact_valid <= contact_valid & ~current_contact;
@@ -589,19 +636,15 @@ module xip_merge_table #(
       if (state == RESOLVE_INIT && region_valid[i] && !region_open[i]) begin
         region_root[i] <= index_t'(i);
       end else if (pass_update && new_region && region_free[i]) begin
-        region_root[i] <= (valley_join && !new_is_root) ? root_a : index_t'(i);
-      end else if (join_groups && (in_group_a[i] || in_group_b[i])) begin
+        region_root[i] <= cut_first ? joined_root : index_t'(i);
+      end else if ((join_a && in_group_a[i]) || (join_b && in_group_b[i])) begin
         region_root[i] <= joined_root;
-      end else if (valley_join && new_is_root && in_group_a[i]) begin
-        region_root[i] <= region_free_index;
       end
       if (pass_start) begin
         region_open[i] <= 1'b0;
       end else if (pass_update && new_region && region_free[i]) begin
-        region_open[i] <= bin_set_open || (valley_join && open_a);
-      end else if (valley_join && bin_set_open && in_group_a[i]) begin
-        region_open[i] <= 1'b1;
-      end else if (pass_update && join_groups && (in_group_a[i] || in_group_b[i])) begin
+        region_open[i] <= joined_open;
+      end else if (pass_update && ((join_a && in_group_a[i]) || (join_b && in_group_b[i]))) begin
         region_open[i] <= joined_open;
       end else if (set_open && (take_a ? in_group_a[i] : in_group_b[i])) begin
         region_open[i] <= 1'b1;
@@ -619,9 +662,13 @@ module xip_merge_table #(
   always_ff @(posedge gated_clk) begin
     for (int j = 0; j < ENTRIES; j++) begin
       if (new_contact && contact_free[j]) begin
-        contact_first[j] <= valley ? region_free_index : index_a;
-        contact_second[j] <= valley ? index_a : index_b;
-        contact_saddle[j] <= valley ? bin_right_distance : saddle;
+        contact_first[j] <= cut_first ? region_free_index : index_a;
+        contact_second[j] <= (cut_first && !cut_to_a) ? index_b : cut_first ? index_a : index_b;
+        contact_saddle[j] <= cut_first ? cut_saddle : saddle;
+      end else if (cut_second && contact_second_free[j]) begin
+        contact_first[j] <= region_free_index;
+        contact_second[j] <= index_b;
+        contact_saddle[j] <= bin_other_saddle;
       end else if (raise_contact && contact_match[j] && saddle > contact_saddle[j]) begin
         contact_saddle[j] <= saddle;
       end
@@ -637,14 +684,18 @@ module xip_merge_table #(
       overflow <= 1'b0;
       max_saddle <= '0;
     end else if (pass_update) begin
-      if ((new_region && !region_free_any) || (two_regions && !contact_recorded)
-          || (valley_contact && !contact_free_any)) begin
+      if ((new_region && !region_free_any) || (pair_contact && !contact_recorded)
+          || (cut && !contact_free_any)
+          || (cut && candidate_a && candidate_b && !same_label && !contact_second_free_any)) begin
         overflow <= 1'b1;
       end
-      if (two_regions && contact_recorded && saddle > max_saddle) begin
+      if (pair_contact && contact_recorded && saddle > max_saddle) begin
         max_saddle <= saddle;
-      end else if (valley_join && bin_right_distance > max_saddle) begin
-        max_saddle <= bin_right_distance;
+      end else if (cut_first && cut_saddle > max_saddle) begin
+        max_saddle <= cut_saddle;
+      end
+      if (cut_second && bin_other_saddle > max_saddle && bin_other_saddle > cut_saddle) begin
+        max_saddle <= bin_other_saddle;
       end
     end
   end
