@@ -1,1 +1,0 @@
-# ECO stage on the routed base database, not written yet
