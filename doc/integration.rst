@@ -16,11 +16,11 @@ planned.
 Outline and pins
 ----------------
 
-The outline is a rectangle. The plan estimates the die at about 2,029 um
-wide and 1,967 um tall (aspect 1.03, against a limit of 1.6), which is the
-core plus 10 um on every side. The height is fixed by the two SRAM columns,
-and the width follows from the synthesized cell area at the first placement
-run. Pin coordinates are taken from the placed design. The flow writes the pin order file, whose path will be added here.
+The outline is a rectangle, fixed at RTL freeze. The die is 2,758.16 um wide
+and 1,969.28 um tall (aspect 1.40, against a limit of 1.6), and the core runs
+from (10.12, 10.88) to (2,748.04, 1,958.40) in die coordinates. The Robinia-XIP
+plan (section Frozen outline) derives these figures. Every pin has a fixed
+place, given in the pin order file below.
 
 .. list-table::
    :header-rows: 1
@@ -31,21 +31,108 @@ run. Pin coordinates are taken from the placed design. The flow writes the pin o
      - Place
    * - West
      - ``pix_*`` (35)
-     - within channel 3 west, about 420 to 515 um above the core's south
-       edge
+     - y = 444.38 to 513.74 um, within channel 3 west
    * - East
      - ``res_*`` (35)
-     - within channel 2 east, about 900 to 990 um above the core's south
-       edge
+     - y = 920.38 to 989.74 um, within channel 2 east
    * - North
      - ring (20), clocks and resets (4), test (20)
-     - over the spine only, with ``clk_core`` at its centre line
+     - x = 1,305.71 to 1,434.51 um over the spine, with ``clk_core`` at
+       1,379.31 on its centre line
    * - South
      - none
      - faces the neighbor
 
 The pixel front end is expected to abut the west edge, and the reject
 controller sits across the die to the east.
+
+Pin order
+---------
+
+The pin order file ``flow/robinia_xip.pins`` is the hand-off view of the
+pins. It lists every signal pin once, with buses in bit order, and the
+floorplan places each pin where the file puts it, so the file and the layout
+always agree. The supplies are not in it, because they reach the block through
+the met4 straps (section Layers and supplies). Each line holds one pin in five
+columns, and lines that start with ``#`` are comments that name the groups.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Column
+     - Content
+   * - edge
+     - ``west``, ``east`` or ``north``
+   * - order
+     - place in the sequence along that edge, counted from 1 at the south end
+       of the west and east edges and at the west end of the north edge
+   * - layer
+     - ``met3`` on the west and east edges, ``met2`` on the north edge
+   * - position
+     - centre of the pin along the edge in um (y on west and east, x on
+       north), always on a track of its layer
+   * - pin
+     - port name, with a bus bit written as ``name[bit]``
+
+A met3 pin is 0.8 um deep and 0.3 um wide, a met2 pin 0.49 um deep and 0.14 um
+wide, and both touch the die edge. Within a group the pitch is 2.04 um on the
+west and east edges (three met3 tracks) and 2.3 um on the north edge (five
+met2 tracks).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 46 26
+
+   * - Group
+     - Edge
+     - Pins, in order
+     - Position (um)
+   * - Pixel stream
+     - west
+     - ``pix_tdata[0]`` to ``[23]``, ``pix_tvalid``, ``pix_tlast``,
+       ``pix_tready``, ``pix_tuser[0]`` to ``[7]``
+     - 444.38 to 513.74
+   * - Results
+     - east
+     - ``res_tvalid``, ``res_tlast``, ``res_tready``, ``res_tdata[0]`` to
+       ``[31]``
+     - 920.38 to 989.74
+   * - Resets and test mode
+     - north
+     - ``rst_core_n``, ``rst_ring_n``, ``test_mode``
+     - 1,305.71 to 1,310.31
+   * - Ring in
+     - north
+     - ``ring_in_valid``, ``ring_in_sof``, ``ring_in_data[0]`` to ``[7]``
+     - 1,319.51 to 1,340.21
+   * - Ring clock
+     - north
+     - ``clk_ring``
+     - 1,344.81
+   * - Ring out
+     - north
+     - ``ring_out_valid``, ``ring_out_sof``, ``ring_out_data[0]`` to ``[7]``
+     - 1,349.41 to 1,370.11
+   * - Core clock
+     - north
+     - ``clk_core``
+     - 1,379.31
+   * - Scan
+     - north
+     - ``scan_en``, ``scan_in[0]`` to ``[8]``, ``scan_out[0]`` to ``[8]``
+     - 1,388.51 to 1,434.51
+
+Each group faces the logic that it serves. The pixel and result groups are
+centred across channel 3 west and channel 2 east, whose wires lead to the
+port registers at the channel mouths. The pixel data bits come first from the
+south, because their input registers sit in the data-edge strip along the
+channel's south side, while the pixel control and user logic lies north-east
+of the channel. The result controls come first from the south, nearest the
+verdict. On the north edge the resets and the ring groups sit just west of
+``clk_core``, near the ring node and above the reset synchronizers, and the
+scan group lies east of it, where most chain ends have fallen so far. Both
+clocks keep at least 4.6 um to the next pin.
 
 Layers and supplies
 -------------------
@@ -237,7 +324,8 @@ Hand-off views
    * - SDC
      - the block's constraints for the functional and shift modes
    * - Pin order
-     - the file the flow writes for the chip's pin placement
+     - ``flow/robinia_xip.pins``, the fixed place of every signal pin
+       (section Pin order)
 
 The kit gives the SRAMs a typical view only, so every SRAM path in the
 Liberty models at the slow and fast corners is an estimate.

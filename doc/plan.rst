@@ -515,7 +515,9 @@ The interface document (section Ports) defines every port. The south edge
 faces a neighbor and has no pins. North pins sit only over the spine, with
 ``clk_core`` at its centre line. West and east pins are on met3, north pins on
 met2. The pixel and result registers sit at the mouths of channel 3 west and
-channel 2 east, where those channels meet the spine.
+channel 2 east, where those channels meet the spine. Every pin has a fixed
+place in the pin order file ``flow/robinia_xip.pins``, which the integration
+notes describe.
 
 Floorplan
 ---------
@@ -637,6 +639,43 @@ the binning SRAM fills that part of the spine, so it sits above the binning
 SRAM. Its control wires to band 3 and label 3 run down these two strips, and
 the global-route overflow map of the first placement run checks them together
 with the channel mouths.
+
+Frozen outline
+~~~~~~~~~~~~~~
+
+The outline was fixed at RTL freeze. Its figures are the ones that the sum
+above gave for the frozen RTL in run signoff-2, where 94,351 synthesized cells
+came to 1,171,207 um2 as scan flops with spares and the 1.10 allowance. That
+gave S = 1,371.60 um, rounded up to whole sites. Coordinates below are in um
+from the die's lower-left corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Frozen value
+   * - Die
+     - (0, 0) to (2,758.16, 1,969.28), 5,431,589 um2, aspect 1.40
+   * - Core
+     - (10.12, 10.88) to (2,748.04, 1,958.40), 2,737.92 x 1,947.52 um
+   * - Spine
+     - 1,371.72 um, from x = 693.22 to 2,064.94
+   * - Area left after macros, halos and keep-outs
+     - 2,526,721 um2
+
+The die stays within the outline goal of the limits (5,440,000 um2). The
+floorplan now uses these figures as they stand and no longer sizes the spine,
+so a netlist change moves neither the die nor a macro or a pin. The macro
+positions, channels, halos and keep-outs are still worked out as above, and
+the floorplan stops if the SRAM columns and their channels do not end at the
+frozen core top.
+
+Utilization is now a result rather than an input. The floorplan prints what
+the current netlist gives in the frozen outline (48.0% at freeze, with the
+repair allowance and the taps), and the floorplan check measures it on the
+placed design against the 48% target within 2 points. The same check fails
+when the die or the core differs from the table.
 
 Macro positions
 ~~~~~~~~~~~~~~~

@@ -1,5 +1,12 @@
 source [file join [file dirname [info script]] setup.tcl]
 
+# Outline, frozen at RTL freeze
+set die_area {0 0 2758.16 1969.28}
+set core_area {10.12 10.88 2748.04 1958.40}
+lassign $core_area core_left core_bottom core_right core_top
+set core_width [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
+
 # Placed cell area at scan, with taps and spares
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -30,7 +37,7 @@ set target_utilization 0.48
 
 # Repair at placement buffers the scan enable, the resets and the long nets,
 # and upsizes the paths it repairs. That grew the placed cell area by 9.8% at
-# MERGE_ENTRIES = 48, so the spine is sized for the repaired netlist.
+# MERGE_ENTRIES = 48, so the utilization is estimated for the repaired netlist.
 set repair_growth 1.10
 set cell_area [expr {$cell_area * $repair_growth}]
 
@@ -47,15 +54,13 @@ set binning_height [expr {[$binning_master getHeight] / double($dbu)}]
 # put 0.8 um above a multiple of 6.9 um, where columns of these SRAMs have
 # routed; the bottom ones then stand 1.18 um off the core edge, too little
 # for a row. Channels snap to the nearest height that keeps that offset.
-set core_margin [expr {ceil(10.0 / $row_height) * $row_height}]
-set core_x_margin [expr {ceil(10.0 / $site_width) * $site_width}]
 set track_period 6.9
 set top_offset 0.8
 proc snap_top {top} {
   set period $::track_period
   return [expr {round(($top - $::top_offset) / $period) * $period + $::top_offset}]
 }
-set bottom_top [expr {$core_margin + $lane_height}]
+set bottom_top [expr {$core_bottom + $lane_height}]
 set bottom_top [expr {[snap_top $bottom_top] < $bottom_top ? [snap_top [expr {$bottom_top + $track_period}]] : [snap_top $bottom_top]}]
 set lane_bottom [expr {$bottom_top - $lane_height}]
 
@@ -76,8 +81,10 @@ set column_top [expr {$sram_y(west,0) + $lane_height}]
 if {abs($column_top - ($sram_y(east,0) + $lane_height)) > 0.001} {
   error "west and east columns differ in height"
 }
-set core_height [expr {ceil(($column_top + $channel(west,0) - $core_margin) / $row_height) * $row_height}]
-set core_top [expr {$core_margin + $core_height}]
+set planned_top [expr {$core_bottom + ceil(($column_top + $channel(west,0) - $core_bottom) / $row_height) * $row_height}]
+if {abs($planned_top - $core_top) > 0.001} {
+  error [format "the SRAM columns and channels end at %.2f um, the frozen core at %.2f um" $planned_top $core_top]
+}
 
 # Channel strips and keep-outs, as rectangles relative to a column's own
 # spine edge (x is distance from that edge, growing outward)
@@ -100,41 +107,26 @@ foreach side {west east} {
       lappend keepouts [list $side 0 $strip_top $lane_width $ceiling]
     }
   }
-  lappend keepouts [list $side 0 $core_margin $lane_width $lane_bottom]
+  lappend keepouts [list $side 0 $core_bottom $lane_width $lane_bottom]
 }
 
-# Spine width for the target utilization
+# Utilization in the frozen outline
 # Available area = core area - macros - halos - keep-outs. The rectangles
-# above are disjoint and do not depend on the spine width, so
-#   spine = (cells / (target - taps) + blocked) / core height - 2 * SRAM width
+# above are disjoint, so their areas add up.
 set blocked [expr {8 * $lane_width * $lane_height + $binning_width * $binning_height}]
 set blocked [expr {$blocked + 2 * $halo * ($binning_height + $halo) + $binning_width * $halo}]
 foreach rect [concat $halos $keepouts] {
   lassign $rect side x1 y1 x2 y2
   set blocked [expr {$blocked + ($x2 - $x1) * ($y2 - $y1)}]
 }
-set available [expr {$cell_area / ($target_utilization - $tap_share)}]
-set spine_width [expr {($available + $blocked) / $core_height - 2 * $lane_width}]
-# Lane 3 control wires pass beside the binning SRAM, so the spine never
-# narrows below the SRAM with its halos and 40 um on each side.
-set min_spine [expr {$binning_width + 2 * ($halo + 40)}]
-if {$spine_width < $min_spine} {
-  puts [format "floorplan: spine of %.2f um for the target is below the %.2f um minimum, utilization will be under target" $spine_width $min_spine]
-  set spine_width $min_spine
-}
-set spine_width [expr {ceil($spine_width / $site_width) * $site_width}]
-set core_width [expr {2 * $lane_width + $spine_width}]
-puts [format "floorplan: cells %.0f um2, blocked %.0f um2, spine %.2f um, core %.2f x %.2f um" \
-  $cell_area $blocked $spine_width $core_width $core_height]
+set available [expr {$core_width * $core_height - $blocked}]
+set utilization [expr {100 * ($cell_area / $available + $tap_share)}]
+set spine_width [expr {$core_width - 2 * $lane_width}]
+puts [format "floorplan: cells %.0f um2, blocked %.0f um2, available %.0f um2, spine %.2f um, core %.2f x %.2f um" \
+  $cell_area $blocked $available $spine_width $core_width $core_height]
+puts [format "floorplan: utilization %.1f%% in the frozen outline, target %.0f%%" $utilization [expr {100 * $target_utilization}]]
 
-# Die and core
-set core_left $core_x_margin
-set core_right [expr {$core_left + $core_width}]
-set die_width [expr {$core_right + $core_x_margin}]
-set die_height [expr {$core_top + $core_margin}]
-initialize_floorplan -site $site_name \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_left $core_margin $core_right $core_top]
+initialize_floorplan -site $site_name -die_area $die_area -core_area $core_area
 
 foreach {layer x_offset x_pitch y_offset y_pitch} $track_table {
   make_tracks $layer -x_offset $x_offset -x_pitch $x_pitch -y_offset $y_offset -y_pitch $y_pitch
@@ -157,7 +149,7 @@ for {set row 0} {$row < 4} {incr row} {
     [expr {$core_right - $lane_width}] $sram_y(east,$row) MX
 }
 set binning_x [expr {$core_left + $lane_width + round(($spine_width - $binning_width) / 2 / $site_width) * $site_width}]
-place_sram [find_macro $binning_pattern] $binning_x $core_margin MX
+place_sram [find_macro $binning_pattern] $binning_x $core_bottom MX
 
 # Halos and keep-outs
 proc add_blockage {x1 y1 x2 y2} {
@@ -175,9 +167,9 @@ foreach rect [concat $halos $keepouts] {
     add_blockage [expr {$edge + $x1}] $y1 [expr {$edge + $x2}] $y2
   }
 }
-set binning_top [expr {$core_margin + $binning_height}]
-add_blockage [expr {$binning_x - $halo}] $core_margin $binning_x [expr {$binning_top + $halo}]
-add_blockage [expr {$binning_x + $binning_width}] $core_margin [expr {$binning_x + $binning_width + $halo}] [expr {$binning_top + $halo}]
+set binning_top [expr {$core_bottom + $binning_height}]
+add_blockage [expr {$binning_x - $halo}] $core_bottom $binning_x [expr {$binning_top + $halo}]
+add_blockage [expr {$binning_x + $binning_width}] $core_bottom [expr {$binning_x + $binning_width + $halo}] [expr {$binning_top + $halo}]
 add_blockage $binning_x $binning_top [expr {$binning_x + $binning_width}] [expr {$binning_top + $halo}]
 
 # Rows

@@ -28,6 +28,9 @@ export PNR_DIR
 export MIN_ROUTING_LAYER := met1
 export MAX_ROUTING_LAYER := met4
 
+# Frozen pin order, read by the floorplan and the floorplan check
+export PIN_ORDER := flow/robinia_xip.pins
+
 # Placement repair
 export HOLD_SLACK_MARGIN := 0.15
 export SETUP_SLACK_MARGIN := 0.0
@@ -100,7 +103,7 @@ route: $(PNR_DIR)/5_2_route.odb
 finish: $(PNR_DIR)/final.odb $(PNR_DIR)/final.png
 gds: $(PNR_DIR)/final.gds
 
-$(PNR_DIR)/1_floorplan.odb: $(PNR_NETLIST) $(PNR_SDC) $(PNR_SCRIPTS) flow/floorplan.tcl $(MACRO_LEFS) $(SRAM_TIMING_LIBS)
+$(PNR_DIR)/1_floorplan.odb: $(PNR_NETLIST) $(PNR_SDC) $(PNR_SCRIPTS) flow/floorplan.tcl $(PIN_ORDER) $(MACRO_LEFS) $(SRAM_TIMING_LIBS)
 	mkdir -p $(PNR_DIR)
 	DESIGN_INPUT=$(PNR_NETLIST) $(call run_router,flow/floorplan.tcl,$(PNR_DIR)/1_floorplan.log) \
 	  || { tail -n 30 $(PNR_DIR)/1_floorplan.log; exit 1; }
@@ -171,12 +174,23 @@ power-sources: $(PNR_DIR)/final.def
 check-floorplan: $(PNR_DIR)/3_place.odb
 	DESIGN_DEF=$(PNR_DIR)/3_place.def $(PICTURE_EXE) -no_init -exit scripts/check_floorplan.tcl
 
-# The check must fail on a placed design with one pin moved to the south edge.
+# The check must fail on a placed design with one pin moved to the south edge,
+# and on one with two bus bits swapped and the die a row taller than frozen.
 check-floorplan-negative: $(PNR_DIR)/3_place.odb
 	awk -f scripts/move_pin_south.awk -v pin=pix_tvalid $(PNR_DIR)/3_place.def > $(PNR_DIR)/bad_pin_south.def
 	if DESIGN_DEF=$(PNR_DIR)/bad_pin_south.def $(PICTURE_EXE) -no_init -exit scripts/check_floorplan.tcl \
 	  > $(PNR_DIR)/bad_pin_south.log 2>&1; then \
 	  echo "check_floorplan passed a pin on the south edge"; exit 1; fi
 	grep "FAIL pin pix_tvalid" $(PNR_DIR)/bad_pin_south.log
+	awk -f scripts/swap_pins.awk -v first='pix_tdata[3]' -v second='pix_tdata[4]' \
+	  $(PNR_DIR)/3_place.def $(PNR_DIR)/3_place.def \
+	  | sed 's/^DIEAREA ( 0 0 ) /DIEAREA ( 0 -2720 ) /' > $(PNR_DIR)/bad_outline.def
+	grep -q '^DIEAREA ( 0 -2720 ) ' $(PNR_DIR)/bad_outline.def
+	if DESIGN_DEF=$(PNR_DIR)/bad_outline.def $(PICTURE_EXE) -no_init -exit scripts/check_floorplan.tcl \
+	  > $(PNR_DIR)/bad_outline.log 2>&1; then \
+	  echo "check_floorplan passed two swapped bus bits and a die off the frozen outline"; exit 1; fi
+	grep -F "FAIL pin pix_tdata[3]" $(PNR_DIR)/bad_outline.log
+	grep "FAIL pins on the west edge" $(PNR_DIR)/bad_outline.log
+	grep "FAIL die" $(PNR_DIR)/bad_outline.log
 
 endif

@@ -115,40 +115,75 @@ proc lane_macro {kind lane} {
 set sync_first_pattern "first_stage"
 set macro_halo 5.0
 
-# Pin sides, applied at the floorplan and again once the cells are placed.
-# Windows come from the placed macros: pix_* face channel 3 west, res_*
-# channel 2 east, the rest the spine.
+# Pins at their frozen places from the pin order file. It runs at the
+# floorplan and again after the first global placement, where it puts every
+# pin back where it was. A port missing from the file, a name that is no port
+# and a position off the layer's track grid all stop the flow.
 proc constrain_pins {} {
   set block [ord::get_db_block]
-  set halo $::macro_halo
-  set band3 [macro_box [lane_macro u_band 3]]
-  set band2 [macro_box [lane_macro u_band 2]]
-  set label2 [macro_box [lane_macro u_label 2]]
-  set label1 [macro_box [lane_macro u_label 1]]
-  set west_window "[expr {[lindex $band3 3] + $halo}]-[expr {[lindex $band2 1] - $halo}]"
-  set east_window "[expr {[lindex $label2 3] + $halo}]-[expr {[lindex $label1 1] - $halo}]"
-  set north_window "[expr {[lindex $band3 2] + 2 * $halo}]-[expr {[lindex $label2 0] - 2 * $halo}]"
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set die_width [expr {[$die xMax] / double($dbu)}]
+  set die_height [expr {[$die yMax] / double($dbu)}]
 
-  set west {}
-  set east {}
-  set north {}
-  foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {[$bterm getSigType] in {POWER GROUND}} {
+  # Pin shapes, width and height in um
+  array set pin_size {met2 {0.14 0.49} met3 {0.8 0.3}}
+
+  set listed {}
+  set file [open $::env(PIN_ORDER)]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*(#|$)} $line]} {
       continue
     }
-    if {[string match pix_* $name]} {
-      lappend west $name
-    } elseif {[string match res_* $name]} {
-      lappend east $name
+    if {[llength $line] != 5} {
+      error "pin order: cannot read line '$line'"
+    }
+    lassign $line edge order layer position name
+    if {[$block findBTerm $name] eq "NULL"} {
+      error "pin order: $name is not a port of the block"
+    }
+    if {[dict exists $listed $name]} {
+      error "pin order: $name is listed twice"
+    }
+    if {![info exists pin_size($layer)]} {
+      error "pin order: $name is on $layer, which takes no pins"
+    }
+    lassign $pin_size($layer) width height
+    switch $edge {
+      west {
+        set location [list [expr {$width / 2}] $position]
+      }
+      east {
+        set location [list [expr {$die_width - $width / 2}] $position]
+      }
+      north {
+        set location [list $position [expr {$die_height - $height / 2}]]
+      }
+      default {
+        error "pin order: $name is on edge $edge"
+      }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $pin_size($layer) -force_to_die_boundary
+
+    set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
+    if {$edge eq "north"} {
+      set placed [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     } else {
-      lappend north $name
+      set placed [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    }
+    if {abs($placed - $position) > 0.0005} {
+      error "pin order: $name went to $placed um, not $position um, which is off the $layer tracks or taken"
+    }
+    dict set listed $name $order
+  }
+  close $file
+
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $listed [$bterm getName]]} {
+      error "pin order: port [$bterm getName] is missing from $::env(PIN_ORDER)"
     }
   }
-  set_io_pin_constraint -pin_names $west -region left:$west_window
-  set_io_pin_constraint -pin_names $east -region right:$east_window
-  set_io_pin_constraint -pin_names $north -region top:$north_window
-  place_pins -hor_layers met3 -ver_layers met2 -min_distance 2 -exclude bottom:*
+  puts "pins: [dict size $listed] placed from $::env(PIN_ORDER)"
 }
 
 # Supply connections, again after any cell is added

@@ -117,3 +117,12 @@ SRAM is an estimate. A dash means that the stage did not produce the figure.
      - 0 edges
      - 0 (DRC), 0 router markers
      - 1,210,412 um2 of cells, die 2758.16 x 1969.28 um, 47.9%, IR 1.78%
+   * - `frozen-pins <frozen-pins.rst>`_, N = 48
+     - 8c604a5 (RTL of the freeze) with the floorplan of this record
+     - global route, before the clock tree
+     - +1.198 (placed)
+     - 0
+     - +0.151 (placed)
+     - 75 edges, 78 tracks; 0 at the channel mouths
+     - 
+     - 48.1% of 2,526,721 um2, die 2758.16 x 1969.28 um (frozen)

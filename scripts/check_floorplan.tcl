@@ -133,13 +133,26 @@ set utilization [expr {100 * $cell_area / $available}]
 set target $::env(UTILIZATION_TARGET)
 set tolerance $::env(UTILIZATION_TOLERANCE)
 verdict [expr {abs($utilization - $target) <= $tolerance}] \
-  [format "utilization %.1f%% of %.0f um2 (target %s +- %s)" $utilization $available $target $tolerance]
+  [format "utilization %.1f%% of %.0f um2 in the frozen outline (target %s +- %s)" $utilization $available $target $tolerance]
 
-# Outline
+# Outline, frozen at RTL freeze
 set width [um [$die dx]]
 set height [um [$die dy]]
 set aspect [expr {max($width, $height) / min($width, $height)}]
 verdict [expr {$aspect <= 1.6}] [format "die %.2f x %.2f um, aspect %.3f" $width $height $aspect]
+proc same_box {box frozen} {
+  foreach value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] edge $frozen {
+    if {$value != round($edge * $::dbu)} {
+      return 0
+    }
+  }
+  return 1
+}
+proc box_text {box} {
+  return [format "(%.2f %.2f) (%.2f %.2f)" [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+verdict [same_box $die {0 0 2758.16 1969.28}] "die [box_text $die], frozen (0.00 0.00) (2758.16 1969.28)"
+verdict [same_box $core {10.12 10.88 2748.04 1958.40}] "core [box_text $core], frozen (10.12 10.88) (2748.04 1958.40)"
 
 # Pin sides
 set sides_ok 1
@@ -178,6 +191,99 @@ foreach bterm [$block getBTerms] {
   }
 }
 verdict $sides_ok "pins pix_* west, res_* east, the rest north, none south"
+
+# Pin order
+# Each pin must sit on its edge and layer at the file's position, and the pins
+# of each edge must follow the file's order with at least 2 um between centres.
+proc pin_place {bterm} {
+  set die [[ord::get_db_block] getDieArea]
+  set bpin [lindex [$bterm getBPins] 0]
+  if {$bpin eq ""} {
+    return {none none 0}
+  }
+  set box [lindex [$bpin getBoxes] 0]
+  set layer [[$box getTechLayer] getName]
+  if {[$box xMin] <= [$die xMin]} {
+    set edge west
+  } elseif {[$box xMax] >= [$die xMax]} {
+    set edge east
+  } elseif {[$box yMax] >= [$die yMax]} {
+    set edge north
+  } elseif {[$box yMin] <= [$die yMin]} {
+    set edge south
+  } else {
+    set edge none
+  }
+  if {$edge in {north south}} {
+    set position [um [expr {([$box xMin] + [$box xMax]) / 2.0}]]
+  } else {
+    set position [um [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+  }
+  return [list $edge $layer $position]
+}
+set listed {}
+set order_ok 1
+array set placed {west {} east {} north {} south {} none {}}
+set file [open $::env(PIN_ORDER)]
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^\s*(#|$)} $line]} {
+    continue
+  }
+  lassign $line edge order layer position name
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    verdict 0 "pin order names $name, which is not a port"
+    set order_ok 0
+    continue
+  }
+  if {[dict exists $listed $name] || $edge ni {west east north}} {
+    verdict 0 "pin order line '$line' repeats a pin or names no edge for pins"
+    set order_ok 0
+    continue
+  }
+  dict set listed $name 1
+  lassign [pin_place $bterm] placed_edge placed_layer placed_position
+  if {$placed_edge ne $edge || $placed_layer ne $layer || abs($placed_position - $position) > 0.005} {
+    verdict 0 [format "pin %s is at %s %s %.3f um, not %s %s %.2f um" $name \
+      $placed_edge $placed_layer $placed_position $edge $layer $position]
+    set order_ok 0
+  }
+  lappend written($edge) [list $order $name]
+  lappend placed($placed_edge) [list $placed_position $name]
+}
+close $file
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $listed [$bterm getName]]} {
+    verdict 0 "pin [$bterm getName] is missing from $::env(PIN_ORDER)"
+    set order_ok 0
+  }
+}
+foreach edge [array names written] {
+  set wanted {}
+  foreach entry [lsort -integer -index 0 $written($edge)] {
+    lappend wanted [lindex $entry 1]
+  }
+  set found {}
+  set closest 1e9
+  set previous ""
+  foreach entry [lsort -real -index 0 $placed($edge)] {
+    lassign $entry position name
+    lappend found $name
+    if {$previous ne ""} {
+      set closest [expr {min($closest, $position - $previous)}]
+    }
+    set previous $position
+  }
+  if {$found ne $wanted} {
+    verdict 0 "pins on the $edge edge are out of the written order"
+    set order_ok 0
+  }
+  if {$closest < 2.0} {
+    verdict 0 [format "pins on the $edge edge are %.2f um apart, under 2 um" $closest]
+    set order_ok 0
+  }
+}
+verdict $order_ok "pins at their places in $::env(PIN_ORDER) ([dict size $listed] pins)"
 
 # Layers
 verdict [expr {$::env(MAX_ROUTING_LAYER) eq "met4"}] "max routing layer $::env(MAX_ROUTING_LAYER)"
