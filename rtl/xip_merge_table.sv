@@ -251,9 +251,13 @@ module xip_merge_table #(
   assign contact_match_any = |contact_match;
   assign contact_recorded = contact_match_any || contact_free_any;
 
-  // Resolve merge decision, registered one cycle before the join
+  // Resolve merge decision, registered one cycle before the join. The
+  // smaller peak, the margin test and the root test stay named nets in the
+  // netlist, because the ECO of the split rule attaches its term to them.
   logic       merge_items;
-  logic [7:0] smaller_peak;
+  (* keep *) logic [7:0] smaller_peak;
+  (* keep *) logic       item_within;
+  (* keep *) logic       item_distinct;
   logic [8:0] merge_limit;
   logic       a_wins;
   logic       a_is_root;
@@ -268,10 +272,12 @@ module xip_merge_table #(
   assign merge_limit = {1'b0, current_saddle} + {1'b0, margin};
   assign a_is_root = root_a < root_b;
   assign a_wins = (peak_a > peak_b) || (peak_a == peak_b && a_is_root);
+  assign item_within = {1'b0, smaller_peak} <= merge_limit;
+  assign item_distinct = root_a != root_b;
 
   always_ff @(posedge gated_clk) begin
     if (state == RESOLVE_ITEM) begin
-      item_merge <= root_a != root_b && {1'b0, smaller_peak} <= merge_limit;
+      item_merge <= item_distinct && item_within;
       item_peak <= a_wins ? peak_a : peak_b;
       item_winner_compartment <= a_wins ? compartment_a : compartment_b;
       item_a_is_root <= a_is_root;
