@@ -201,8 +201,11 @@ register and the registers that drive the macro's inputs are therefore placed
 in a strip along the macro's data edge (see Floorplan), and no logic sits in
 the half-cycle path. Note that the kit's view asks for 40 ps input transitions
 on address, data and mask pins, which only a strong driver placed at the pin
-can give. All SRAM timing is from the typical-only view, so SRAM path slack at
-the slow corner is an estimate.
+can give. Placement therefore gives every SRAM input that a cell drives a
+buffer of its own just beyond the halo at the pin, which holds these pins
+within 0.30 ns at the slow corner (about 0.1 ns as routed), still past the
+view's 40 ps. All SRAM timing is from the typical-only view, so SRAM path
+slack at the slow corner is an estimate.
 
 Band timing
 -----------

@@ -35,6 +35,11 @@ export PIN_ORDER := flow/robinia_xip.pins
 export HOLD_SLACK_MARGIN := 0.15
 export SETUP_SLACK_MARGIN := 0.0
 
+# Buffer at every driven SRAM input, and the slew that those pins are held
+# to at the slow corner
+export SRAM_BUFFER_MASTER := sky130_fd_sc_hd__buf_4
+export SRAM_SLEW_MAX := 0.30
+
 # Global routing capacity taken off each layer, for the pin access and the
 # supply straps
 export ROUTING_ADJUSTMENTS := met1 0.45 met2 0.35 met3 0.1 met4 0.1
@@ -112,7 +117,7 @@ $(PNR_DIR)/2_pdn.odb: $(PNR_DIR)/1_floorplan.odb $(PNR_SCRIPTS) flow/pdn.tcl
 	DESIGN_INPUT=$< $(call run_router,flow/pdn.tcl,$(PNR_DIR)/2_pdn.log) \
 	  || { tail -n 30 $(PNR_DIR)/2_pdn.log; exit 1; }
 
-$(PNR_DIR)/3_place.odb: $(PNR_DIR)/2_pdn.odb $(PNR_SCRIPTS) flow/place.tcl
+$(PNR_DIR)/3_place.odb: $(PNR_DIR)/2_pdn.odb $(PNR_SCRIPTS) flow/reports.tcl flow/sram_buffers.tcl flow/place.tcl
 	DESIGN_INPUT=$< $(call run_router,flow/place.tcl,$(PNR_DIR)/3_place.log) \
 	  || { tail -n 30 $(PNR_DIR)/3_place.log; exit 1; }
 
@@ -169,6 +174,48 @@ $(PNR_DIR)/place.png: $(PNR_DIR)/3_place.odb flow/picture.tcl
 # met4 straps with the chip's met5 straps (200 um pitch)
 power-sources: $(PNR_DIR)/final.def
 	python3 scripts/power_sources.py $< --update $(SIGNOFF_CONFIG)
+
+# Routed figures at the slow corner: the merge-table update's setup slack
+# and the SRAM input slew. OpenROAD reads the routed DEF, or a database that
+# it wrote, with the sign-off's extraction unless another SPEF is named.
+TIMING_EXE ?= openroad
+ROUTED_LAYOUT ?= $(PNR_DIR)/final.def
+ROUTED_SPEF ?= $(BUILD)/signoff/robinia_xip/parasitics/ss_100C_1v60.spef
+ROUTED_REPORTS ?= $(PNR_DIR)
+MERGE_SLACK_MIN ?= 0.0
+
+# $(call run_timing,SCRIPT,LOG,SETTINGS) prints the script's verdict lines
+run_timing = (export ROUTED_LAYOUT=$(ROUTED_LAYOUT) ROUTED_SPEF=$(ROUTED_SPEF) $(3); \
+  $(TIMING_EXE) -exit -no_init -threads $(PNR_THREADS) $(1) > $(2) 2>&1; status=$$?; \
+  grep -E '^(lane |merge update|SRAM inputs|PASS|FAIL|Error)' $(2); exit $$status)
+
+.PHONY: merge-slack merge-slack-negative sram-slew sram-slew-negative
+
+merge-slack: $(ROUTED_LAYOUT) $(SRAM_TIMING_LIBS)
+	mkdir -p $(ROUTED_REPORTS)
+	$(call run_timing,scripts/merge_update_slack.tcl,$(ROUTED_REPORTS)/merge_slack.log,\
+	  MERGE_SLACK_MIN=$(MERGE_SLACK_MIN) MERGE_REPORT=$(ROUTED_REPORTS)/merge_slack.rpt)
+
+sram-slew: $(ROUTED_LAYOUT) $(SRAM_TIMING_LIBS)
+	mkdir -p $(ROUTED_REPORTS)
+	$(call run_timing,scripts/sram_input_slew.tcl,$(ROUTED_REPORTS)/sram_slew.log,\
+	  SRAM_SLEW_REPORT=$(ROUTED_REPORTS)/sram_slew.rpt)
+
+# Each must fail against a limit that no layout meets: a whole clock period
+# of slack, and the kit's own 0.04 ns slew.
+merge-slack-negative: $(ROUTED_LAYOUT) $(SRAM_TIMING_LIBS)
+	mkdir -p $(BUILD)/negative
+	! $(call run_timing,scripts/merge_update_slack.tcl,$(BUILD)/negative/merge_slack.log,\
+	  MERGE_SLACK_MIN=13.333 MERGE_REPORT=$(BUILD)/negative/merge_slack.rpt)
+	grep -q "FAIL merge update" $(BUILD)/negative/merge_slack.log
+
+sram-slew-negative: $(ROUTED_LAYOUT) $(SRAM_TIMING_LIBS)
+	mkdir -p $(BUILD)/negative
+	! $(call run_timing,scripts/sram_input_slew.tcl,$(BUILD)/negative/sram_slew.log,\
+	  SRAM_SLEW_MAX=0.04 SRAM_SLEW_REPORT=$(BUILD)/negative/sram_slew.rpt)
+	grep -q "FAIL SRAM input slew" $(BUILD)/negative/sram_slew.log
+
+OWN_CHECKS += merge-slack merge-slack-negative sram-slew sram-slew-negative
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(PNR_DIR)/3_place.odb

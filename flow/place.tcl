@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] reports.tcl]
 
 # Scan flops
 # The kit's scan twins have extra pins, so each flop is rebuilt on its twin
@@ -230,6 +231,8 @@ global_placement -incremental -density 0.6 -pad_left 1 -pad_right 1
 set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
 
+source [file join [file dirname [info script]] sram_buffers.tcl]
+
 # Timing repair
 # Setup is repaired at the slow corner and hold at both. Registers are never
 # copied, because a copy would sit on no scan chain.
@@ -294,11 +297,6 @@ write_verilog $results_dir/3_place.v
 
 # Reports
 estimate_parasitics -placement
-proc timing_section {channel title args} {
-  sta::redirect_string_begin
-  report_checks {*}$args -fields {fanout} -digits 3
-  puts $channel "== $title\n[sta::redirect_string_end]"
-}
 set merge_cells [get_cells u_lane*.u_merge_table.*]
 set sram_cells [get_cells -hierarchical *u_macro]
 set report [open $results_dir/3_place_timing.rpt w]
@@ -310,6 +308,7 @@ timing_section $report "Input ports" -path_delay max -corner slow -from [all_inp
 timing_section $report "Output ports" -path_delay max -corner slow -to [all_outputs] -group_path_count 2
 timing_section $report "Hold at the fast corner" -path_delay min -corner fast -group_path_count 2
 timing_section $report "Hold at the slow corner" -path_delay min -corner slow -group_path_count 2
+sram_input_slews $report
 close $report
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

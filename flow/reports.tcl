@@ -64,6 +64,7 @@ proc timing_report {file_name} {
   timing_section $report "Worst setup by group" -path_delay max -corner slow -group_path_count 2
   timing_section $report "Hold at the fast corner" -path_delay min -corner fast -group_path_count 2
   timing_section $report "Hold at the slow corner" -path_delay min -corner slow -group_path_count 2
+  sram_input_slews $report
   close $report
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
@@ -79,4 +80,63 @@ proc worst_slack {side} {
     error "no worst $side slack in: $text"
   }
   return $slack
+}
+
+# SRAM inputs that a cell drives, as {slew pin driver distance} from the
+# slowest. Clock pins belong to the tree, and a driver without inputs is a
+# tie cell, whose constant has no slew.
+proc sram_inputs {} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set rows {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set pin_name [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $pin_name in {clk0 clk1} || $net eq "NULL"} {
+        continue
+      }
+      set driver ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver $candidate
+        }
+      }
+      if {$driver eq ""} {
+        continue
+      }
+      set inputs 0
+      foreach driver_pin [[$driver getInst] getITerms] {
+        if {[$driver_pin isInputSignal]} {
+          incr inputs
+        }
+      }
+      if {$inputs == 0} {
+        continue
+      }
+      set pin [get_pins [$inst getName]/$pin_name]
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      lassign [$iterm getAvgXY] - pin_x pin_y
+      lassign [$driver getAvgXY] - driver_x driver_y
+      set distance [expr {(abs($pin_x - $driver_x) + abs($pin_y - $driver_y)) / double($dbu)}]
+      lappend rows [list $slew [$inst getName]/$pin_name [[[$driver getInst] getMaster] getName] $distance]
+    }
+  }
+  return [lsort -real -decreasing -index 0 $rows]
+}
+
+proc sram_input_slews {channel {count 8}} {
+  set rows [sram_inputs]
+  set over 0
+  foreach row $rows {
+    if {[lindex $row 0] > $::env(SRAM_SLEW_MAX)} {
+      incr over
+    }
+  }
+  puts $channel [format "== SRAM input slew: %d driven pins, %d over %.2f ns" [llength $rows] $over $::env(SRAM_SLEW_MAX)]
+  foreach row [lrange $rows 0 [expr {$count - 1}]] {
+    puts $channel [format "  %.3f  %-40s %-28s %6.1f um" {*}$row]
+  }
 }

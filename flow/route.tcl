@@ -36,12 +36,15 @@ puts "route: $antennas antenna violations after repair at global route"
 # Repair at global route
 # Routed detours push a few SRAM data pins over their slew and load limits,
 # which repair on the global routes catches with a margin. Timing repair runs
-# only where a check fails, because a full pass resizes cells on paths that
-# meet and reroutes them for nothing.
+# only where setup or hold falls below the margins that placement and the
+# clock tree repair to, because a full pass resizes cells on paths that meet
+# and reroutes them for nothing. When hold was tested against zero here, a
+# layout whose setup met went on with 0.06 ns of hold and 0.25 ns on the
+# merge update, against 0.15 and 0.56 ns with the repair.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $::env(ROUTE_LIMIT_MARGIN) -cap_margin $::env(ROUTE_LIMIT_MARGIN)
-if {[worst_slack max] < 0 || [worst_slack min] < 0} {
+if {[worst_slack max] < $::env(SETUP_SLACK_MARGIN) || [worst_slack min] < $::env(HOLD_SLACK_MARGIN)} {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -copy_registers off
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -copy_registers off
 }

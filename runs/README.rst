@@ -126,3 +126,21 @@ SRAM is an estimate. A dash means that the stage did not produce the figure.
      - 75 edges, 78 tracks; 0 at the channel mouths
      - 
      - 48.1% of 2,526,721 um2, die 2758.16 x 1969.28 um (frozen)
+   * - `sram-inputs A <sram-inputs.rst>`_, N = 48
+     - 8c604a5 with SRAM input buffers
+     - routed; sign-off slack and electrical
+     - +0.599 (func ss)
+     - 0
+     - +0.073 (shift ff), +0.089 (func ff)
+     - 0 edges
+     - 0 router violations
+     - 
+   * - `sram-inputs B <sram-inputs.rst>`_, N = 48
+     - as A, with repair at global route on the hold margin
+     - routed; sign-off slack and electrical
+     - +0.808 (func ss)
+     - 0
+     - +0.071 (shift ff), +0.103 (func ff)
+     - 0 edges
+     - 0 router violations
+     - 1,197,112 um2 of cells, 112,831 placed, die as signoff-2

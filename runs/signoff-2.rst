@@ -83,6 +83,158 @@ clk_core, 236 in clk_ring), the four-state reset check, the rule-flop check
 and the SRAM clock-pin check (worst -0.202 ns from the register mean, limit
 0.5 ns). The model's band-edge check fails as listed in the pending list.
 
+Worst paths
+-----------
+
+The worst setup and hold path of each mode and corner, from the sign-off's
+own reports (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``). Paths
+through an SRAM are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 7 9 25 29 16
+
+   * - Mode, corner
+     - Check
+     - Slack (ns)
+     - Startpoint
+     - Endpoint
+     - What it is
+   * - func, ss_100C_1v60
+     - setup
+     - +0.264
+     - ``rst_core_n``
+     - ``u_ring_node.u_core_reset_sync.first_stage/RESET_B``
+     - core reset into the ring node's synchronizer, bounded at 13.333 ns
+   * - func, ss_100C_1v60
+     - hold
+     - +0.442
+     - ``u_lane3.u_band_pass.label_word[10]``
+     - ``u_lane3.u_label_sram.u_macro/din0[10]``
+     - label write data into label SRAM 3
+   * - func, tt_025C_1v80
+     - setup
+     - +3.387
+     - ``rst_core_n``
+     - ``u_ring_node.u_core_reset_sync.first_stage/RESET_B``
+     - as at ss
+   * - func, tt_025C_1v80
+     - hold
+     - +0.223
+     - ``u_lane3.u_band_pass.label_word[10]``
+     - ``u_lane3.u_label_sram.u_macro/din0[10]``
+     - as at ss
+   * - func, ff_n40C_1v95
+     - setup
+     - +4.267
+     - ``res_tready``
+     - ``u_verdict.output_beats[91]/D``
+     - result handshake into the verdict's output register
+   * - func, ff_n40C_1v95
+     - hold
+     - +0.112
+     - ``u_binning.pair_address[4]``
+     - ``u_lane2.u_merge_table.contact_second[150]/SCD``
+     - scan data from the flop before it on chain, also timed in func
+   * - shift, ss_100C_1v60
+     - setup
+     - +18.591
+     - ``ring_in_sof``
+     - ``u_ring_node.access_write_data[3]/D``
+     - ring input into the ring node (clk_ring)
+   * - shift, ss_100C_1v60
+     - hold
+     - +0.422
+     - ``u_regs.access_acknowledge``
+     - ``u_ring_node.u_acknowledge_sync.first_stage/D``
+     - bank acknowledge into clk_ring, timed as a synchronous path in shift
+   * - shift, tt_025C_1v80
+     - setup
+     - +23.326
+     - ``u_lane3.u_band_sram.u_macro``
+     - ``u_lane3.u_band_sram.read_data[29]/D``
+     - band SRAM 3 read data into its capture register, half a cycle
+   * - shift, tt_025C_1v80
+     - hold
+     - +0.180
+     - ``u_regs.access_acknowledge``
+     - ``u_ring_node.u_acknowledge_sync.first_stage/D``
+     - as at ss
+   * - shift, ff_n40C_1v95
+     - setup
+     - +23.650
+     - ``u_lane3.u_band_sram.u_macro``
+     - ``u_lane3.u_band_sram.read_data[29]/D``
+     - as at tt
+   * - shift, ff_n40C_1v95
+     - hold
+     - +0.078
+     - ``u_regs.access_acknowledge``
+     - ``u_ring_node.u_acknowledge_sync.first_stage/D``
+     - as at ss, the worst hold of the run
+
+The 0.55 ns that setup lost against signoff-1 is a change of worst path, not
+a loss on one. The merge update, worst in signoff-1 at +0.817 ns (lane 0,
+``operand_b[0]`` to ``region_root[127]``), now keeps +1.527 ns, and the whole
+clk_core group +1.177 ns. The core reset into the ring node, which the SDC
+bounds like the other crossings, fell from +2.473 to +0.264 ns. Its launch in
+both reports (``setup.rpt``, func, ss)::
+
+    signoff-1
+                              6.0000    9.6959 ^ input external delay
+     4   11.8583    0.2348    0.2745   10.0040 ^ input21986/X (sky130_fd_sc_hd__buf_1)
+     2    8.7348    0.1717    1.2415   11.2456 ^ ring_core_reset_delay21994/X (sky130_fd_sc_hd__dlygate4sd3_1)
+    signoff-2
+                              6.0000   10.2604 ^ input external delay
+     1   45.9975    0.1029    0.2369   10.5772 ^ load_slew165/X (sky130_fd_sc_hd__buf_12)
+     1   17.7996    0.0585    0.1976   10.7747 ^ load_slew166/X (sky130_fd_sc_hd__buf_12)
+     1   22.3580    0.3338    1.0426   11.8174 ^ load_slew22709/X (sky130_fd_sc_hd__clkdlybuf4s50_1)
+     2   13.4552    0.0610    0.2879   12.1053 ^ load_slew167/X (sky130_fd_sc_hd__buf_8)
+     4   18.5816    0.0786    0.1917   12.2969 ^ rebuffer18393/X (sky130_fd_sc_hd__buf_6)
+     2    8.4674    0.1680    1.1744   13.4713 ^ ring_core_reset_delay21040/X (sky130_fd_sc_hd__dlygate4sd3_1)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (ns)
+     - signoff-1
+     - signoff-2
+   * - clk_core at the register that the input delay counts from
+     - 3.696
+     - 4.260
+   * - Input delay
+     - 6.000
+     - 6.000
+   * - Port to the ring delay cell
+     - 0.308 (one buffer)
+     - 2.037 (five cells)
+   * - Ring delay cell
+     - 1.242
+     - 1.174
+   * - Arrival
+     - 11.246
+     - 13.472
+   * - Required (13.333 plus recovery)
+     - 13.719
+     - 13.735
+   * - Slack
+     - +2.473
+     - +0.264
+
+The input delay counts from the mean clk_core arrival, which the deeper tree
+moved 0.56 ns later, and the stretch from the port to the ring delay cell grew
+by 1.73 ns. Most of that is the clkdlybuf4s50_1 of 1.043 ns, which repair put
+in behind the clock tree (it is in ``4_cts.def`` but not in ``3_place.def``)
+on the trunk that the ring node shares with ``u_rst_core``. There it also
+raised the removal slack of ``u_rst_core`` at ff from +0.162 to +0.318 ns.
+Slews along the path stay under 0.34 ns, so the loss lies in the cells and
+the clock, not in the wires.
+
+The merge update on this routed layout, measured by ``make merge-slack`` on
+the sign-off's ss extraction, keeps +1.527 ns (lane 2, ``operand_b[3]`` to
+``item_merge``), against +1.480 ns after placement in the same build and
++1.183 ns at place-2. The other lanes keep +1.776, +1.686 and +1.686 ns.
+
 Still open: the mutant draw (pending list), the band-edge shapes, the bench's
 run time under load, the ECO revision and the hand-off views. All SRAM
 timing, power and IR figures are estimates on the kit's typical-only view.
