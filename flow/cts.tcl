@@ -182,6 +182,7 @@ puts [format "cts: at the fast corner clk_ring %.3f ns, clk_core %.3f ns" \
 # at the slow corner, so that branch gets a delay cell of its own.
 set ring_leaves [lmap leaf [register_leaves clk_ring] {lindex $leaf 0}]
 set reset_pins {}
+set reset_groups [dict create]
 set nets [list [[$block findBTerm rst_core_n] getNet]]
 while {[llength $nets]} {
   set next {}
@@ -197,6 +198,7 @@ while {[llength $nets]} {
       } elseif {[[$iterm getMTerm] getName] in {RESET_B SET_B}
                 && [[$inst findITerm CLK] getNet] in $ring_leaves} {
         lappend reset_pins [$inst getName]/[[$iterm getMTerm] getName]
+        dict lappend reset_groups [$net getName] [$inst getName]/[[$iterm getMTerm] getName]
       }
     }
   }
@@ -204,10 +206,14 @@ while {[llength $nets]} {
 }
 # Repair would size the delay cell back into a buffer, since in the
 # functional mode this path has no hold check, so it is kept from repair.
-if {[llength $reset_pins]} {
-  set reset_delay [insert_buffer -load_pins [get_pins $reset_pins] -buffer_cell $::env(RESET_DELAY_MASTER) \
-    -buffer_name ring_core_reset_delay -net_name ring_core_reset_delayed]
+# Placement repair can split the branch over several nets, and each net
+# gets its own delay cell.
+set group_index 0
+dict for {net_name pins} $reset_groups {
+  set reset_delay [insert_buffer -load_pins [get_pins $pins] -buffer_cell $::env(RESET_DELAY_MASTER) \
+    -buffer_name ring_core_reset_delay_$group_index -net_name ring_core_reset_delayed_$group_index]
   set_dont_touch $reset_delay
+  incr group_index
 }
 puts "cts: delay cell ahead of [llength $reset_pins] ring reset pins: $reset_pins"
 detailed_placement
