@@ -84,6 +84,7 @@ EQUIV_NETLIST = $(BUILD)/pnr/3_place.v
 include flow/flow.mk
 include tools/tools.mk
 include checks.mk
+include flow/views.mk
 
 # Early sign-off on the placed layout
 early: $(PLACED_DEF) $(SRAM_LEFS)

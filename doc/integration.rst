@@ -296,39 +296,186 @@ from reset on in functional mode.
 Chains do not cross clocks and have no lockup latches. In shift both clocks
 run at 20 MHz with ``scan_en`` and ``test_mode`` at 1.
 
-Hand-off views
---------------
+Views
+-----
 
-``make`` writes the views of each revision under
-``build/handoff/robinia_xip/`` and ``build/handoff/robinia_xip_eco/``.
+``make views`` writes the views of the base revision from the routed
+database into ``build/views/robinia_xip/`` and then reads every one of them
+back. The ECO revision is built by the same rules from its own layout and its
+own copy of the constraints, into ``build/views/robinia_xip_eco/``::
+
+  make views VIEWS_REVISION=robinia_xip_eco VIEWS_PNR_DIR=build/eco/pnr VIEWS_SDC=<the ECO's SDC>
+
+The cell is ``robinia_xip`` in both revisions, and each Liberty library is
+named after its revision and corner (``robinia_xip_ss_100C_1v60``). The LEF,
+the Liberty models, the SDCs and the pin order are committed under
+``views/robinia_xip/``, and each of them begins with a comment line that names
+``make views``. After a layout change ``make views-update`` rebuilds them and
+copies them there. The sign-off's rebuilt check then compares every committed
+file with the one just built, the Liberty figures within 1% and the other
+files exactly. The GDS, the netlist and the SPEF files are only built.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 12 28 48 12
 
    * - View
-     - Content
+     - File
+     - How it is made
+     - Kept
    * - GDS
-     - the block's layout, SRAM macros merged in
-   * - LEF
-     - outline, pins, met1 to met4 obstructions and the met4 supply straps as
-       pins
+     - ``robinia_xip.gds``
+     - copy of the flow's final GDS, with the SRAM layouts merged in and the
+       pin shapes also on the drawing datatype
+     - built
    * - Netlist
-     - the final Verilog netlist, with the SRAMs as instances of the kit
-       macros
+     - ``robinia_xip.v``
+     - ``write_verilog`` of the routed database in the router, without supply
+       connections and without the cells that have supply pins only (fill,
+       decap and taps). Antenna diodes and spare gates stay in.
+     - built
+   * - LEF
+     - ``robinia_xip.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` in the router. Signal pins
+       are on met2 (north edge) and met3 (west and east edges), ``vccd1`` and
+       ``vssd1`` are pins on the met4 straps, li1 to met4 are blocked over the
+       whole outline and nothing is on met5.
+     - committed
    * - Liberty
-     - a timing model of the block for each sign-off corner (slow at ss,
-       1.60 V, 100 C, fast and typical)
+     - ``robinia_xip_ss_100C_1v60.lib``, ``_tt_025C_1v80.lib``,
+       ``_ff_n40C_1v95.lib``
+     - ``write_timing_model`` in the router, each corner in a session of its
+       own with that corner's SPEF and the functional SDC without its
+       ``set_driving_cell`` lines
+     - committed
    * - SPEF
-     - parasitics of the routed block for each corner
+     - ``robinia_xip_ss_100C_1v60.spef`` and the same for tt and ff
+     - ``extract_parasitics`` in OpenROAD on the routed DEF, with the kit's
+       max, nom and min rules for ss, tt and ff and the kit's contact
+       resistances. The files equal the parasitics that sign-off extracts.
+     - built
    * - SDC
-     - the block's constraints for the functional and shift modes
+     - ``robinia_xip_func.sdc``, ``robinia_xip_shift.sdc``
+     - ``scripts/standalone_sdc.tcl``, which reads ``flow/robinia_xip.sdc``
+       in OpenROAD for one mode, with the test pins held and all three
+       corners' parasitics loaded, and writes the result with ``write_sdc``
+     - committed
    * - Pin order
-     - ``flow/robinia_xip.pins``, the fixed place of every signal pin
-       (section Pin order)
+     - ``robinia_xip.pins``
+     - copy of ``flow/robinia_xip.pins``, the fixed place of every signal
+       pin (section Pin order)
+     - committed
 
-The kit gives the SRAMs a typical view only, so every SRAM path in the
-Liberty models at the slow and fast corners is an estimate.
+Timing models
+~~~~~~~~~~~~~
+
+Each model gives the block's clock tree as a minimum and a maximum insertion
+delay, and every clock-to-output arc counts from the block's clock pin with
+that tree included. The chip must therefore time the block with propagated
+clocks. With ideal clocks the timer takes the insertion off again, which gave
+1.14 ns instead of 4.86 ns for ``clk_core`` to ``res_tdata[0]`` at ss. The
+delays are the corner's own, without on-chip variation, so the chip derates
+them as it derates any cell. The setup and hold checks at the inputs, on the
+other hand, are taken with the block's 0.40 ns and 0.05 ns of uncertainty and
+its 5% derate. Each clock-to-output arc comes in two timing groups, and the one
+with ``sdf_cond : "1'b1"`` holds the early figures.
+
+The model writer leaves out the exceptions that end on a clock, and only one
+port is affected by that. ``rst_core_n`` gets setup and hold checks against
+``clk_ring`` (hold 1.69 ns at ss), where the block's own constraints bound the
+path by 13.333 ns and check no hold, because the reset is asynchronous to the
+ring clock. The chip should treat those two checks as the reset crossing and
+not as a budget.
+
+``make views`` reads the models back in a harness of the block's own ports,
+with 10 fF on every output and no input slew. These are the figures of the
+routed layout of run signoff-2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - ``clk_core`` insertion, min / max
+     - ``clk_core`` to ``res_tdata[0]``, late / early
+     - ``clk_ring`` to ``ring_out_data[0]``, late / early
+     - ``pix_tdata[0]`` setup / hold
+   * - ss_100C_1v60
+     - 3.445 / 3.720 ns
+     - 4.864 / 4.839 ns
+     - 4.812 / 4.783 ns
+     - -1.658 / 2.468 ns
+   * - tt_025C_1v80
+     - 1.941 / 2.088 ns
+     - 2.669 / 2.665 ns
+     - 2.654 / 2.619 ns
+     - -1.043 / 1.462 ns
+   * - ff_n40C_1v95
+     - 1.284 / 1.389 ns
+     - 1.761 / 1.760 ns
+     - 1.762 / 1.738 ns
+     - -0.758 / 1.004 ns
+
+The read-back also requires each corner's clock-to-output delay to be at least
+5% below that of the corner before it, which a fast model written with the
+slow corner still loaded would fail.
+
+Constraints
+~~~~~~~~~~~
+
+The two SDCs need no environment and name no file of the build machine. Each
+port budget counts from one register of its clock, the one nearest the mean
+clock arrival at all three corners together: ``u_regs.pending_recipe[170]``
+for ``clk_core`` and ``u_ring_node.u_fifo.entry[4][1]`` for ``clk_ring``. The
+``clk_core`` register lies within 1 ps of the mean at every corner. Sign-off
+picks a register of its own at each corner, so its budgets can differ from
+these by that much. Both files read against the hand-off netlist in a fresh
+OpenROAD session without a warning.
+
+Checks
+~~~~~~
+
+The read-back makes ``make views`` fail on any of the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - View
+     - Must hold
+   * - LEF
+     - class BLOCK, size equal to the die of the routed DEF, pins equal to the
+       netlist's ports and the two supplies, supplies on met4 only, met1 to
+       met4 blocked over the whole outline, no shape on met5
+   * - Liberty
+     - the models link in the harness, early delays within late ones, and the
+       corners in order as above
+   * - SDC
+     - no path or environment variable, no warning or unmatched object against
+       the netlist, the mode's clock periods and test pin values, a reference
+       register for each clock
+   * - GDS
+     - one top cell ``robinia_xip``, nothing outside the die, no shape on met5
+       or via4 at any level
+
+``make check-views-negative``, which ``make signoff`` runs, shows each of these
+checks failing on a broken copy.
+
+SRAM estimates
+~~~~~~~~~~~~~~
+
+The kit has a typical view only of both SRAMs, and the flow's copies of it
+under ``build/kit/`` (without the 0.04 ns pin limit) serve every corner. No
+port arc passes an SRAM, since no timed path runs from an input to an SRAM
+pin or from an SRAM output to an output. The arcs in the table above therefore
+rest on the SRAM view only through the load of the SRAM clock pins on the
+tree. Every SRAM path that the SDCs constrain when the block is timed on its
+own, as in sign-off, is an estimate at ss and ff.
+
+The models also give ``clk_core`` a minimum period (13.333 ns at ss, 8.368 ns
+at tt and 5.472 ns at ff). We have not traced what the writer takes it from.
+The internal paths of the ss session give 12.16 ns, so the figure must not be
+read as the block's limit, which is the 13.333 ns it is signed off at.
 
 Not signed off
 --------------
