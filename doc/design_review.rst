@@ -10,7 +10,8 @@ failing case. The plan was then fixed, giving DR-1 to DR-20. A later reading
 of the fixed plan added six more cases, DR-21 to DR-26, which changed the pass
 scheme, the resolve order, the handling of short packs, the ring node and the
 register map. The model's band-edge sweep added DR-27, which changed the
-labeling rule.
+labeling rule, and a second review of that change added DR-28 and DR-29,
+which stay open.
 
 The fix column gives the design as it now stands. A name such as
 ``+test=touching`` is a run of the top-level testbench. Every bench run named
@@ -308,3 +309,30 @@ first placement (runs/ has the records).
        (the stacked pairs of lane 0, the contact pair of lane 3),
        ``+test=tables``, ``+test=lanes``; the random shapes stay in the
        pending list
+   * - DR-28
+     - One region still takes in two peaks. Two touching items of the
+       ready-meal product (peaks 15 and 14, saddle 7) at margin 6 counted as
+       one at 4 of 16 offsets: a bin of a pass's bottom labeled row seeded a
+       region at D = 3, not descending, which rose both into the lower
+       item's peak and up the upper item's flank, and the contact between
+       the items was recorded at 9. The rule of the freeze counted this pair
+       right. Two round items on a one-row strip and two squares joined on
+       one edge miss in the same way.
+     - serious
+     - None found within the table size. Three further rules were tried
+       (one rising child per bin, flat steps as descending, flags from D
+       over the whole pass); each either needs more than 48 entries on
+       ordinary trays or leaves as many misses (plan, Labeling and pass
+       edges). Open.
+     - the model's band-edge check (fails on these three shapes, listed in
+       the pending list)
+   * - DR-29
+     - More dense trays overflow the tables. A 42-row dumpling tray with 9
+       items at margin 8 needed 47 regions and 51 contacts in its final
+       pass and overflowed, where the rule of the freeze needed 37 and 34.
+       Over 3,000 tall dense trays, 10 overflow against 3 before.
+     - minor
+     - None. The cuts add a region and one or two contacts each, and 48
+       entries are fixed by the frozen outline. The limit is stated in the
+       plan.
+     - the review's tray sweep; the tables run fills both tables exactly

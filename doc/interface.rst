@@ -381,13 +381,14 @@ label never climbs out of a low point.
 * When x joins a region and D(x) is above its peak, the peak becomes D(x) and
   the peak compartment becomes that of x.
 
-With this rule every region climbs to its peak from wherever the sweep first
-met it, and each low point between two rises becomes a contact. An item is
-then cut into regions only where its own distances fall and rise again, and
-the resolve step joins those fragments at their high saddles, so the count
-does not depend on where the pass edges fall. For example, two items stacked
-in one column that touch through a neck several bins wide count as two at a
-margin of 4, whichever rows the passes start on.
+With this rule no label climbs out of a low point that the sweep reached
+going down, so each such point becomes a contact, and the resolve step joins
+the fragments of one item at their high saddles. For example, two items
+stacked in one column that touch through a neck several bins wide count as
+two at a margin of 4, whichever rows the passes start on. A region can still
+hold two peaks when two rising chains leave it from one low bin, so for some
+shapes the count still depends on where a pass edge falls. The Robinia-XIP
+plan, section Labeling and pass edges, gives the shapes and rates.
 
 Bin x is also in contact with the bin above it, (r-1, c), when r is the top
 labeled row of the pass, u > 0 and the bin above, from the previous pass, has

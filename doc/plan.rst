@@ -875,8 +875,8 @@ offsets. The cause was that a region could hold two peaks with a low point
 between them, so its contacts no longer told the resolve step where the
 items met. With the descending flag (Robinia-XIP interface and function,
 section Labels and contacts) no label climbs out of a low point, each such
-point becomes a contact, and the directed shapes count right at every
-offset.
+point becomes a contact, and the seven shapes of the first check count right
+at every offset.
 
 .. list-table::
    :header-rows: 1
@@ -899,17 +899,51 @@ offset.
      - 0
      - 42, 37
 
-The five random shapes that still miss have a region that two rising chains
-leave from one low bin. A chain that climbs along the flank of one item and
-up through a neck into the next never falls, so no flag marks it, and the
-region then holds both peaks with only the neck between them. A third rule
-allowed each bin only one rising child and cut every other one. It counted
-every random shape right, but it cut each row of an item's lower half into a
-region of its own, doubled the entries that a band uses, and made packs of
-the framing and long runs overflow 48 entries. It was not adopted. A rule
-that sees the row above would need the distances one row ahead of the labels,
-64 more cycles a pass, past the 2,048-cycle limit. The residual stays listed
-(pending list, ``band_edges_random``).
+The shapes that still miss have a region that two rising chains leave from
+one low bin. A chain that climbs along the flank of one item and up through a
+neck into the next never falls, so no flag marks it, and the region then
+holds both peaks with only the neck between them. Flat steps, such as a strip
+of D = 3 along an item's edge, carry a label far in this way, and so does a
+bin of a pass's bottom labeled row, which starts rising wherever it lies.
+A second review of the rule measured it on wider sets of shapes. The check
+now holds three of its cases, which still miss: two touching items of the
+ready-meal product (peaks 15 and 14, saddle 7, margin 6) at 4 of 16 offsets,
+where the rule of the freeze counted right; two round items standing on a
+one-row strip at 12 offsets; and two stacked squares joined along one edge
+at 6 offsets. Every miss is an undercount.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Set of the second review, shapes wrong at one offset or more
+     - Cut along rows only
+     - Descending flag
+   * - 2,994 random shapes with necks, rectangles, holes and lane edges
+     - 379 (4,665 of 47,904 offsets)
+     - 128 (1,347 offsets)
+   * - 3,000 tray-like packs
+     - 363 (4,928 of 48,000 offsets)
+     - 84 (273 offsets), of which 5 right under the old rule
+   * - 3,000 tall dense trays that overflow 48 entries
+     - 3
+     - 10 (at most 58 entries needed)
+
+Three more rules were tried in the model. Allowing each bin only one rising
+child, and cutting every other one, counted every shape right, but it cut
+each row of an item's lower half into a region of its own and doubled the
+entries that a band uses (the workload band needed 42 regions and 37
+contacts, and packs of the framing and long runs overflowed 48 entries).
+Taking a flat step as descending removed about half of the misses (8 of 598
+random shapes against 20), but a tall tray then overflowed 48 entries in 10
+of 300 cases against none. Flags computed from D alone over the whole pass,
+so that the bottom labeled row sees the look-ahead row, changed the misses
+little (19 of 598) and overflowed 17 of 300 tall trays. None was adopted,
+because the table is fixed at 48 entries by the frozen outline (64 entries
+would cover every tray measured, for about 17,000 more cells). A rule that
+sees the row above would need the distances one row ahead of the labels, 64
+more cycles a pass, 2,056 against the 2,048-cycle limit. The misses stay
+listed (pending list, ``band_edges`` and ``band_edges_random``).
 
 The flag costs 64 flops and a second free-entry encoder per lane. Synthesis
 grew from 94,351 to 99,612 cells (+5.6%) and from 3,404,117 to 3,438,555 um2

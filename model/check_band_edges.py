@@ -25,6 +25,47 @@ def dr2_pair(rows):
     return mask
 
 
+# Two touching items of the ready-meal product (peaks 15 and 14, saddle 7)
+MEAL_PAIR = (
+    "................#######",
+    "...............##########",
+    "..............###########",
+    "..............############",
+    "..............############",
+    "..............############",
+    ".........#################",
+    "........#################",
+    "........################",
+    ".......##########.#####",
+    ".......##########",
+    ".......##########",
+    "........########",
+    "........########",
+    ".........######")
+
+
+def meal_pair(rows):
+    mask = np.zeros((rows, model.COLUMNS), bool)
+    for row, text in enumerate(MEAL_PAIR):
+        for column, mark in enumerate(text):
+            mask[5 + row, column] = mark == "#"
+    return mask
+
+
+def strip_pair(rows):
+    mask = mask_disk(rows, 15, 20, 6) | mask_disk(rows, 15, 40, 6)
+    mask[21, 10:51] = True
+    return mask
+
+
+def edge_squares(rows):
+    mask = np.zeros((rows, model.COLUMNS), bool)
+    mask[3:13, 30:40] = True
+    mask[16:26, 30:40] = True
+    mask[13:16, 39] = True
+    return mask
+
+
 # Name, mask in an 80-row pack at offset 0, margin, true count
 SHAPES = [
     ("side-by-side pair", pair_columns(ROWS, 17, 5, 26, (24, 32)), 10, 2),
@@ -37,6 +78,9 @@ SHAPES = [
     ("flat item", mask_disk(ROWS, 48.5, 46, 3.6, 9.0), 4, 1),
     ("DR-2 pair", dr2_pair(ROWS), 4, 2),
     ("contact pair", edge_pair(ROWS, 46, 4.6, 4.6, 1, 1), 10, 2),
+    ("ready-meal pair", meal_pair(ROWS), 6, 2),
+    ("two round items on a strip", strip_pair(ROWS), 4, 2),
+    ("stacked squares joined on an edge", edge_squares(ROWS), 4, 2),
 ]
 
 
