@@ -85,6 +85,7 @@ include flow/flow.mk
 include tools/tools.mk
 include checks.mk
 include flow/views.mk
+include eco/eco.mk
 
 # Early sign-off on the placed layout
 early: $(PLACED_DEF) $(SRAM_LEFS)

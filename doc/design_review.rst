@@ -51,8 +51,9 @@ first placement (runs/ has the records).
        a resolve after each pass, over closed groups only, taking contacts in
        order of falling saddle (see DR-22).
      - ``+test=touching`` (this case counts 2 at margin 4 on the base RTL,
-       with the rule bit clear). The run on the ECO revision with the rule
-       bit set is still to come.
+       with the rule bit clear), and on the ECO revision's RTL
+       ``+test=half_saddle`` with the rule bit set (DR-2 inside a pass and
+       across the edge of rows 15 and 16, counting 2)
    * - DR-3
      - The ECO's one new flop could not keep recipes to pack boundaries. A
        pending bit and four active bits are five flops, and a single global
@@ -63,7 +64,9 @@ first placement (runs/ has the records).
        pending recipe and every active recipe, read back, with no effect. The
        ECO adds only gates.
      - ``+test=ring`` (bit written, committed, read back and taken at the
-       pack boundary), the same run on the ECO revision
+       pack boundary), and on the ECO revision's RTL ``+test=half_saddle``
+       (lanes on different rules at once, the bit switched between two
+       packs of one lane, ``ACTIVE_RULE`` read in each state)
    * - DR-4
      - A lane's tail work overlapped its next pack. A one-line pack right
        after another wrote band row 0 before the running pass read it, its

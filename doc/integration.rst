@@ -158,6 +158,18 @@ top of the block's share. The block's power for that budget is 3 mW per SRAM
 (27 mW in all), which is an estimate from the kit, plus the logic power from
 the workload run, which will be added here.
 
+Keep-outs over the block
+------------------------
+
+The block needs nothing from the chip inside its outline except the met5
+straps and their vias down to our met4 straps. Every layer from li1 to met4
+is used by the block over its whole area, and the LEF blocks all of them, so
+the chip places no cells and routes no wires there below met5. Met5 wires of
+the chip may cross the block anywhere, at the usual spacing to the vias of
+its own straps. The SRAMs carry no met5, and the block adds no keep-out of
+its own around its edges beyond the core margin of about 10 um, which holds
+no pins except on the west, east and north edges.
+
 Port timing
 -----------
 
@@ -295,6 +307,34 @@ from reset on in functional mode.
 
 Chains do not cross clocks and have no lockup latches. In shift both clocks
 run at 20 MHz with ``scan_en`` and ``test_mode`` at 1.
+
+Revisions
+---------
+
+Both revisions have the same outline, pins, macros, power grid and clock
+tree, and the same views with the revision's name in the Liberty library
+names. They differ in one rule of the split and nothing else.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * -
+     - ``robinia_xip`` (base)
+     - ``robinia_xip_eco``
+   * - ``SPLIT`` bit 8
+     - reserved: written, committed and read back, no effect
+     - enables the half-saddle rule: two items also merge when
+       2 x saddle >= the smaller peak
+   * - Default after ``rst_core_n``
+     - 0
+     - 0, so the ECO revision behaves as the base until the bit is set
+   * - Read back
+     - ``ACTIVE_RULE`` (0x15) bits 3:0 and record bit 16
+     - the same, and the record's counts follow the rule
+   * - Function with the bit at 0
+     - as specified
+     - equal to the base in every record
 
 Views
 -----
