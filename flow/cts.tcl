@@ -69,10 +69,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Input buffers
+# Port buffers
 # Some inputs reach logic straight from the pin (pix_tdata into the intake
-# mux, rst_core_n into its gates), and sign-off wants a buffer at every port.
+# mux, rst_core_n into its gates), and some outputs leave from a net that
+# also feeds logic (a chain that ends on the ring node's reset synchronizer
+# drives scan_out[8] and the ring node's resets), and sign-off wants a
+# buffer at every port.
 buffer_ports -inputs
+buffer_ports -outputs
 detailed_placement
 
 # Clock trees
