@@ -86,6 +86,7 @@ include tools/tools.mk
 include checks.mk
 include flow/views.mk
 include eco/eco.mk
+include eco/eco_layout.mk
 
 # Early sign-off on the placed layout
 early: $(PLACED_DEF) $(SRAM_LEFS)
@@ -141,11 +142,33 @@ check-clock-tree-negative: $(BUILD)/pnr/final.odb
 
 OWN_CHECKS += check-clock-tree check-clock-tree-negative
 
-# Whole sign-off, with the project's own checks listed in OWN_CHECKS. The
-# rule comes last because make expands prerequisites as it reads them.
+# ECO revision: its views, its whole sign-off, and the scan shift and
+# four-state checks on its routed netlist
+ECO_CONFIG_FILE := signoff/robinia_xip_eco.toml
+ECO_VIEWS := VIEWS_REVISION=robinia_xip_eco VIEWS_PNR_DIR=$(BUILD)/eco/pnr
+.PHONY: eco-views eco-views-update signoff-eco-run check-eco-netlist
+
+eco-views: eco-layout
+	$(MAKE) views $(ECO_VIEWS)
+
+eco-views-update: eco-layout
+	$(MAKE) views-update $(ECO_VIEWS)
+
+signoff-eco-run: eco-layout eco-synth eco-views $(SRAM_LEFS)
+	signoff run $(ECO_CONFIG_FILE)
+
+check-eco-netlist: eco-layout
+	$(MAKE) check-scan check-xstate-netlist SCAN_NETLIST=$(BUILD)/eco/pnr/final.v \
+	  XSTATE_NETLIST=$(BUILD)/eco/pnr/final.v CHECKS_DIR=$(BUILD)/eco/checks
+
+OWN_CHECKS += check-eco-netlist
+
+# Whole sign-off of both revisions, with the project's own checks listed in
+# OWN_CHECKS. The rule comes last because make expands prerequisites as it
+# reads them.
 signoff: SCAN_NETLIST = $(BUILD)/pnr/final.v
 signoff: XSTATE_NETLIST = $(BUILD)/pnr/final.v
-signoff: signoff-run $(OWN_CHECKS)
+signoff: signoff-run signoff-eco-run $(OWN_CHECKS)
 
 # Landing checks
 ci: bench-full $(CI_FLOW_TARGETS) equivalence check-rule-flops check-rule-flops-negative \

@@ -144,3 +144,12 @@ SRAM is an estimate. A dash means that the stage did not produce the figure.
      - 0 edges
      - 0 router violations
      - 1,197,112 um2 of cells, 112,831 placed, die as signoff-2
+   * - `eco-1 <eco-1.rst>`_, N = 48
+     - base cd7761b
+     - ECO to GDS; sign-off groups frozen, slack, electrical
+     - +0.590 (func ss)
+     - 0
+     - +0.047 (shift ff)
+     - 
+     - 0 router violations
+     - 130 gates added or changed, none moved
