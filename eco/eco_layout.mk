@@ -154,3 +154,18 @@ eco-check-negative: $(ECO_PNR)/final.def $(ECO_BASE)/final.def $(ECO_CONES) scri
 include tools/eco.mk
 
 OWN_CHECKS += eco-cones-negative eco-check eco-check-negative eco-equivalence eco-equivalence-negative
+
+# Pictures of the ECO layout with the added and rewired cells marked, whole
+# and around lane 1's merge table
+.PHONY: eco-picture
+eco-picture: $(ECO_PNR)/eco.png
+
+$(ECO_PNR)/changed_cells.txt: $(ECO_BASE)/final.def $(ECO_PNR)/final.def scripts/eco_changed_cells.py
+	python3 scripts/eco_changed_cells.py $(ECO_BASE)/final.def $(ECO_PNR)/final.def $(ECO_PNR)/eco.log -o $@
+
+$(ECO_PNR)/eco.png: $(ECO_PNR)/changed_cells.txt flow/eco_picture.tcl scripts/mark_cells.py
+	DESIGN_DEF=$(ECO_PNR)/final.def CHANGED_CELLS=$< PICTURE=$@ CLOSE_PICTURE=$(ECO_PNR)/eco_lane1.png \
+	  CELL_BOXES=$(ECO_PNR)/changed_boxes.txt PICTURE_AREAS=$(ECO_PNR)/picture_areas.txt \
+	  QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -no_init -exit flow/eco_picture.tcl > $(ECO_PNR)/eco_picture.log 2>&1 \
+	  || { tail -n 30 $(ECO_PNR)/eco_picture.log; exit 1; }
+	python3 scripts/mark_cells.py $(ECO_PNR)/changed_boxes.txt $(ECO_PNR)/picture_areas.txt $@ $(ECO_PNR)/eco_lane1.png
