@@ -168,7 +168,7 @@ OWN_CHECKS += check-eco-netlist
 # reads them.
 signoff: SCAN_NETLIST = $(BUILD)/pnr/final.v
 signoff: XSTATE_NETLIST = $(BUILD)/pnr/final.v
-signoff: signoff-run signoff-eco-run $(OWN_CHECKS)
+signoff: signoff-run signoff-eco-run eco-picture $(OWN_CHECKS)
 
 # Landing checks
 ci: bench-full $(CI_FLOW_TARGETS) equivalence check-rule-flops check-rule-flops-negative \
