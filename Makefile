@@ -92,9 +92,12 @@ include eco/eco_layout.mk
 early: $(PLACED_DEF) $(SRAM_LEFS)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
+# SIGNOFF_FLAGS=--record writes a whole run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 signoff-run: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(SRAM_LEFS)
 	python3 scripts/power_sources.py $(FINAL_DEF) --check $(SIGNOFF_CONFIG)
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 # Each lane's active rule-enable flop must be in the last netlist and drive
 # logic, since the ECO builds on those four flops. The negative test drops one
@@ -155,7 +158,7 @@ eco-views-update: eco-layout
 	$(MAKE) views-update $(ECO_VIEWS)
 
 signoff-eco-run: eco-layout eco-synth eco-views $(SRAM_LEFS)
-	signoff run $(ECO_CONFIG_FILE)
+	signoff run $(ECO_CONFIG_FILE) $(SIGNOFF_FLAGS)
 
 check-eco-netlist: eco-layout
 	$(MAKE) check-scan check-xstate-netlist SCAN_NETLIST=$(BUILD)/eco/pnr/final.v \
