@@ -522,12 +522,13 @@ Not signed off
 
 The base revision has been routed and taken through a whole sign-off run in
 both modes at every corner (run signoff-2): every check passes except the
-general mutant draw, which stays open in the pending list, so the block is
-not signed off. The hand-off targets that write the views above are not
-written yet, and the ECO revision does not exist yet. The outline of that run
-is 2,758.16 x 1,969.28 um with pins on the west, east and north edges only.
-The logic power on the workload run is 61.4 mW with the SRAMs at 3 mW each
-(an estimate), and the static IR drop 1.78% per rail at the feed points
-above. At the slow corner clk_core reaches its registers 4.06 ns after the
-pin and clk_ring about the same, since its root carries a delay chain that
-matches the two for scan shift.
+general mutant draw. Directed tests have since raised that draw to 26 of 30
+in a run of the RTL checks alone, but no whole sign-off run has been made
+with them, so the block is not signed off. The hand-off targets that write
+the views above are not written yet, and the ECO revision does not exist
+yet. The outline of that run is 2,758.16 x 1,969.28 um with pins on the
+west, east and north edges only. The logic power on the workload run is 61.4
+mW with the SRAMs at 3 mW each (an estimate), and the static IR drop 1.78%
+per rail at the feed points above. At the slow corner clk_core reaches its
+registers 4.06 ns after the pin and clk_ring about the same, since its root
+carries a delay chain that matches the two for scan shift.

@@ -20,18 +20,18 @@ Model: the half-saddle rule follows the recipe's rule bit
      rows = len(bins)
 --- a/model/README.rst
 +++ b/model/README.rst
-@@ -117,8 +117,8 @@
-      - 520
-      - 6
-      - 6
--     - Directed packs, a full contact table and the reserved rule bit,
--       listed below.
-+     - Directed packs, a full contact table and the rule bit, listed
-+       below.
+@@ -118,8 +118,8 @@
+      - 727
+      - 10
+      - 10
+-     - Directed packs, a full contact table, double cuts and the reserved
+-       rule bit, listed below.
++     - Directed packs, a full contact table, double cuts and the rule bit,
++       listed below.
     * - ``overflow``
       - 196
       - 13
-@@ -148,6 +148,13 @@
+@@ -149,6 +149,13 @@
       - 4
       - One two-pass pack per lane that fills the region table in both
         passes and the contact table in the final one, described below.
@@ -45,20 +45,20 @@ Model: the half-saddle rule follows the recipe's rule bit
     * - ``random1``, ``random2``
       - 140 each
       - 9, 10
-@@ -156,8 +163,8 @@
+@@ -157,8 +164,8 @@
         reach of registration, idle cycles and two random recipes, from fixed
         seeds.
  
--All runs together are 4,313 detector lines, of which the lanes run has 289 and
+-All runs together are 4,520 detector lines, of which the lanes run has 289 and
 -the tables run 325. The long
-+All runs together are 4,719 detector lines, of which the lanes run has 289,
-+the tables run 325 and the half_saddle run 406. The long
++All runs together are 4,950 detector lines, of which the lanes run has 289,
++the tables run 325 and the half_saddle run 430. The long
  run alone is 1,031 lines, since its packs of 1,024 and 1,025 lines both start
  on line 2. The framing run needs 770 lines for its longest pack plus a phase
  of broken lines, which can only start after the long packs have closed. That
-@@ -224,11 +231,12 @@
+@@ -225,11 +232,12 @@
  The recipes are the same for the packs of one time span, so the directed
- cases share margins: lane 0 and the DR-2 pack run under margin 4, and the
+ cases share margins: the DR-1 and DR-2 packs run under margin 4, and the
  other packs under margin 10, which the second commit (line 12) brings. The
 -second recipe also sets the reserved rule bit, so those packs carry bit 16 in
 -their records and must count as if it were clear. The generator checks that
@@ -74,7 +74,7 @@ Model: the half-saddle rule follows the recipe's rule bit
  
  .. list-table::
     :header-rows: 1
-@@ -258,13 +266,13 @@
+@@ -259,13 +267,13 @@
         4 and 4. The saddle is 3, so peaks of 14 and 14 give two items. A
         saddle from F or from the lower row would be 4 and merge them.
     * - Side-by-side pair across rows 31 and 32, lane 2, 48 rows, margin 10
@@ -92,7 +92,7 @@ Model: the half-saddle rule follows the recipe's rule bit
       - The pair on bin-lines 4 to 24 with the neck on bin-lines 10 to 20,
         all in the final pass: peaks 32 and 32, saddle 18 through column 25.
     * - Contact pair six rows lower, lane 3, lines 260 to 563, margin 10
-@@ -360,7 +368,7 @@
+@@ -396,7 +404,7 @@
  operations:
  
  1. write every pending register with new values, with stray bits set in the
@@ -101,7 +101,7 @@ Model: the half-saddle rule follows the recipe's rule bit
  2. read ``COMMIT`` (expects 0x1, lane 0 outstanding) and ``ACTIVE_RULE``
     (expects 0xE, the idle lanes took the commit at once);
  3. read back every pending register (the stray bits read as 0);
-@@ -490,6 +498,60 @@
+@@ -526,6 +534,60 @@
  bin starts a region next to its candidates) and the entry that each lookup
  finds.
  
@@ -162,9 +162,9 @@ Model: the half-saddle rule follows the recipe's rule bit
  Timing rules used by the cases
  ------------------------------
  
-@@ -758,8 +820,8 @@
- test a full table only up to its last entry. The DR-1 pack of the touching
- run also fills its contact table, by one pair. Two directed shapes still count
+@@ -841,8 +903,8 @@
+ full table only up to its last entry. The DR-1 pack of the touching run also
+ fills its contact table, by one pair. Two directed shapes still count
  differently depending on the pass edge, so the band-edge check fails (section
 -Band edges). The ECO's half-saddle rule is present in ``resolve`` as
 -``half_saddle_rule`` but off everywhere in the base cases. The eleven runs

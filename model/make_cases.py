@@ -689,6 +689,52 @@ def blob_grid(rows, blob_rows, size=3, gap=1):
     return mask
 
 
+DOUBLE_CUT = ("##.#.",
+              "#####",
+              ".#.##",
+              "###..",
+              ".##..")
+
+
+def double_cut_mask(rows, top, left):
+    """A 2 x 2 block whose lower right bin, at (top + 1, left + 1), has a neck
+    from a small item on its right and another from a small item below. Both
+    necks are on a descent with a distance of 3 and the bin has 4, so it starts
+    a region and writes two contacts at once, the one to the right first."""
+    mask = np.zeros((rows, COLUMNS), bool)
+    for row, text in enumerate(DOUBLE_CUT):
+        for column, mark in enumerate(text):
+            mask[top + row, left + column] = mark == "#"
+    return mask
+
+
+def contact_grid(rows, top, left, contacts):
+    """Three rows of joined blobs from (top, left), one contact per neck, with
+    vertical necks left out at the right end of the lower neck row until the
+    grid makes the given number of contacts."""
+    across = -(-(contacts + 3) // 5)
+    dropped = 5 * across - 3 - contacts
+    assert left + 4 * across <= COLUMNS and dropped <= across, (contacts, across)
+    mask = blob_grid(rows, 3)
+    mask[:, 4 * across:] = False
+    mask = np.roll(mask, (top - 1, left - 1), axis=(0, 1))
+    for n in range(dropped):
+        mask[top + 7, left + 4 * (across - 1 - n) + 1] = False
+    return mask
+
+
+def counts_without(result, recipe, entries):
+    """The counts of a one-pass pack if the given contact entries were lost."""
+    snapshot = result.passes[-1]["table"]
+    table = model.MergeTable(len(snapshot["regions"]))
+    table.regions = [None if r is None else model.Region(*r) for r in snapshot["regions"]]
+    table.contacts = [None if c is None or n in entries else model.Contact(*c)
+                      for n, c in enumerate(snapshot["contacts"])]
+    counts = [0] * 4
+    model.resolve(table, recipe.margin, counts)
+    return counts
+
+
 def touching():
     case = Case("touching", 1004)
     rng = case.rng
@@ -767,6 +813,62 @@ def touching():
     filled = model.judge_lane(case.bins(grid), second)
     largest = max(sum(r is not None for r in p["table"]["regions"]) for p in filled.passes)
     assert filled.overflow and largest <= model.MERGE_ENTRIES, largest
+
+    # Double cuts, where a bin that starts a region between neighbors of two
+    # other regions writes two contacts in one cycle. In lane 0 the first of
+    # them lands in entry 42 and decides a merge. Lane 3 has one at entry 0
+    # and one that finds a single free entry. Lane 1 has one with a full
+    # contact table in its periodic pass, beside a region that a bar keeps
+    # open, and then fills the region table in its final pass.
+    rows = 14
+    mask = contact_grid(rows, 2, 8, 42) | double_cut_mask(rows, 2, 2)
+    entry_42 = case.pack(0, 520, 8 * rows, directed(rows, [mask]).image(), note="double cut at entry 42")
+
+    rows = 31
+    mask = contact_grid(rows, 2, 8, model.MERGE_ENTRIES) | double_cut_mask(rows, 2, 2)
+
+    # Bar from the right item down to the pass's bottom row
+    mask[5:16, 6] = True
+
+    # Single bins of the final pass
+    for n in range(model.MERGE_ENTRIES - 1):
+        mask[26 - 2 * (n // 24), 2 + 2 * (n % 24)] = True
+    carried = case.pack(1, 473, 8 * rows, directed(rows, [mask]).image(), note="double cut, full contact table")
+
+    rows = 15
+    mask = contact_grid(rows, 2, 8, model.MERGE_ENTRIES - 3)
+    mask |= double_cut_mask(rows, 10, 58) | double_cut_mask(rows, 2, 2)
+    ends = case.pack(3, 569, 8 * rows, directed(rows, [mask]).image(), note="double cuts at both ends of the table")
+    case.total = max(p.start + p.length for p in case.packs) + TAIL_LINES + 2
+
+    # Entry 42 holds the first contact of its bin, and the counts need it
+    result = case.judge(entry_42, second)
+    contacts = result.passes[0]["table"]["contacts"]
+    assert not result.overflow and None not in contacts[41:44], contacts[41:44]
+    new = set(contacts[42][:2]) & set(contacts[43][:2])
+    assert len(new) == 1 and not new & set(contacts[41][:2]), contacts[41:44]
+    assert counts_without(result, second, {42}) != result.counts, result.counts
+
+    # Entries 0 and 1 come from one bin and the counts need entry 1. The last
+    # double cut drops exactly its second contact, which one more entry holds.
+    result = case.judge(ends, second)
+    contacts = result.passes[0]["table"]["contacts"]
+    assert result.overflow and None not in contacts and set(contacts[0][:2]) & set(contacts[1][:2])
+    assert counts_without(result, second, {1}) != result.counts, result.counts
+    wider = model.judge_lane(case.bins(ends), second, entries=model.MERGE_ENTRIES + 1)
+    contacts = wider.passes[0]["table"]["contacts"]
+    last = model.MERGE_ENTRIES - 1
+    assert not wider.overflow and set(contacts[last][:2]) & set(contacts[last + 1][:2])
+    assert not set(contacts[last - 1][:2]) & set(contacts[last][:2])
+
+    # The periodic pass fills the contact table and carries only the bar's
+    # region, and the final pass labels every bin with the table full
+    result = case.judge(carried, second)
+    first, final = (p["table"] for p in result.passes)
+    assert result.overflow and None not in first["contacts"]
+    assert [r[2] for r in first["regions"] if r is not None].count(True) == 1
+    foreground = case.bins(carried)[16:] >= second.item_threshold
+    assert None not in final["regions"] and all(np.array(result.labels[16:])[foreground] != model.NO_LABEL)
     return case
 
 
