@@ -129,7 +129,7 @@ check-band-edges-negative:
 check-band-edges-random:
 	python3 model/check_band_edges.py --random 1000 --seed 1 --jobs $(BAND_EDGE_JOBS)
 
-OWN_CHECKS += check-rule-flops check-band-edges check-band-edges-negative check-band-edges-random
+OWN_CHECKS += check-rule-flops
 
 # SRAM clock pins against the register mean in the routed layout's clock
 # report, which the sign-off's own clock figures leave out
@@ -165,6 +165,10 @@ check-eco-netlist: eco-layout
 	  XSTATE_NETLIST=$(BUILD)/eco/pnr/final.v CHECKS_DIR=$(BUILD)/eco/checks
 
 OWN_CHECKS += check-eco-netlist
+
+# The band-edge checks come last, since two of them still fail (pending
+# list) and make stops at the first failure
+OWN_CHECKS += check-band-edges-negative check-band-edges check-band-edges-random
 
 # Whole sign-off of both revisions, with the project's own checks listed in
 # OWN_CHECKS. The rule comes last because make expands prerequisites as it
