@@ -29,10 +29,10 @@ cases model:
 
 # Testbench on the RTL, and with coverage and mutants for the landing checks
 bench: $(SRAM_LEFS)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+	$(SIGNOFF_COMMAND) $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 bench-full: $(SRAM_LEFS)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench-full
+	$(SIGNOFF_COMMAND) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench-full
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
@@ -90,14 +90,18 @@ include eco/eco_layout.mk
 
 # Early sign-off on the placed layout
 early: $(PLACED_DEF) $(SRAM_LEFS)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+	$(SIGNOFF_COMMAND) $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
-# SIGNOFF_FLAGS=--record writes a whole run's figures to runs/signoff.csv
+# SIGNOFF_FLAGS=--record writes a whole run's figures to runs/signoff.csv.
+# The layout flow exports SDC_TEST_PINS=free, which would free scan_en and
+# test_mode in the sign-off's reading of the SDC too, so the sign-off runs
+# without it.
 SIGNOFF_FLAGS ?=
+SIGNOFF_COMMAND = env -u SDC_TEST_PINS signoff run
 
 signoff-run: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(SRAM_LEFS)
 	python3 scripts/power_sources.py $(FINAL_DEF) --check $(SIGNOFF_CONFIG)
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+	$(SIGNOFF_COMMAND) $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 # Each lane's active rule-enable flop must be in the last netlist and drive
 # logic, since the ECO builds on those four flops. The negative test drops one
@@ -158,7 +162,7 @@ eco-views-update: eco-layout
 	$(MAKE) views-update $(ECO_VIEWS)
 
 signoff-eco-run: eco-layout eco-synth eco-views $(SRAM_LEFS)
-	signoff run $(ECO_CONFIG_FILE) $(SIGNOFF_FLAGS)
+	$(SIGNOFF_COMMAND) $(ECO_CONFIG_FILE) $(SIGNOFF_FLAGS)
 
 check-eco-netlist: eco-layout
 	$(MAKE) check-scan check-xstate-netlist SCAN_NETLIST=$(BUILD)/eco/pnr/final.v \

@@ -63,10 +63,10 @@ eco-cases-check-negative: eco-source
 
 # Bench on the patched RTL, every base run and the new one
 eco-bench: eco-source $(SRAM_LEFS)
-	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/eco-bench -j 4
+	$(SIGNOFF_COMMAND) $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/eco-bench -j 4
 
 eco-bench-full: eco-source $(SRAM_LEFS)
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/eco-bench-full -j 4
+	$(SIGNOFF_COMMAND) $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/eco-bench-full -j 4
 
 # Synthesis of the patched RTL, through the project's synthesis rule
 # The package is taken from the base, because the synthesis rule writes its

@@ -99,10 +99,10 @@ $(ECO_BUILD)/eco_layout.sha256: $(ECO_PNR)/final.def FORCE
 	$(eco_stamp)
 
 $(ECO_BUILD)/parasitics/base/$(ECO_SLOW_SPEF): $(ECO_BUILD)/base_layout.sha256 $(SRAM_LEFS)
-	signoff run $(SIGNOFF_CONFIG) --only parasitics --out $(ECO_BUILD)/parasitics/base
+	$(SIGNOFF_COMMAND) $(SIGNOFF_CONFIG) --only parasitics --out $(ECO_BUILD)/parasitics/base
 
 $(ECO_BUILD)/parasitics/eco/$(ECO_SLOW_SPEF): $(ECO_BUILD)/eco_layout.sha256 $(SRAM_LEFS)
-	signoff run $(ECO_CONFIG) --only parasitics --out $(ECO_BUILD)/parasitics/eco
+	$(SIGNOFF_COMMAND) $(ECO_CONFIG) --only parasitics --out $(ECO_BUILD)/parasitics/eco
 
 # $(call routed_slack,LAYOUT,NAME) writes $(ECO_BUILD)/merge_slack_NAME.log
 routed_slack = ROUTED_LAYOUT=$(1) ROUTED_SPEF=$(ECO_BUILD)/parasitics/$(2)/$(ECO_SLOW_SPEF) \

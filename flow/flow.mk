@@ -184,8 +184,9 @@ ROUTED_SPEF ?= $(BUILD)/signoff/robinia_xip/parasitics/ss_100C_1v60.spef
 ROUTED_REPORTS ?= $(PNR_DIR)
 MERGE_SLACK_MIN ?= 0.0
 
-# $(call run_timing,SCRIPT,LOG,SETTINGS) prints the script's verdict lines
-run_timing = (export ROUTED_LAYOUT=$(ROUTED_LAYOUT) ROUTED_SPEF=$(ROUTED_SPEF) $(3); \
+# $(call run_timing,SCRIPT,LOG,SETTINGS) prints the script's verdict lines.
+# The routed layout is timed as sign-off times it, with the test pins held.
+run_timing = (unset SDC_TEST_PINS; export ROUTED_LAYOUT=$(ROUTED_LAYOUT) ROUTED_SPEF=$(ROUTED_SPEF) $(3); \
   $(TIMING_EXE) -exit -no_init -threads $(PNR_THREADS) $(1) > $(2) 2>&1; status=$$?; \
   grep -E '^(lane |merge update|SRAM inputs|PASS|FAIL|Error)' $(2); exit $$status)
 
