@@ -9,9 +9,8 @@ half-saddle split rule under ``SPLIT`` bit 8. The function is defined in the
 Robinia-XIP interface and function document and the construction in the
 Robinia-XIP plan.
 
-The block is not signed off. The first pass has not yet been taken to GDS, so
-no synthesis, placement or bench figure exists yet, and every size below is
-planned.
+The state of sign-off is given in section Status at the end, and the
+figures of the last whole run are in the README's target table.
 
 Outline and pins
 ----------------

@@ -7,6 +7,52 @@ set_propagated_clock [all_clocks]
 
 # Fill
 filler_placement $::env(FILL_MASTERS)
+
+# Plain fill beside the padded cells
+# The decap cells that the filler puts in the free site next to a tie cell
+# or an and2_0 can break npc.2 as well (one marker beside an and2_0 in the
+# first clean run with the output port buffers), so each decap that abuts
+# one of them is replaced by fill_1 cells of the same width, which draw no
+# poly and no npc.
+set plain_fill [$db findMaster sky130_fd_sc_hd__fill_1]
+set fill_width [$plain_fill getWidth]
+set edges [dict create]
+foreach inst [$block getInsts] {
+  if {[string match sky130_fd_sc_hd__decap_* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    dict set edges [$box yMin],[$box xMin] $inst
+    dict set edges [$box yMin],[$box xMax] $inst
+  }
+}
+set replaced {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $padded_masters} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach key [list [$box yMin],[$box xMin] [$box yMin],[$box xMax]] {
+    if {[dict exists $edges $key] && [dict get $edges $key] ni $replaced} {
+      lappend replaced [dict get $edges $key]
+    }
+  }
+}
+set fill_index 0
+foreach decap $replaced {
+  set box [$decap getBBox]
+  set orient [$decap getOrient]
+  set y [$box yMin]
+  set x1 [$box xMin]
+  set x2 [$box xMax]
+  odb::dbInst_destroy $decap
+  for {set x $x1} {$x < $x2} {incr x $fill_width} {
+    set fill [odb::dbInst_create $block $plain_fill PLAIN_FILL_$fill_index]
+    $fill setOrient $orient
+    $fill setLocation $x $y
+    $fill setPlacementStatus PLACED
+    incr fill_index
+  }
+}
+puts "finish: [llength $replaced] decap cells beside padded cells replaced by $fill_index fill_1 cells"
 connect_supplies
 check_placement -verbose
 
