@@ -516,18 +516,20 @@ at tt and 5.472 ns at ff). We have not traced what the writer takes it from.
 The internal paths of the ss session give 12.16 ns, so the figure must not be
 read as the block's limit, which is the 13.333 ns it is signed off at.
 
-Not signed off
---------------
+Status
+------
 
-The base revision has been routed and taken through a whole sign-off run in
-both modes at every corner (run signoff-2): every check passes except the
-general mutant draw. Directed tests have since raised that draw to 26 of 30
-in a run of the RTL checks alone, but no whole sign-off run has been made
-with them, so the block is not signed off. The hand-off targets that write
-the views above are not written yet, and the ECO revision does not exist
-yet. The outline of that run is 2,758.16 x 1,969.28 um with pins on the
-west, east and north edges only. The logic power on the workload run is 61.4
-mW with the SRAMs at 3 mW each (an estimate), and the static IR drop 1.78%
-per rail at the feed points above. At the slow corner clk_core reaches its
-registers 4.06 ns after the pin and clk_ring about the same, since its root
-carries a delay chain that matches the two for scan shift.
+Both revisions were routed and taken through a whole sign-off run in both
+modes at every corner (run signoff-3, from a clean checkout of b0acbcc), and
+both gave SIGNOFF PASS, with the views above built and read back. The
+project's own band-edge checks of the reference model still fail (three
+directed shapes and five random ones count one item where there are two at
+some offsets against the pass edges), so by the project's rule the block is
+not signed off, and the README and the pending list say so. The outline is
+2,758.16 x 1,969.28 um with pins on the west, east and north edges only. The
+power on the workload run is 62.2 mW, of which 45.2 mW is the SRAMs'
+estimate, and the static IR drop 1.78% (32.0 mV) per rail at the feed points
+above, in both revisions. At the slow corner clk_core reaches its registers
+about 4.4 ns after the pin and clk_ring about the same, since its root carries
+a delay chain that matches the two for scan shift. Every SRAM figure rests on
+the kit's typical-only view and is an estimate.

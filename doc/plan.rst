@@ -956,7 +956,8 @@ listed (pending list, ``band_edges`` and ``band_edges_random``).
 The flag costs 64 flops and a second free-entry encoder per lane. Synthesis
 grew from 94,351 to 99,612 cells (+5.6%) and from 3,404,117 to 3,438,555 um2
 of cell area (+1.0%), and the merge update kept +1.496 ns at the slow corner
-after placement. Items whose distances fall and rise again use more region
+after placement (01a5ea6, on the floorplan of that time; +1.693 ns in run
+signoff-3). Items whose distances fall and rise again use more region
 and contact entries, so crowded packs reach the table limit sooner. The
 contact grids of the lanes run and the full tables of the tables run were
 redrawn for the new rule, since their old drawings now overflow.

@@ -67,6 +67,17 @@ Building
      - the same with coverage and mutants (about 30 minutes)
    * - ``make eco-synth``
      - the project's synthesis on the patched RTL, into ``build/eco/synth``
+   * - ``make eco-layout``
+     - the changed cones copied into a copy of the routed base database,
+       routed and taken to GDS in ``build/eco/pnr`` (``flow/eco.tcl``)
+   * - ``make eco-check``
+     - gates added or changed, flops added, cells moved and the merge
+       update's slack before and after, against the ECO limits
+   * - ``make eco-equivalence``
+     - the ECO netlist against the patched RTL
+   * - ``make eco-views``, ``make eco-picture``
+     - the ECO revision's hand-off views, and pictures with the changed
+       cells marked
 
 The copy is made again only when the content of its inputs changes. The stamp
 ``build/eco/source.sha256`` holds a hash of every input file and is rewritten
@@ -121,56 +132,16 @@ only the rule can merge what merges there.
 Results
 -------
 
-The checks below were run on the patched copy of commit 8c604a5, and the
-base column on the same commit unpatched. Both come from ``signoff run``
-with ``--only`` and so are no sign-off.
+Run signoff-3 (b0acbcc, from a clean checkout) took the ECO through its
+layout stage and a whole sign-off: SIGNOFF PASS for ``robinia_xip_eco``,
+with the frozen check, 26 of 30 general and 18 of 20 control mutants,
+coverage 99.5% of lines and 98.1% of branches, and all twelve bench runs.
+The ECO check counted 128 gates added or changed (114 new, 14 spares), no
+flop and no base cell moved, and the merge update kept +1.515 ns at ss. The
+ECO netlist proves equal to the patched RTL. ``runs/signoff-3.rst`` has the
+figures and the pictures.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Check
-     - ECO revision
-     - Base revision
-   * - Bench runs
-     - 12 of 12 pass
-     - 11 of 11 pass
-   * - Bench on the base RTL with the ECO's cases, by hand
-     - touching and half_saddle fail, as they must
-     -
-   * - Coverage, lines and branches
-     - 1,150 of 1,156 and 551 of 558
-     - 1,150 of 1,156 and 551 of 558
-   * - Mutants caught, general and control
-     - 25 of 30 (26 needed) and 18 of 20
-     - 25 of 30 (open in ``signoff/pending``) and 17 of 20
-   * - Synthesized cells, flat
-     - 94,410, registers 20,208
-     - 94,360, registers 20,208
-   * - Merge table cells, units kept apart, per lane, by hand
-     - 15,029
-     - 14,964
-
-The general mutant draw leaves the same five survivors as in the base
-revision (see ``signoff/pending``), so ``make eco-bench-full`` fails on it
-until the ECO's configuration has a pending row of its own. A mutant that
-holds the new term at 0 in lane 3 was drawn for control logic, and the
-``half_saddle`` run caught it.
-
-The synthesis figures move by more than the ECO. Flat synthesis gives 50
-cells more in all, with 487 um2 less area, and with the units kept apart the
-merge table grows by 65 cells a lane, while units that the ECO does not touch
-move by up to 17 cells. The term alone, synthesized by hand as a module of
-its own, is 18 cells (110 um2) at the slow corner, eight of them inverters.
-That is about 72 cells for four lanes against the limit of 150. Synthesis
-keeps every register, and the register count does not change.
-
-Not done yet
-------------
-
-The ECO layout stage, which makes ``build/eco/pnr/final.def`` from the routed
-base database with the spare cells, is not written, so the layout, timing,
-equivalence, gate-level and frozen checks of ``signoff/robinia_xip_eco.toml``
-have not run. Its ``[frozen]`` table holds ports, pins, pin order, outline
-and clock tree to the base database, and its goals hold the added cells to
-150 and the moved cells to 1% of the placed ones.
+The synthesis figures move by more than the ECO. A flat synthesis of the
+patched RTL differs from the base's all over the netlist, so the ECO's cones
+are found by simulation and copied, 28 gates a lane, instead of taking the
+new netlist as it stands.

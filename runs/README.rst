@@ -153,3 +153,39 @@ SRAM is an estimate. A dash means that the stage did not produce the figure.
      - 
      - 0 router violations
      - 130 gates added or changed, none moved
+   * - `signoff-3 <signoff-3.rst>`_, first clean run
+     - b9e8fc8
+     - whole sign-off of the base; SIGNOFF FAIL (crossings, slack: the flow's SDC_TEST_PINS reached the sign-off)
+     - +1.236 (func ss)
+     - 0
+     - -0.039 (removal, shift ff, test_mode live)
+     - 0 edges
+     - not reached
+     - 99,405 cells synthesized, 49.6%
+   * - `signoff-3 <signoff-3.rst>`_, second clean run
+     - 53496bc
+     - whole sign-off of the base; SIGNOFF FAIL (drc)
+     - +1.236 (func ss)
+     - 0
+     - +0.056 (shift ff)
+     - 0 edges
+     - 1 (npc.2 beside an and2_0)
+     - 120,121 placed, IR 1.78%
+   * - `signoff-3 <signoff-3.rst>`_, base
+     - b0acbcc
+     - whole sign-off, both modes, every corner; SIGNOFF PASS
+     - +1.236 (func ss)
+     - 0
+     - +0.056 (shift ff), +0.109 (func ff)
+     - 0 edges
+     - 0 (DRC), 0 router markers
+     - 1,261,616 um2 of cells, 120,121 placed, 49.6%, IR 1.78%, 62.2 mW
+   * - `signoff-3 <signoff-3.rst>`_, ECO
+     - b0acbcc
+     - ECO to GDS and whole sign-off; SIGNOFF PASS
+     - +0.822 (func ss)
+     - 0
+     - +0.055 (shift ff)
+     - 0 edges
+     - 0 (DRC), 0 router markers
+     - 128 gates added or changed, no flop, none moved
