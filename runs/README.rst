@@ -189,3 +189,21 @@ SRAM is an estimate. A dash means that the stage did not produce the figure.
      - 0 edges
      - 0 (DRC), 0 router markers
      - 128 gates added or changed, no flop, none moved
+   * - `release-base <release-1.rst>`_
+     - 93a15d5 (release 1.0 is b0acbcc)
+     - ``signoff run --release`` on the signoff-3 build; SIGNOFF PASS
+     - +1.236 (func ss)
+     - 0
+     - +0.056 (shift ff)
+     - 0 edges
+     - 0 (DRC), 0 router markers
+     - as signoff-3
+   * - `release-eco <release-1.rst>`_
+     - 93a15d5 (release 1.0 is b0acbcc)
+     - ``signoff run --release`` on the signoff-3 ECO build; SIGNOFF PASS
+     - +0.822 (func ss)
+     - 0
+     - +0.055 (shift ff)
+     - 0 edges
+     - 0 (DRC), 0 router markers
+     - as signoff-3
