@@ -74,6 +74,7 @@ eco-equivalence-layout: $(ECO_EQUIV_NETLIST) $(ECO_SYNTH_NETLIST) tools/drop_por
 # the ECO's synthesized netlist must fail on a merge decision
 # (exit 1, not the undecided exit 2).
 eco-equivalence-negative: $(ECO_BASE)/final.v $(ECO_SYNTH_NETLIST) tools/drop_port.py eco-equivalence-rtl
+	$(call inputs_present,$(ECO_BASE)/final.v $(ECO_SYNTH_NETLIST) $(ECO_EQUIV_DIR)/rtl/in/ref.v.boxes)
 	rm -rf $(ECO_EQUIV_DIR)/negative
 	mkdir -p $(ECO_EQUIV_DIR)/negative/in
 	python3 tools/drop_port.py scan_out $(ECO_SYNTH_NETLIST) $(ECO_EQUIV_DIR)/negative/in/golden.v
