@@ -72,6 +72,11 @@ $(BUILD)/kit/%_TT_1p8V_25C.lib: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/
 	sed '/max_transition *: *0\.04 *;/d' $< > $@
 	! grep -q 'max_transition *: *0\.04' $@
 
+# $(call inputs_present,FILES) opens each negative test: it stops with a
+# FAIL line when one of the test's own inputs is missing or empty, so that
+# the test fails for the reason that it tests and for no other.
+inputs_present = for input in $(1); do test -s $$input || { echo "FAIL input missing: $$input"; exit 1; }; done
+
 # Layout outputs, which the physical flow produces
 PLACED_DEF = $(BUILD)/pnr/3_place.def
 FINAL_DEF = $(BUILD)/pnr/final.def
@@ -112,6 +117,7 @@ check-rule-flops: $(EQUIV_NETLIST)
 	python3 scripts/check_rule_flops.py $(EQUIV_NETLIST)
 
 check-rule-flops-negative: $(EQUIV_NETLIST)
+	$(call inputs_present,$(EQUIV_NETLIST))
 	mkdir -p $(BUILD)/negative
 	grep -v 'g_lane\[2\]\.active\[' $(EQUIV_NETLIST) > $(BUILD)/negative/rule_flops.v
 	! python3 scripts/check_rule_flops.py $(BUILD)/negative/rule_flops.v
@@ -128,6 +134,7 @@ check-band-edges:
 	python3 model/check_band_edges.py
 
 check-band-edges-negative:
+	$(call inputs_present,model/check_band_edges.py model/xip_model.py)
 	! python3 model/check_band_edges.py --no-cut
 
 check-band-edges-random:
@@ -143,6 +150,7 @@ check-clock-tree: $(BUILD)/pnr/final.odb
 	python3 scripts/check_clock_report.py $(BUILD)/pnr/final_clock.rpt
 
 check-clock-tree-negative: $(BUILD)/pnr/final.odb
+	$(call inputs_present,$(BUILD)/pnr/final_clock.rpt)
 	mkdir -p $(BUILD)/negative
 	sed 's/^\(  u_lane0.u_band_sram.u_macro\/clk0 *[-0-9.]*  *\)([-+0-9.]*)/\1(+0.900)/' $(BUILD)/pnr/final_clock.rpt > $(BUILD)/negative/clock.rpt
 	! python3 scripts/check_clock_report.py $(BUILD)/negative/clock.rpt
@@ -170,16 +178,22 @@ check-eco-netlist: eco-layout
 
 OWN_CHECKS += check-eco-netlist
 
-# The band-edge checks come last, since two of them still fail (pending
-# list) and make stops at the first failure
-OWN_CHECKS += check-band-edges-negative check-band-edges check-band-edges-random
-
 # Whole sign-off of both revisions, with the project's own checks listed in
-# OWN_CHECKS. The rule comes last because make expands prerequisites as it
-# reads them.
-signoff: SCAN_NETLIST = $(BUILD)/pnr/final.v
-signoff: XSTATE_NETLIST = $(BUILD)/pnr/final.v
-signoff: signoff-run signoff-eco-run eco-picture $(OWN_CHECKS)
+# OWN_CHECKS, and then the model's band-edge checks. Two of those still fail
+# (signoff/pending), so they run after the rest in a make of their own with
+# -k: each of the three then reports, and the result is the same whether
+# make runs with -k or -j or without. make signoff fails when any part does.
+# The rule comes last because make expands prerequisites as it reads them.
+BAND_EDGE_CHECKS := check-band-edges-negative check-band-edges check-band-edges-random
+
+.PHONY: signoff-checks
+signoff-checks: signoff-run signoff-eco-run eco-picture $(OWN_CHECKS)
+
+signoff:
+	status=0; \
+	$(MAKE) signoff-checks || status=1; \
+	$(MAKE) -k $(BAND_EDGE_CHECKS) || status=1; \
+	exit $$status
 
 # Landing checks
 ci: bench-full $(CI_FLOW_TARGETS) equivalence check-rule-flops check-rule-flops-negative \

@@ -31,6 +31,7 @@ check-scan: $(SCAN_CHAINS) $(SCAN_SOURCES)
 # The copy has one flop's scan input tied low, and the bench takes the lengths
 # of the intact netlist, so only the bench can find the break.
 check-scan-negative: $(SCAN_CHAINS) $(SCAN_SOURCES)
+	$(call inputs_present,$(SCAN_CHAINS) $(SCAN_SOURCES))
 	python3 scripts/scan_chains.py $(SCAN_NETLIST) --tie $(BROKEN_CHAIN) $(BROKEN_FLOP) $(SCAN_DIR)/tied.v
 	printf '%s\n' $(CELL_FILES) $(subst $(SCAN_NETLIST),$(SCAN_DIR)/tied.v,$(SCAN_SOURCES)) > $(SCAN_DIR)/tied.f
 	! $(call sim_check,$(SCAN_DIR)/tied.f,scan_tb,$$(cat $(SCAN_CHAINS)),$(SCAN_DIR)/tied.log)
@@ -77,6 +78,7 @@ check-xstate-netlist: check-xstate $(XSTATE_NETLIST)
 # The copy of the intake holds pix_tready through the reset instead of
 # clearing it
 check-xstate-negative: $(XSTATE_SRAMS) $(RTL_FILES) $(XSTATE_BENCH)
+	$(call inputs_present,$(XSTATE_SRAMS) $(RTL_FILES) $(XSTATE_BENCH))
 	mkdir -p $(dir $(NEGATIVE_INTAKE))
 	sed "s/pix_tready <= 1'b0;/pix_tready <= pix_tready;/" rtl/xip_intake.sv > $(NEGATIVE_INTAKE)
 	! cmp -s rtl/xip_intake.sv $(NEGATIVE_INTAKE)
@@ -86,4 +88,15 @@ check-xstate-negative: $(XSTATE_SRAMS) $(RTL_FILES) $(XSTATE_BENCH)
 	grep '^X:\|FATAL' $(XSTATE_DIR)/negative.log
 	grep -q '^X: pix_tready' $(XSTATE_DIR)/negative.log
 
-OWN_CHECKS += check-scan check-xstate check-xstate-netlist
+# make signoff runs the scan shift and four-state checks on the routed
+# netlist. They run in a make of their own, which reads SCAN_NETLIST and
+# XSTATE_NETLIST before it reads the rules, so that the routed netlist is a
+# prerequisite of every step that reads it.
+ROUTED_NETLIST_CHECKS := SCAN_NETLIST=$(PNR_DIR)/final.v XSTATE_NETLIST=$(PNR_DIR)/final.v \
+  CHECKS_DIR=$(BUILD)/checks/routed
+
+.PHONY: check-routed-netlist
+check-routed-netlist: $(PNR_DIR)/final.v
+	$(MAKE) check-scan check-xstate-netlist $(ROUTED_NETLIST_CHECKS)
+
+OWN_CHECKS += check-routed-netlist

@@ -54,6 +54,7 @@ eco-cases-check: eco-source
 	python3 eco/compare_cases.py tests/cases $(ECO_SOURCE)/tests/cases
 
 eco-cases-check-negative: eco-source
+	$(call inputs_present,$(ECO_SOURCE)/tests/cases/workload/expected.hex tests/cases/workload/expected.hex)
 	rm -rf $(ECO_BUILD)/negative
 	mkdir -p $(ECO_BUILD)/negative
 	cp -r $(ECO_SOURCE)/tests/cases/workload $(ECO_BUILD)/negative/

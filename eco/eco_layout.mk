@@ -44,6 +44,7 @@ $(ECO_CONES): $(ECO_BUILD)/cones.sha256
 # The base netlist without lane 2's rule-enable flop has no leaf for that
 # lane's new term, and the script must stop on it.
 eco-cones-negative: $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_BASE)/final.v
+	$(call inputs_present,$^)
 	mkdir -p $(ECO_BUILD)/negative
 	awk '/^  sky130_fd_sc_hd__[a-z0-9_]+ \\u_regs\.g_lane\[2\]\.active\[352\]\$$/ { skip = 1 } \
 	  !skip { print } skip && /^  \);/ { skip = 0 }' \
@@ -92,30 +93,28 @@ ECO_SLACK_SCRIPT := scripts/eco_merge_slack.tcl
 ECO_SLACK_EXE ?= openroad
 ECO_SLOW_SPEF := parasitics/ss_100C_1v60.spef
 
-$(ECO_BUILD)/base_layout.sha256: $(ECO_BASE)/final.def FORCE
-	$(eco_stamp)
-
+# The base layout's extraction is the routed checks' own (flow/flow.mk).
 $(ECO_BUILD)/eco_layout.sha256: $(ECO_PNR)/final.def FORCE
 	$(eco_stamp)
 
-$(ECO_BUILD)/parasitics/base/$(ECO_SLOW_SPEF): $(ECO_BUILD)/base_layout.sha256 $(SRAM_LEFS)
-	$(SIGNOFF_COMMAND) $(SIGNOFF_CONFIG) --only parasitics --out $(ECO_BUILD)/parasitics/base
+ECO_LAYOUT_SPEF := $(ECO_BUILD)/parasitics/eco/$(ECO_SLOW_SPEF)
 
-$(ECO_BUILD)/parasitics/eco/$(ECO_SLOW_SPEF): $(ECO_BUILD)/eco_layout.sha256 $(SRAM_LEFS)
+$(ECO_LAYOUT_SPEF): $(ECO_BUILD)/eco_layout.sha256 $(SRAM_LEFS)
 	$(SIGNOFF_COMMAND) $(ECO_CONFIG) --only parasitics --out $(ECO_BUILD)/parasitics/eco
+	test -s $@
 
-# $(call routed_slack,LAYOUT,NAME) writes $(ECO_BUILD)/merge_slack_NAME.log
-routed_slack = ROUTED_LAYOUT=$(1) ROUTED_SPEF=$(ECO_BUILD)/parasitics/$(2)/$(ECO_SLOW_SPEF) \
+# $(call routed_slack,LAYOUT,NAME,SPEF) writes $(ECO_BUILD)/merge_slack_NAME.log
+routed_slack = ROUTED_LAYOUT=$(1) ROUTED_SPEF=$(3) \
   MERGE_REPORT=$(ECO_BUILD)/merge_slack_$(2).rpt $(ECO_SLACK_EXE) -exit -no_init -threads $(PNR_THREADS) \
   $(ECO_SLACK_SCRIPT) > $(ECO_BUILD)/merge_slack_$(2).log 2>&1 || { tail -n 20 $(ECO_BUILD)/merge_slack_$(2).log; exit 1; }
 
-$(ECO_BUILD)/merge_slack_base.log: $(ECO_BUILD)/parasitics/base/$(ECO_SLOW_SPEF) $(ECO_SLACK_SCRIPT) \
+$(ECO_BUILD)/merge_slack_base.log: $(ECO_BASE)/final.def $(ROUTED_SLOW_SPEF) $(ECO_SLACK_SCRIPT) \
     $(dir $(ECO_SLACK_SCRIPT))routed_timing.tcl
-	$(call routed_slack,$(ECO_BASE)/final.def,base)
+	$(call routed_slack,$(ECO_BASE)/final.def,base,$(ROUTED_SLOW_SPEF))
 
-$(ECO_BUILD)/merge_slack_eco.log: $(ECO_BUILD)/parasitics/eco/$(ECO_SLOW_SPEF) $(ECO_SLACK_SCRIPT) \
+$(ECO_BUILD)/merge_slack_eco.log: $(ECO_PNR)/final.def $(ECO_LAYOUT_SPEF) $(ECO_SLACK_SCRIPT) \
     $(dir $(ECO_SLACK_SCRIPT))routed_timing.tcl
-	$(call routed_slack,$(ECO_PNR)/final.def,eco)
+	$(call routed_slack,$(ECO_PNR)/final.def,eco,$(ECO_LAYOUT_SPEF))
 
 # Limits
 ECO_CHECK_LIMITS = --max-gates $(ECO_MAX_GATES) --max-flops $(ECO_MAX_FLOPS) \
@@ -135,6 +134,7 @@ eco-check: $(ECO_PNR)/final.def $(ECO_BASE)/final.def $(ECO_CONES) scripts/eco_c
 # moved by a site, and on a cone list of 151 gates.
 eco-check-negative: $(ECO_PNR)/final.def $(ECO_BASE)/final.def $(ECO_CONES) scripts/eco_check.py \
     $(ECO_BUILD)/merge_slack_base.log $(ECO_BUILD)/merge_slack_eco.log
+	$(call inputs_present,$^ $(ECO_PNR)/merge_slack.rpt)
 	mkdir -p $(ECO_BUILD)/negative
 	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
 	  inside && /^ *- / && !/__(decap|fill)_/ && ++count % 50 == 0 { \

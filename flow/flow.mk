@@ -175,12 +175,33 @@ $(PNR_DIR)/place.png: $(PNR_DIR)/3_place.odb flow/picture.tcl
 power-sources: $(PNR_DIR)/final.def
 	python3 scripts/power_sources.py $< --update $(SIGNOFF_CONFIG)
 
+# The routed layout's extraction, made by the sign-off command's own
+# parasitics step in a folder of its own, so that every check that reads it
+# has it as a prerequisite and none waits on the whole sign-off. It is redone
+# when the routed DEF's content changes. The routed figures below and the
+# ECO's base figure read its slow corner.
+ROUTED_PARASITICS := $(BUILD)/parasitics/base
+ROUTED_SLOW_SPEF := $(ROUTED_PARASITICS)/parasitics/ss_100C_1v60.spef
+
+# A content stamp lists the hashes of its prerequisites and is rewritten only
+# when they change.
+content_stamp = mkdir -p $(@D); sha256sum $(filter-out FORCE,$^) > $@.new; \
+  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/parasitics/base_layout.sha256: $(PNR_DIR)/final.def FORCE
+	$(content_stamp)
+
+$(ROUTED_SLOW_SPEF): $(BUILD)/parasitics/base_layout.sha256 $(MACRO_LEFS)
+	$(SIGNOFF_COMMAND) $(SIGNOFF_CONFIG) --only parasitics --out $(ROUTED_PARASITICS)
+	test -s $@
+
 # Routed figures at the slow corner: the merge-table update's setup slack
 # and the SRAM input slew. OpenROAD reads the routed DEF, or a database that
-# it wrote, with the sign-off's extraction unless another SPEF is named.
+# it wrote, with the extraction above unless another SPEF is named.
 TIMING_EXE ?= openroad
 ROUTED_LAYOUT ?= $(PNR_DIR)/final.def
-ROUTED_SPEF ?= $(BUILD)/signoff/robinia_xip/parasitics/ss_100C_1v60.spef
+ROUTED_SPEF ?= $(ROUTED_SLOW_SPEF)
+ROUTED_INPUTS = $(ROUTED_LAYOUT) $(ROUTED_SPEF) $(SRAM_TIMING_LIBS)
 ROUTED_REPORTS ?= $(PNR_DIR)
 MERGE_SLACK_MIN ?= 0.0
 
@@ -192,25 +213,28 @@ run_timing = (unset SDC_TEST_PINS; export ROUTED_LAYOUT=$(ROUTED_LAYOUT) ROUTED_
 
 .PHONY: merge-slack merge-slack-negative sram-slew sram-slew-negative
 
-merge-slack: $(ROUTED_LAYOUT) $(SRAM_TIMING_LIBS)
+merge-slack: $(ROUTED_INPUTS)
 	mkdir -p $(ROUTED_REPORTS)
 	$(call run_timing,scripts/merge_update_slack.tcl,$(ROUTED_REPORTS)/merge_slack.log,\
 	  MERGE_SLACK_MIN=$(MERGE_SLACK_MIN) MERGE_REPORT=$(ROUTED_REPORTS)/merge_slack.rpt)
 
-sram-slew: $(ROUTED_LAYOUT) $(SRAM_TIMING_LIBS)
+sram-slew: $(ROUTED_INPUTS)
 	mkdir -p $(ROUTED_REPORTS)
 	$(call run_timing,scripts/sram_input_slew.tcl,$(ROUTED_REPORTS)/sram_slew.log,\
 	  SRAM_SLEW_REPORT=$(ROUTED_REPORTS)/sram_slew.rpt)
 
 # Each must fail against a limit that no layout meets: a whole clock period
-# of slack, and the kit's own 0.04 ns slew.
-merge-slack-negative: $(ROUTED_LAYOUT) $(SRAM_TIMING_LIBS)
+# of slack, and the kit's own 0.04 ns slew. Each first confirms that the
+# layout and its extraction are there, so that it fails for that limit alone.
+merge-slack-negative: $(ROUTED_INPUTS)
+	$(call inputs_present,$(ROUTED_INPUTS))
 	mkdir -p $(BUILD)/negative
 	! $(call run_timing,scripts/merge_update_slack.tcl,$(BUILD)/negative/merge_slack.log,\
 	  MERGE_SLACK_MIN=13.333 MERGE_REPORT=$(BUILD)/negative/merge_slack.rpt)
 	grep -q "FAIL merge update" $(BUILD)/negative/merge_slack.log
 
-sram-slew-negative: $(ROUTED_LAYOUT) $(SRAM_TIMING_LIBS)
+sram-slew-negative: $(ROUTED_INPUTS)
+	$(call inputs_present,$(ROUTED_INPUTS))
 	mkdir -p $(BUILD)/negative
 	! $(call run_timing,scripts/sram_input_slew.tcl,$(BUILD)/negative/sram_slew.log,\
 	  SRAM_SLEW_MAX=0.04 SRAM_SLEW_REPORT=$(BUILD)/negative/sram_slew.rpt)
@@ -225,6 +249,7 @@ check-floorplan: $(PNR_DIR)/3_place.odb
 # The check must fail on a placed design with one pin moved to the south edge,
 # and on one with two bus bits swapped and the die a row taller than frozen.
 check-floorplan-negative: $(PNR_DIR)/3_place.odb
+	$(call inputs_present,$(PNR_DIR)/3_place.def)
 	awk -f scripts/move_pin_south.awk -v pin=pix_tvalid $(PNR_DIR)/3_place.def > $(PNR_DIR)/bad_pin_south.def
 	if DESIGN_DEF=$(PNR_DIR)/bad_pin_south.def $(PICTURE_EXE) -no_init -exit scripts/check_floorplan.tcl \
 	  > $(PNR_DIR)/bad_pin_south.log 2>&1; then \

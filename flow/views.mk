@@ -150,6 +150,7 @@ check-views: $(VIEWS_BUILT) scripts/check_view_lef.tcl scripts/check_view_libert
 VIEWS_BAD := $(VIEWS_WORK)/negative
 
 check-views-negative: $(VIEWS_BUILT)
+	$(call inputs_present,$(VIEWS_BUILT))
 	mkdir -p $(VIEWS_BAD)
 	sed 's/-reference_pin \[get_pins {[^}]*}\]/-reference_pin [get_pins {u_missing\/CLK}]/' \
 	  $(VIEWS_DIR)/$(TOP)_func.sdc > $(VIEWS_BAD)/missing_register.sdc
