@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Counts the directed touching shapes at every offset against the pass edges,
-and optionally random shapes against the split rule on the whole pack."""
+and optionally sets of random shapes and trays, drawn from seeds, against the
+split rule on the whole pack, under one of the model's labeling schemes."""
 
 import argparse
 import sys
@@ -11,7 +12,8 @@ import numpy as np
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import xip_model as model  # noqa: E402
-from make_cases import edge_pair, mask_disk, pair_columns, stacked_pair  # noqa: E402
+from make_cases import (ITEM_THRESHOLD, edge_pair, grid_tray, mask_disk, meal_tray,  # noqa: E402
+                        pair_columns, place_items, product_tray, random_product, stacked_pair)
 
 ROWS = 80
 OFFSETS = range(16)
@@ -91,13 +93,23 @@ def shifted(mask, offset):
     return rows
 
 
-def count(mask, margin, cut):
-    # The foreground alone decides distances and labels, so plain bins will do
+def judge(mask, margin, scheme="flag", cut=True):
+    """The lane's result for a foreground mask, in one compartment that covers
+    the pack, with a table too large to overflow. The foreground alone decides
+    distances and labels, so plain bins will do."""
     recipe = model.Recipe(item_threshold=1, tray_threshold=0, margin=margin)
     recipe.height[0] = recipe.width[0] = 255
-    bins = np.where(mask, 2, 0)
-    result = model.judge_lane(bins, recipe, entries=1000, cut=cut)
-    return result.counts[0]
+    return model.judge_lane(np.where(mask, 2, 0), recipe, entries=1000, cut=cut, scheme=scheme)
+
+
+def entries_used(result):
+    """Region and contact entries at most, at the end of a pass before its resolve."""
+    return (max(sum(r is not None for r in p["table"]["regions"]) for p in result.passes),
+            max(sum(c is not None for c in p["table"]["contacts"]) for p in result.passes))
+
+
+def count(mask, margin, cut, scheme="flag"):
+    return judge(mask, margin, scheme, cut).counts[0]
 
 
 def whole_pack_count(distances, mask, margin):
@@ -150,17 +162,72 @@ def random_shape(seed):
     return mask, int(rng.integers(1, 12))
 
 
-def check_random(seed):
-    mask, margin = random_shape(seed)
+def item_mask(tray):
+    """The bins of a tray image that reach the item threshold."""
+    return tray.image() * 64 + 224 >= ITEM_THRESHOLD
+
+
+def tray_shape(seed):
+    """A tray-like pack: one of the three products of the test cases or a
+    random product of the random runs, 15 to 40 rows (a tenth of them of 6
+    to 14), with the product margin of 6 or a random one of 3 to 8."""
+    rng = np.random.default_rng(seed)
+    rows = int(rng.integers(6, 15)) if rng.random() < 0.1 else int(rng.integers(15, 41))
+    kind = int(rng.integers(0, 4))
+    if kind < 3:
+        tray, _ = meal_tray(rng, rows, kind, [None, "missing", "extra"][int(rng.integers(0, 3))])
+    else:
+        tray, _ = product_tray(rng, rows, random_product(rng))
+    margin = 6 if rng.random() < 0.5 else int(rng.integers(3, 9))
+    return item_mask(tray), margin
+
+
+def tall_shape(seed):
+    """A tall dense tray: 40 to 64 rows of a grid of 2 to 3 by 3 to 6
+    compartments, each with 2 to 4 small round items, some touching."""
+    rng = np.random.default_rng(seed)
+    rows = int(rng.integers(40, 65))
+    across, down = int(rng.integers(2, 4)), int(rng.integers(3, 7))
+    fills = [int(v) for v in rng.integers(150, 700, size=across * down)]
+    tray, interiors = grid_tray(rng, rows, across, down, fills)
+    for interior in interiors:
+        top, left, height, width = interior
+        if height < 3 or width < 3:
+            continue
+        largest = max(1.3, min(height, width) / 2 - 0.5)
+        items = [(float(rng.uniform(1.3, min(2.8, largest) + 0.01)), int(rng.integers(1900, 3900)))
+                 for _ in range(int(rng.integers(2, 5)))]
+        place_items(tray, interior, items, rng, touching=int(rng.integers(1, 3)))
+    return item_mask(tray), int(rng.integers(3, 9))
+
+
+SETS = {"random": random_shape, "tray": tray_shape, "tall": tall_shape}
+
+
+def check_shape(job):
+    """Counts of one drawn shape at every offset, against the whole-pack rule.
+    Trays get 16 rows of belt more than they need, so that every offset fits."""
+    kind, seed, scheme = job
+    mask, margin = SETS[kind](seed)
+    if kind != "random":
+        mask = np.vstack([mask, np.zeros((len(OFFSETS), model.COLUMNS), bool)])
     counts = []
     expected = []
+    regions = contacts = cycles = 0
     for k in OFFSETS:
-        recipe = model.Recipe(item_threshold=1, tray_threshold=0, margin=margin)
-        recipe.height[0] = recipe.width[0] = 255
-        moved = shifted(mask, k)
-        result = model.judge_lane(np.where(moved, 2, 0), recipe, entries=1000)
+        moved = np.roll(mask, k, axis=0)
+        assert not mask[len(mask) - k:].any(), "shape leaves the pack"
+        result = judge(moved, margin, scheme)
         counts.append(result.counts[0])
         expected.append(whole_pack_count(result.distances, moved, margin))
+        used = entries_used(result)
+        regions, contacts = max(regions, used[0]), max(contacts, used[1])
+        cycles = max(cycles, max(p["cycles"] for p in result.passes))
+    return seed, margin, counts, expected, regions, contacts, cycles
+
+
+def check_random(seed):
+    seed, margin, counts, expected, _, _, _ = check_shape(("random", seed, "flag"))
     return seed, margin, counts, expected
 
 
@@ -168,29 +235,59 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--no-cut", action="store_true",
                         help="let descending candidates pass their labels up a rise")
+    parser.add_argument("--scheme", default="flag", choices=sorted(model.SCHEMES),
+                        help="labeling scheme of the model (default flag, the design's)")
+    parser.add_argument("--set", default="random", choices=sorted(SETS),
+                        help="kind of the drawn shapes (default random)")
     parser.add_argument("--random", type=int, default=0, metavar="N",
-                        help="also count N random shapes against the split rule on the whole pack")
-    parser.add_argument("--seed", type=int, default=1, help="first seed of the random shapes")
-    parser.add_argument("--jobs", type=int, default=1, help="processes for the random shapes")
+                        help="also count N drawn shapes of the set against the split rule on the whole pack")
+    parser.add_argument("--seed", type=int, default=1, help="first seed of the drawn shapes")
+    parser.add_argument("--jobs", type=int, default=1, help="processes for the drawn shapes")
+    parser.add_argument("--skip-directed", action="store_true", help="count the drawn shapes only")
     arguments = parser.parse_args()
     wrong = 0
-    print(f"{'shape':40s} margin expected  counts at offsets 0 to 15")
-    for name, mask, margin, expected in SHAPES:
-        counts = [count(shifted(mask, k), margin, not arguments.no_cut) for k in OFFSETS]
-        misses = [k for k, n in zip(OFFSETS, counts) if n != expected]
-        wrong += len(misses)
-        mark = "  differs at " + " ".join(map(str, misses)) if misses else ""
-        print(f"{name:40s} {margin:6d} {expected:8d}  {' '.join(map(str, counts))}{mark}")
+    if not arguments.skip_directed:
+        print(f"scheme {arguments.scheme}")
+        print(f"{'shape':40s} margin expected  counts at offsets 0 to 15")
+        regions = contacts = 0
+        for name, mask, margin, expected in SHAPES:
+            results = [judge(shifted(mask, k), margin, arguments.scheme, not arguments.no_cut) for k in OFFSETS]
+            counts = [result.counts[0] for result in results]
+            for result in results:
+                used = entries_used(result)
+                regions, contacts = max(regions, used[0]), max(contacts, used[1])
+            misses = [k for k, n in zip(OFFSETS, counts) if n != expected]
+            wrong += len(misses)
+            mark = "  differs at " + " ".join(map(str, misses)) if misses else ""
+            print(f"{name:40s} {margin:6d} {expected:8d}  {' '.join(map(str, counts))}{mark}")
+        print(f"directed shapes: {wrong} of {len(SHAPES) * len(OFFSETS)} offsets wrong, "
+              f"entries at most {regions} regions and {contacts} contacts")
     if arguments.random:
         seeds = range(arguments.seed, arguments.seed + arguments.random)
+        jobs = [(arguments.set, seed, arguments.scheme) for seed in seeds]
+        shapes_wrong = offsets_wrong = overflows = 0
+        regions = contacts = cycles = 0
         with Pool(arguments.jobs) as pool:
-            for seed, margin, counts, expected in pool.imap(check_random, seeds):
+            for seed, margin, counts, expected, used_regions, used_contacts, used_cycles in \
+                    pool.imap(check_shape, jobs, chunksize=4):
                 misses = [k for k in OFFSETS if counts[k] != expected[k]]
+                regions, contacts = max(regions, used_regions), max(contacts, used_contacts)
+                cycles = max(cycles, used_cycles)
+                if max(used_regions, used_contacts) > model.MERGE_ENTRIES:
+                    overflows += 1
+                    print(f"{arguments.set} shape {seed}: {used_regions} regions and "
+                          f"{used_contacts} contacts, over {model.MERGE_ENTRIES} entries")
                 if misses:
-                    wrong += len(misses)
-                    print(f"random shape {seed}, margin {margin}: counts {counts}, "
+                    shapes_wrong += 1
+                    offsets_wrong += len(misses)
+                    print(f"{arguments.set} shape {seed}, margin {margin}: counts {counts}, "
                           f"whole pack {expected}")
-        print(f"{arguments.random} random shapes from seed {arguments.seed} at 16 offsets each")
+        wrong += offsets_wrong
+        print(f"{arguments.set} shapes, seeds {arguments.seed} to {arguments.seed + arguments.random - 1}, "
+              f"scheme {arguments.scheme}: {shapes_wrong} of {arguments.random} shapes wrong at "
+              f"{offsets_wrong} of {arguments.random * len(OFFSETS)} offsets; entries at most "
+              f"{regions} regions and {contacts} contacts; {overflows} shapes over "
+              f"{model.MERGE_ENTRIES} entries; pass cycles at most {cycles}")
     print("all counts as expected" if not wrong else f"{wrong} counts differ")
     sys.exit(1 if wrong else 0)
 

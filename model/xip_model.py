@@ -185,16 +185,42 @@ def pass_distances(forward, foreground, top, bottom, below_value):
     return distances
 
 
-def pass_schedule(rows):
-    """Passes as (first row, last row, first labeled row, last labeled row, periodic)."""
+def pass_schedule(rows, band=16):
+    """Passes as (first row, last row, first labeled row, last labeled row, periodic).
+    A periodic pass labels `band` rows and reads 14 rows below them."""
     passes = []
     g = 1
-    while 16 * g + 13 < rows - 1:
-        passes.append((16 * g - 16, 16 * g + 13, 16 * g - 16, 16 * g - 1, True))
+    while band * g + 13 < rows - 1:
+        passes.append((band * g - band, band * g + 13, band * g - band, band * g - 1, True))
         g += 1
-    first = 16 * (g - 1)
+    first = band * (g - 1)
     passes.append((first, rows - 1, first, rows - 1, False))
     return passes
+
+
+def pass_cycles(top, bottom):
+    """Band pass time of a pass: one cycle a bin, two for the top labeled row
+    when a row above it was labeled, and eight of fill."""
+    rows = bottom - top + 1
+    return 64 * rows + (64 if top > 0 else 0) + 8
+
+
+# Labeling schemes of the model. "flag" is the design's: a descending
+# candidate passes no label up a rise, and a periodic pass labels 16 rows.
+# "row-fold" adds one rising child per bin and a fold engine that frees the
+# entries of closed regions whose merge is decided, in rounds at every row
+# end and after each periodic pass's resolve. "one-child" has no fold, and
+# "fold-16", "fold-8" and "fold" fold only after each periodic pass, which
+# labels 16, 8 or 4 rows. The plan (section Labeling and pass edges) gives
+# the figures of each.
+SCHEMES = {
+    "flag": {"band": 16, "one_child": False, "fold": False},
+    "one-child": {"band": 16, "one_child": True, "fold": False},
+    "fold-16": {"band": 16, "one_child": True, "fold": True},
+    "fold-8": {"band": 8, "one_child": True, "fold": True},
+    "fold": {"band": 4, "one_child": True, "fold": True},
+    "row-fold": {"band": 16, "one_child": True, "fold": True, "row_fold": True},
+}
 
 
 # Merge table
@@ -238,10 +264,13 @@ class MergeTable:
         if first == second:
             return
         pair = {first, second}
+        found = False
         for entry in self.contacts:
             if entry is not None and {entry.first, entry.second} == pair:
                 entry.saddle = max(entry.saddle, saddle)
-                return
+                found = True
+        if found:
+            return
         for index, entry in enumerate(self.contacts):
             if entry is None:
                 self.contacts[index] = Contact(min(pair), max(pair), saddle)
@@ -270,6 +299,55 @@ class MergeTable:
         regions = [None if r is None else (r.peak, r.compartment, r.open) for r in self.regions]
         contacts = [None if c is None else (c.first, c.second, c.saddle) for c in self.contacts]
         return {"regions": regions, "contacts": contacts, "overflow": self.overflow}
+
+
+def group_root(table, x):
+    """The lowest entry of the group that region x belongs to."""
+    group = {x}
+    grown = True
+    while grown:
+        grown = False
+        for entry in table.contacts:
+            if entry is not None and (entry.first in group) != (entry.second in group):
+                group |= {entry.first, entry.second}
+                grown = True
+    return min(group)
+
+
+def fold_region(table, x, margin):
+    """One step of the fold engine: region x, which no later bin of the pass
+    can join, folds into the neighbor of its highest contact (the lowest
+    entry among equal saddles) when that merge is decided, that is when its
+    peak is within the margin of that saddle. The split rule must then merge
+    the two, whatever the other side's peak becomes. The root (lowest entry)
+    of a group never folds. The neighbor takes the peak if x's is higher, x's
+    contacts move to the neighbor (a pair may then be held twice), those with
+    the neighbor are freed, and x's entry is freed. Returns True on a fold."""
+    region = table.regions[x]
+    if region is None:
+        return False
+    best = None
+    for n, entry in enumerate(table.contacts):
+        if entry is not None and x in (entry.first, entry.second):
+            if best is None or entry.saddle > table.contacts[best].saddle:
+                best = n
+    if best is None or region.peak - table.contacts[best].saddle > margin:
+        return False
+    if group_root(table, x) == x:
+        return False
+    entry = table.contacts[best]
+    y = entry.second if entry.first == x else entry.first
+    neighbor = table.regions[y]
+    if region.peak > neighbor.peak:
+        neighbor.peak = region.peak
+        neighbor.compartment = region.compartment
+    for m, other in enumerate(table.contacts):
+        if other is None or x not in (other.first, other.second):
+            continue
+        z = other.second if other.first == x else other.first
+        table.contacts[m] = None if z == y else Contact(min(y, z), max(y, z), other.saddle)
+    table.regions[x] = None
+    return True
 
 
 def resolve(table, margin, counts, half_saddle_rule=False):
@@ -339,11 +417,13 @@ class LaneResult:
     rule_enable: int
 
 
-def judge_lane(bins, recipe, entries=None, half_saddle_rule=False, cut=True):
+def judge_lane(bins, recipe, entries=None, half_saddle_rule=False, cut=True, scheme="flag"):
     """Judge one pack of R x 64 bin sums under a recipe. Without `cut` a
     descending candidate passes its label up a rise, which only the band-edge
-    check uses, to show what the cut is for."""
+    check uses, to show what the cut is for. `scheme` names the labeling
+    (SCHEMES)."""
     entries = MERGE_ENTRIES if entries is None else entries
+    settings = SCHEMES[scheme]
     bins = [[int(v) for v in row] for row in bins]
     rows = len(bins)
 
@@ -364,16 +444,31 @@ def judge_lane(bins, recipe, entries=None, half_saddle_rule=False, cut=True):
     counts = [0] * 4
     passes = []
 
-    for top, bottom, label_top, label_bottom, periodic in pass_schedule(rows):
+    for top, bottom, label_top, label_bottom, periodic in pass_schedule(rows, settings["band"]):
         distances = pass_distances(forward, foreground, top, bottom, SATURATE if periodic else 0)
         for entry in table.regions:
             if entry is not None:
                 entry.open = False
 
         descending = [[False] * COLUMNS for _ in range(rows)]
+        # A bin that has passed its label to a child that does not fall
+        rising_child = [[False] * COLUMNS for _ in range(rows)]
+        carried = {i for i, entry in enumerate(table.regions) if entry is not None}
+        bottom_regions = set()
+        pending = []
+
+        def fold_step():
+            # The fold engine examines one region in each cycle of the sweep,
+            # after that cycle's bin has updated the table
+            if pending:
+                fold_region(table, pending.pop(0), recipe.margin)
+
         for r in range(label_bottom, label_top - 1, -1):
             for c in range(COLUMNS - 1, -1, -1):
                 if not foreground[r][c]:
+                    fold_step()
+                    if r == label_top and label_top > 0:
+                        fold_step()
                     continue
                 distance = distances[r][c]
                 compartment = compartments[r][c]
@@ -381,12 +476,18 @@ def judge_lane(bins, recipe, entries=None, half_saddle_rule=False, cut=True):
                 # Candidates as (label, D, descending), right first
                 candidates = []
                 if c < COLUMNS - 1 and labels[r][c + 1] != NO_LABEL:
-                    candidates.append((labels[r][c + 1], distances[r][c + 1], descending[r][c + 1]))
+                    candidates.append((labels[r][c + 1], distances[r][c + 1], descending[r][c + 1], (r, c + 1)))
                 if r < label_bottom and labels[r + 1][c] != NO_LABEL:
-                    candidates.append((labels[r + 1][c], distances[r + 1][c], descending[r + 1][c]))
+                    candidates.append((labels[r + 1][c], distances[r + 1][c], descending[r + 1][c], (r + 1, c)))
 
-                # A descending candidate does not pass its label up a rise
+                # A descending candidate does not pass its label up a rise,
+                # and under one rising child a candidate passes its label to
+                # one child that does not fall
                 admitting = [k for k in candidates if not (cut and distance > k[1] and k[2])]
+                if settings["one_child"]:
+                    admitting = [k for k in admitting
+                                 if distance < k[1] or (distance == k[1] and k[2])
+                                 or not rising_child[k[3][0]][k[3][1]]]
                 if admitting:
                     source = admitting[0]
                     for k in admitting[1:]:
@@ -394,19 +495,38 @@ def judge_lane(bins, recipe, entries=None, half_saddle_rule=False, cut=True):
                             source = k
                     label = source[0]
                     falls = distance < source[1] or (distance == source[1] and source[2])
+                    if not falls:
+                        rising_child[source[3][0]][source[3][1]] = True
                 else:
                     label = table.new_region(distance, compartment)
                     falls = False
 
                 if label is None:
+                    fold_step()
+                    if r == label_top and label_top > 0:
+                        fold_step()
                     continue
                 labels[r][c] = label
                 descending[r][c] = falls
                 table.join(label, distance, compartment)
                 for k in candidates:
                     table.contact(label, k[0], min(distance, k[1]))
-                if r == label_top and label_top > 0 and labels[r - 1][c] != NO_LABEL:
-                    table.contact(label, labels[r - 1][c], min(distance, final_distances[r - 1][c]))
+                fold_step()
+                if r == label_top and label_top > 0:
+                    if labels[r - 1][c] != NO_LABEL:
+                        table.contact(label, labels[r - 1][c], min(distance, final_distances[r - 1][c]))
+                    fold_step()
+            if settings.get("row_fold") and r > label_top:
+                # The round of this row: every region that no later bin of the
+                # pass can join. Regions of earlier passes stay until the top
+                # labeled row has met them, and those of a periodic pass's
+                # bottom labeled row until the next pass.
+                assert not pending, "fold round longer than a row"
+                live = {labels[r][c] for c in range(COLUMNS) if labels[r][c] != NO_LABEL}
+                if r == label_bottom and periodic:
+                    bottom_regions = set(live)
+                live |= carried | bottom_regions
+                pending = [i for i, entry in enumerate(table.regions) if entry is not None and i not in live]
 
         for r in range(label_top, label_bottom + 1):
             final_distances[r] = distances[r]
@@ -418,7 +538,16 @@ def judge_lane(bins, recipe, entries=None, half_saddle_rule=False, cut=True):
         before = table.snapshot()
         items = resolve(table, recipe.margin, counts,
                         half_saddle_rule and recipe.rule_enable)
+        # After a periodic pass's resolve, the fold engine examines every
+        # region left that has no bin in the bottom labeled row
+        folds = 0
+        if settings["fold"] and periodic:
+            for i, entry in enumerate(table.regions):
+                if entry is not None and not entry.open:
+                    folds += fold_region(table, i, recipe.margin)
         passes.append({
+            "cycles": pass_cycles(top, bottom),
+            "folds": folds,
             "rows": (top, bottom),
             "labeled": (label_top, label_bottom),
             "periodic": periodic,
