@@ -961,3 +961,68 @@ signoff-3). Items whose distances fall and rise again use more region
 and contact entries, so crowded packs reach the table limit sooner. The
 contact grids of the lanes run and the full tables of the tables run were
 redrawn for the new rule, since their old drawings now overflow.
+
+Counts at every pass edge
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The misses above come from regions that hold two peaks. A rule that lets
+each bin pass its label to only one child that does not fall leaves no such
+region, and counted every shape right, but it needs about twice the entries.
+This study keeps that rule and frees entries during the pass instead, so
+that the table holds the regions that can still grow and those whose merge
+is not yet decided. It was worked out in the reference model (scheme
+``row-fold``), where the other schemes of the table below can also be run.
+The RTL of release 1.0 is unchanged by it.
+
+One rising child. Each labeled bin records whether it has passed its label
+to a child that does not fall (a rising child). The flag sits beside the
+descending flag, in a flop for the right neighbor and in a 64-bit shift
+register for the row below. A candidate that already has a rising child
+admits x only if x falls from it. Since the left neighbor is labeled one
+cycle after a bin and the bin above 64 cycles after, the left neighbor gets
+the slot when both would rise. A bin refused in this way starts a region,
+with its contacts as before.
+
+Every region then has one chain of bins that does not fall, from the bin
+that started it to its peak, with falling branches off the chain. Every bin
+climbs to the peak inside its region, so the contacts tell the resolve step
+where items meet, and the count equals that of the split rule applied to the
+whole pack's distances.
+
+Closed regions. A region that has no bin in the row just labeled can get no
+more bins, peaks or contacts in this pass, because a later bin only reads
+its right neighbor and the one below. Regions from earlier passes are still
+met by the top labeled row, and regions with a bin in the bottom labeled row
+of a periodic pass are met by the next pass, so both are kept until then.
+
+Decided merges. Take a closed region x whose highest contact has saddle s,
+with region y. In the resolve order x meets nothing before that contact, so
+the split rule compares min(peak(x), peak of y's side) - s with the margin.
+If peak(x) - s is within the margin, the two merge whatever y's side grows
+to. Merging them early changes no other decision: a higher contact of y's
+side then sees a larger peak only where peak(x) - s', with s' above s, is
+within the margin anyway. So x can be folded into y: y takes x's peak if it
+is higher, x's contacts with y are freed, its other contacts move to y, and
+x's entry is freed. A pair can then be held by two contact entries. That is
+harmless, because the second is met after the first by the resolve step and
+the sweep raises both. The root of a group (its lowest entry) is never
+folded, so that group roots stay valid.
+
+The fold engine. At the end of every labeled row but the top one, the
+engine loads a candidate vector with the valid regions that have no bin in
+that row and are not kept. In each cycle of the next row it takes the lowest
+candidate x and decides in that cycle. Every contact entry compares both of
+its regions with x, a 48-input tree picks the highest saddle among those
+that match (the lowest entry on equal saddles) and gives its other region y,
+and x folds if it is not a root and peak(x) <= s + margin. At the clock edge
+every region entry compares its peak with x's and takes it if it is y and
+lower, and each matching contact is freed if its other region is y or else
+has x replaced by y. With 48 entries a round ends within the 64 cycles of a
+row. The bin's own update in the same cycle cannot touch x or its contacts,
+since x has no bin in the frontier. It can raise y's peak, and then the
+higher of the two values is written. After each periodic pass's resolve the
+engine runs one more round over every region that is not open, at most 48
+cycles before the next pass may start.
+
+Pass timing is unchanged, since the engine works beside the sweep. The
+verdict bound grows by the 48 cycles of that last round.
