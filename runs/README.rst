@@ -173,7 +173,7 @@ SRAM is an estimate. A dash means that the stage did not produce the figure.
      - 120,121 placed, IR 1.78%
    * - `signoff-3 <signoff-3.rst>`_, base
      - b0acbcc
-     - whole sign-off, both modes, every corner; SIGNOFF PASS
+     - whole sign-off, both modes, every corner, rebuilt from the finish stage in the second run's checkout; SIGNOFF PASS
      - +1.236 (func ss)
      - 0
      - +0.056 (shift ff), +0.109 (func ff)
@@ -207,3 +207,21 @@ SRAM is an estimate. A dash means that the stage did not produce the figure.
      - 0 edges
      - 0 (DRC), 0 router markers
      - as signoff-3
+   * - `signoff-4 <signoff-4.rst>`_, base
+     - da543e0 (release 1.0.1)
+     - ``make -k -j2 signoff`` in a fresh clone with an empty build folder, both revisions, 74 minutes; SIGNOFF PASS, own checks pass but the band-edge checks
+     - +1.236 (func ss)
+     - 0
+     - +0.056 (shift ff)
+     - 0 edges
+     - 0 (DRC), 0 router markers
+     - routed DEF identical to signoff-3's
+   * - `signoff-4 <signoff-4.rst>`_, ECO
+     - da543e0 (release 1.0.1)
+     - ECO to GDS and whole sign-off; SIGNOFF PASS
+     - +0.822 (func ss)
+     - 0
+     - +0.055 (shift ff)
+     - 0 edges
+     - 0 (DRC), 0 router markers
+     - 128 gates added or changed, none moved; control mutants 17 of 20

@@ -1,8 +1,8 @@
-Third whole sign-off: both revisions from a clean checkout
-==========================================================
+Third whole sign-off: both revisions
+====================================
 
-This run rebuilt both revisions with ``make signoff`` from a clean checkout,
-to GDS, with their views, and ran the whole sign-off of
+This run rebuilt both revisions with ``make signoff`` to GDS, with their
+views, and ran the whole sign-off of
 ``signoff/robinia_xip.toml`` and ``signoff/robinia_xip_eco.toml`` and the
 project's own checks. It is the first whole run since signoff-2 and takes in
 everything that changed after it: the labeling rule with the descending
@@ -17,7 +17,10 @@ estimates.
 Runs on the way
 ---------------
 
-The first clean run, at b9e8fc8, failed crossings and slack. The
+Its first two attempts started from a clean checkout. The passing run did
+not: it was made in the second attempt's checkout, which already held that
+attempt's build, and it rebuilt only the stages from the finish step on (see
+below). The first clean run, at b9e8fc8, failed crossings and slack. The
 layout flow exports ``SDC_TEST_PINS=free``, and ``make signoff`` passed it on
 to the sign-off, whose reading of the SDC then left ``scan_en`` and
 ``test_mode`` live::
@@ -40,7 +43,11 @@ stage now replaces each decap that abuts a tie cell or an and2_0 with fill_1
 cells (170 decaps, b0acbcc). Placement, routing and timing do not change, so
 the views stayed as committed. The rerun that follows was made in the same
 checkout with ``make -k -j2 signoff SIGNOFF_FLAGS=--record`` after pulling
-b0acbcc, and rebuilt everything from the finish stage on.
+b0acbcc, and rebuilt everything from the finish stage on. It is therefore not
+a clean-checkout run. Synthesis, placement, the clock tree and routing came
+from the build of the second attempt at 53496bc, whose inputs to those
+stages b0acbcc did not change. Run signoff-4 is the first passing run of the
+whole ``make signoff`` from a clean checkout.
 
 Base revision
 -------------
