@@ -2,22 +2,23 @@ Model: the half-saddle rule follows the recipe's rule bit
 
 --- a/model/xip_model.py
 +++ b/model/xip_model.py
-@@ -339,10 +339,11 @@
+@@ -432,11 +432,11 @@
      rule_enable: int
  
  
--def judge_lane(bins, recipe, entries=None, half_saddle_rule=False, cut=True):
+-def judge_lane(bins, recipe, entries=None, half_saddle_rule=False, cut=True, scheme="flag"):
 -    """Judge one pack of R x 64 bin sums under a recipe. Without `cut` a
 -    descending candidate passes its label up a rise, which only the band-edge
--    check uses, to show what the cut is for."""
-+def judge_lane(bins, recipe, entries=None, half_saddle_rule=True, cut=True):
+-    check uses, to show what the cut is for. `scheme` names the labeling
+-    (SCHEMES)."""
++def judge_lane(bins, recipe, entries=None, half_saddle_rule=True, cut=True, scheme="flag"):
 +    """Judge one pack of R x 64 bin sums under a recipe. The half-saddle rule
 +    applies where the recipe's rule bit is set. Without `cut` a descending
 +    candidate passes its label up a rise, which only the band-edge check uses,
-+    to show what the cut is for."""
++    to show what the cut is for. `scheme` names the labeling (SCHEMES)."""
      entries = MERGE_ENTRIES if entries is None else entries
+     settings = SCHEMES[scheme]
      bins = [[int(v) for v in row] for row in bins]
-     rows = len(bins)
 --- a/model/README.rst
 +++ b/model/README.rst
 @@ -118,8 +118,8 @@

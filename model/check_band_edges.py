@@ -86,6 +86,35 @@ SHAPES = [
 ]
 
 
+# Items across the edge between compartment 0 (above) and compartment 2:
+# name, mask at offset 0, margin, first row of compartment 2, true counts.
+# Their flat tops lie in both compartments, and the item must count in the
+# same one at every offset.
+def edge_bar(rows):
+    mask = np.zeros((rows, model.COLUMNS), bool)
+    mask[6:34, 10:19] = True
+    return mask
+
+
+EDGE_SHAPES = [
+    ("bar across a compartment edge", edge_bar(ROWS), 6, 20, [1, 0, 0, 0]),
+    ("round item on a compartment edge", mask_disk(ROWS, 20, 30, 7.5, 5.5), 6, 20, [1, 0, 0, 0]),
+]
+
+
+def compartment_counts(mask, margin, edge, offset, scheme="flag"):
+    """Counts by compartment of a shape moved down by `offset` rows, with
+    the compartment edge moved along and the tray corner at (0, 0)."""
+    bins = np.where(shifted(mask, offset), 2, 0)
+    bins[0, 0] = 1
+    recipe = model.Recipe(item_threshold=2, tray_threshold=1, margin=margin)
+    recipe.height[0] = edge + offset
+    recipe.width[0] = recipe.width[2] = model.COLUMNS
+    recipe.top[2] = edge + offset
+    recipe.height[2] = ROWS
+    return model.judge_lane(bins, recipe, entries=1000, scheme=scheme).counts
+
+
 def shifted(mask, offset):
     rows = np.zeros((ROWS, model.COLUMNS), bool)
     rows[offset:offset + len(mask)] = mask[:ROWS - offset]
@@ -262,6 +291,18 @@ def main():
             print(f"{name:40s} {margin:6d} {expected:8d}  {' '.join(map(str, counts))}{mark}")
         print(f"directed shapes: {wrong} of {len(SHAPES) * len(OFFSETS)} offsets wrong, "
               f"entries at most {regions} regions and {contacts} contacts")
+        edge_wrong = 0
+        print(f"{'shape':40s} margin expected  compartments at offsets 0 to 15")
+        for name, mask, margin, edge, expected in EDGE_SHAPES:
+            counts = [compartment_counts(mask, margin, edge, k, arguments.scheme) for k in OFFSETS]
+            misses = [k for k in OFFSETS if counts[k] != expected]
+            edge_wrong += len(misses)
+            marks = " ".join("".join(map(str, c)) for c in counts)
+            mark = "  differs at " + " ".join(map(str, misses)) if misses else ""
+            print(f"{name:40s} {margin:6d} {''.join(map(str, expected)):>8s}  {marks}{mark}")
+        print(f"shapes across a compartment edge: {edge_wrong} of {len(EDGE_SHAPES) * len(OFFSETS)} "
+              f"offsets in the wrong compartment")
+        wrong += edge_wrong
     if arguments.random:
         seeds = range(arguments.seed, arguments.seed + arguments.random)
         jobs = [(arguments.set, seed, arguments.scheme) for seed in seeds]

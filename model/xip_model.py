@@ -219,7 +219,7 @@ SCHEMES = {
     "fold-16": {"band": 16, "one_child": True, "fold": True},
     "fold-8": {"band": 8, "one_child": True, "fold": True},
     "fold": {"band": 4, "one_child": True, "fold": True},
-    "row-fold": {"band": 16, "one_child": True, "fold": True, "row_fold": True},
+    "row-fold": {"band": 16, "one_child": True, "fold": True, "row_fold": True, "compartment_ties": True},
 }
 
 
@@ -240,8 +240,9 @@ class Contact:
 
 
 class MergeTable:
-    def __init__(self, entries):
+    def __init__(self, entries, compartment_ties=False):
         self.entries = entries
+        self.compartment_ties = compartment_ties
         self.regions = [None] * entries
         self.contacts = [None] * entries
         self.overflow = False
@@ -254,9 +255,20 @@ class MergeTable:
         self.overflow = True
         return None
 
+    def higher(self, peak, compartment, other_peak, other_compartment):
+        """A peak above another. With compartment ties, an equal peak in a
+        lower compartment number (none counting last) is also above, so that
+        a flat top across a compartment edge counts in one compartment
+        wherever the sweep meets it first."""
+        if peak != other_peak or not self.compartment_ties:
+            return peak > other_peak
+        rank = 4 if compartment is None else compartment
+        other_rank = 4 if other_compartment is None else other_compartment
+        return rank < other_rank
+
     def join(self, label, distance, compartment):
         region = self.regions[label]
-        if distance > region.peak:
+        if self.higher(distance, compartment, region.peak, region.compartment):
             region.peak = distance
             region.compartment = compartment
 
@@ -338,7 +350,7 @@ def fold_region(table, x, margin):
     entry = table.contacts[best]
     y = entry.second if entry.first == x else entry.first
     neighbor = table.regions[y]
-    if region.peak > neighbor.peak:
+    if table.higher(region.peak, region.compartment, neighbor.peak, neighbor.compartment):
         neighbor.peak = region.peak
         neighbor.compartment = region.compartment
     for m, other in enumerate(table.contacts):
@@ -379,7 +391,10 @@ def resolve(table, margin, counts, half_saddle_rule=False):
             merge = True
         if not merge:
             continue
-        winner = a if peak[a] > peak[b] or (peak[a] == peak[b] and a < b) else b
+        if table.compartment_ties and peak[a] == peak[b] and compartment[a] != compartment[b]:
+            winner = a if table.higher(peak[a], compartment[a], peak[b], compartment[b]) else b
+        else:
+            winner = a if peak[a] > peak[b] or (peak[a] == peak[b] and a < b) else b
         root, other = min(a, b), max(a, b)
         parent[other] = root
         peak[root] = peak[winner]
@@ -440,7 +455,7 @@ def judge_lane(bins, recipe, entries=None, half_saddle_rule=False, cut=True, sch
     forward = forward_distances(foreground)
     final_distances = [[0] * COLUMNS for _ in range(rows)]
     labels = [[NO_LABEL] * COLUMNS for _ in range(rows)]
-    table = MergeTable(entries)
+    table = MergeTable(entries, settings.get("compartment_ties", False))
     counts = [0] * 4
     passes = []
 
