@@ -211,8 +211,9 @@ def pass_cycles(top, bottom):
 # entries of closed regions whose merge is decided, in rounds at every row
 # end and after each periodic pass's resolve. "one-child" has no fold, and
 # "fold-16", "fold-8" and "fold" fold only after each periodic pass, which
-# labels 16, 8 or 4 rows. The plan (section Labeling and pass edges) gives
-# the figures of each.
+# labels 16, 8 or 4 rows. "row-fold-trial" is row-fold without the
+# compartment tie break, as the study's trial RTL builds it. The plan
+# (section Labeling and pass edges) gives the figures of each.
 SCHEMES = {
     "flag": {"band": 16, "one_child": False, "fold": False},
     "one-child": {"band": 16, "one_child": True, "fold": False},
@@ -220,6 +221,7 @@ SCHEMES = {
     "fold-8": {"band": 8, "one_child": True, "fold": True},
     "fold": {"band": 4, "one_child": True, "fold": True},
     "row-fold": {"band": 16, "one_child": True, "fold": True, "row_fold": True, "compartment_ties": True},
+    "row-fold-trial": {"band": 16, "one_child": True, "fold": True, "row_fold": True},
 }
 
 

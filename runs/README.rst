@@ -225,3 +225,12 @@ SRAM is an estimate. A dash means that the stage did not produce the figure.
      - 0 edges
      - 0 (DRC), 0 router markers
      - 128 gates added or changed, none moved; control mutants 17 of 20
+   * - `row-fold-study <row-fold-study.rst>`_, N = 48
+     - study patch on 68d434b
+     - ``make study``: trial RTL of the row-fold scheme, synthesis and placement in the frozen outline; does not fit
+     - +0.988 (placed, fold engine; bin update +1.006)
+     - 0
+     - +0.166 (placed)
+     - not routed
+     - 
+     - 148,408 cells (bar 108,000), 64.4% placed utilization

@@ -1,0 +1,128 @@
+#!/usr/bin/env python3
+"""Op streams for the merge-table unit bench (tb/fold): each shape is judged
+by the model under a labeling scheme, and the bins of every pass are sent to
+the merge table as the band pass sends them, with the model's labels of the
+rows below and above. The bench checks every label and prints the items and
+the tables at each pass end, which check_ops.py compares with the model."""
+
+import argparse
+import json
+import sys
+from pathlib import Path
+
+import numpy as np
+
+ROOT = Path(__file__).resolve().parents[3]
+sys.path.insert(0, str(ROOT / "model"))
+import xip_model as model  # noqa: E402
+import check_band_edges as edges  # noqa: E402
+
+IDLE, OP, PASS_START, RESOLVE, CLEAR, DUMP, END = range(7)
+
+
+def word(kind, above=0, right_ok=0, below_ok=0, set_open=0, row_end=0, distance=0,
+         right_distance=0, other_distance=0, other_label=255, compartment=4, label=255, check=0):
+    value = kind
+    value |= above << 4 | right_ok << 5 | below_ok << 6 | set_open << 7 | row_end << 8
+    value |= distance << 9 | right_distance << 17 | other_distance << 25 | other_label << 33
+    value |= compartment << 41 | label << 44 | check << 52
+    return value
+
+
+def recipe_for(margin):
+    recipe = model.Recipe(item_threshold=1, tray_threshold=0, margin=margin)
+    # Four compartments over the pack, so that peaks name different ones
+    boxes = [(0, 0, 20, 32), (0, 32, 20, 32), (20, 0, 20, 32), (20, 32, 200, 32)]
+    for i, (top, left, height, width) in enumerate(boxes):
+        recipe.top[i], recipe.left[i], recipe.height[i], recipe.width[i] = top, left, height, width
+    return recipe
+
+
+def shape_ops(mask, margin, scheme, entries):
+    recipe = recipe_for(margin)
+    bins = np.where(mask, 2, 0)
+    result = model.judge_lane(bins, recipe, entries, scheme=scheme)
+    comp = result.compartments
+    labels = result.labels
+    final = result.distances
+    words = [word(CLEAR, distance=margin), word(IDLE)]
+    expect = []
+    for p in result.passes:
+        top, bottom = p["rows"]
+        label_top, label_bottom = p["labeled"]
+        periodic = p["periodic"]
+        D = p["distances"]
+        words += [word(PASS_START), word(IDLE), word(IDLE), word(IDLE)]
+        for r in range(label_bottom, label_top - 1, -1):
+            for c in range(model.COLUMNS - 1, -1, -1):
+                d = D[r][c]
+                below_ok = r < label_bottom
+                other_label = labels[r + 1][c] if below_ok else 255
+                other_distance = D[r + 1][c] if r + 1 <= bottom else 0
+                words.append(word(
+                    OP, 0, int(c != 63), int(below_ok), int(periodic and r == label_bottom),
+                    int(c == 0 and r != label_top), d, D[r][c + 1] if c < 63 else 0,
+                    other_distance, other_label, 4 if comp[r][c] is None else comp[r][c],
+                    labels[r][c], 1))
+                if r == label_top and label_top > 0:
+                    words.append(word(
+                        OP, 1, int(c != 63), 1, int(periodic and r == label_bottom), 0, d, d,
+                        final[r - 1][c], labels[r - 1][c], 4 if comp[r][c] is None else comp[r][c],
+                        labels[r][c], 1))
+        words += [word(IDLE)] * 4 + [word(DUMP), word(RESOLVE), word(IDLE)]
+        table = p["table"]
+        expect.append({
+            "regions": table["regions"],
+            "contacts": table["contacts"],
+            "items": [4 if i[2] is None else i[2] for i in p["items"]],
+        })
+    return words, {"passes": expect, "overflow": bool(result.overflow), "counts": result.counts}
+
+
+def shapes(count, seed):
+    out = []
+    for name, mask, margin, _ in edges.SHAPES:
+        for k in (0, 5, 11):
+            out.append((f"{name} +{k}", edges.shifted(mask, k), margin))
+    for s in range(seed, seed + count):
+        mask, margin = edges.random_shape(s)
+        out.append((f"random {s}", mask, margin))
+    for s in range(seed, seed + count):
+        mask, margin = edges.tray_shape(s)
+        out.append((f"tray {s}", mask, margin))
+    for s in range(seed, seed + max(1, count // 4)):
+        mask, margin = edges.tall_shape(s)
+        out.append((f"tall {s}", mask, margin))
+    return out
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--scheme", default="row-fold-trial")
+    parser.add_argument("--count", type=int, default=20)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--entries", type=int, default=model.MERGE_ENTRIES)
+    arguments = parser.parse_args()
+    out = Path(arguments.out)
+    out.mkdir(parents=True, exist_ok=True)
+    words = []
+    expected = []
+    for name, mask, margin in shapes(arguments.count, arguments.seed):
+        try:
+            w, e = shape_ops(mask, margin, arguments.scheme, arguments.entries)
+        except AssertionError as error:
+            print(f"{name}: model assert: {error}")
+            continue
+        e["name"] = name
+        words += w
+        expected.append(e)
+    words.append(word(END))
+    (out / "ops.hex").write_text("".join(f"{w:016x}\n" for w in words))
+    (out / "expected.json").write_text(json.dumps(expected))
+    overflows = sum(e["overflow"] for e in expected)
+    print(f"{len(expected)} shapes ({overflows} overflow), {len(words)} words")
+
+
+if __name__ == "__main__":
+    main()
