@@ -11,7 +11,12 @@ of the fixed plan added six more cases, DR-21 to DR-26, which changed the pass
 scheme, the resolve order, the handling of short packs, the ring node and the
 register map. The model's band-edge sweep added DR-27, which changed the
 labeling rule, and a second review of that change added DR-28 and DR-29,
-which stay open.
+which stay open. The release 1.1 study of one rising child with a fold
+engine (plan, section Counts at every pass edge) was reviewed in the same
+way, on the requirements and the changed plan alone, and a trial of its RTL
+was synthesized and placed. That gave DR-30 to DR-38. The study does not fit
+the frozen outline, so the design keeps the rule of release 1.0, and the
+fixes of these rows are in the plan and the model only.
 
 The fix column gives the design as it now stands. A name such as
 ``+test=touching`` is a run of the top-level testbench. Every bench run named
@@ -339,3 +344,94 @@ first placement (runs/ has the records).
        entries are fixed by the frozen outline. The limit is stated in the
        plan.
      - the review's tray sweep; the tables run fills both tables exactly
+   * - DR-30
+     - An item whose flat top lies across a compartment edge counts in a
+       compartment that depends on the pass edge. A bar nine bins wide over
+       the edge between compartments 0 and 2 counted in compartment 2 at 6
+       of 16 offsets and in 0 at the others; a round item on the edge, in 0
+       at one offset. Equal peaks keep the bin that the sweep meets first.
+     - serious
+     - In the study, equal peaks are broken by the lowest compartment number
+       in the sweep, the fold and the resolve (scheme ``row-fold``). The
+       design keeps its rule, and the miss is listed.
+     - the model's band-edge check, two shapes across a compartment edge
+       (21 of 32 offsets wrong under the design's rule, none under
+       ``row-fold``); pending list
+   * - DR-31
+     - The fold engine's size. The merge table of the trial RTL grew from
+       16,779 to 28,202 cells a lane (the saddle tree about 4,900, the peak
+       take about 2,500, the renames about 2,000), and the block from 99,414
+       to 148,408 cells, against the size bar of 108,000.
+     - serious
+     - None within the frozen outline. The study stops at the model, the
+       plan and this review, and a derivative would take an outline of its
+       own (plan, Counts at every pass edge).
+     - ``make study`` (synthesis and placement of the trial), run
+       row-fold-study
+   * - DR-32
+     - The one-cycle fold decision (candidate compares, an N-input maximum,
+       renames, table write) was estimated by the review at two clock
+       periods, and its writes land in the flops of the one-cycle merge
+       update.
+     - serious
+     - The trial closed it after placement at +0.988 ns, and the bin update
+       kept +1.006 ns, against +1.693 ns in release 1.0 and the 1.0 ns
+       target. Not adopted (DR-31).
+     - ``make study``, run row-fold-study
+   * - DR-33
+     - A round takes up to N cycles, so above 64 entries it can outlast a
+       row, and the lowest candidates always go first.
+     - minor
+     - The plan states the round in terms of N. The trial reloads at the row
+       end and drops the rest. At the built size of 48 a round always ends
+       within the row.
+     - the trial's merge-table unit bench at 48 entries; not run above 64
+   * - DR-34
+     - The verdict bound leaves out the resolve's level search, which steps
+       down one saddle value every two cycles where no contact matches, and
+       the study's extra round is N cycles, not 48.
+     - minor
+     - Distances in a 64-bin lane are at most 96, so each resolve takes at
+       most 192 cycles more. The bound at 48 entries is 4,042 cycles against
+       5,000, and the interface document's 4,100 is stated for 48 entries
+       only. The plan gives the study's round as N.
+     - the workload run's ``FIGURE verdict_latency_cycles`` (2,160 in
+       signoff-4)
+   * - DR-35
+     - The row-end load races the row's last bin: a region whose only bin in
+       the row is its last one would be loaded as closed and freed before
+       the bin above takes its label. In the trial, a bin's join could also
+       make a candidate lose its group root in the same cycle.
+     - serious
+     - The plan says that the load takes the last bin's label into account
+       and that the root test sees the joined roots. The trial RTL does
+       both.
+     - the trial's merge-table unit bench (a mutant without the same-cycle
+       root test fails one shape)
+   * - DR-36
+     - A fold can leave a pair in two contact entries, and a group that stays
+       open down a long pack keeps its items' entries: a grid of touching
+       items needed 59 regions and 145 contacts at 120 rows with folds
+       (214 and 313 under the design's rule).
+     - minor
+     - None. The count is unchanged, and the figures of the plan count the
+       second entries. Both rules overflow on such grids.
+     - the model's tray and tall sets (at most 47 regions and 38 contacts
+       under ``row-fold``)
+   * - DR-37
+     - The changed plan did not state the parent choice, when a bin's rising
+       flag is final, whether a flat child of a descending bin descends, or
+       the saddle of a refused bin's contact. Other readings give wrong
+       counts (a bridge carries the label into the second item; a column
+       per region overflows the table).
+     - minor
+     - The plan now keeps the interface document's rules for all of them
+       and says that the left neighbor's decision is written into the
+       newest stage of the shift register.
+     - the model's band-edge check under ``row-fold``
+   * - DR-38
+     - The plan gave the cell-area growth of the descending flag as +1.0%,
+       which counted the nine SRAMs (2,467,020 um2).
+     - minor
+     - The plan gives +3.7% in standard cells.
+     - the synthesis figures of 01a5ea6 and the SRAM LEF sizes

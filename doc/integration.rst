@@ -520,12 +520,17 @@ Status
 ------
 
 Both revisions were routed and taken through a whole sign-off run in both
-modes at every corner (run signoff-3, from a clean checkout of b0acbcc), and
-both gave SIGNOFF PASS, with the views above built and read back. The
-project's own band-edge checks of the reference model still fail (three
-directed shapes and five random ones count one item where there are two at
-some offsets against the pass edges), so by the project's rule the block is
-not signed off, and the README and the pending list say so. The outline is
+modes at every corner, and both gave SIGNOFF PASS, with the views above
+built and read back: run signoff-3 at b0acbcc (release 1.0), and run
+signoff-4 of release 1.0.1 (da543e0) from a fresh clone, with the same
+layout and views. The project's own band-edge checks of the reference model
+still fail (three directed shapes and five random ones count one item where
+there are two at some offsets against the pass edges, and an item whose flat
+top lies across a compartment edge counts in either compartment depending on
+the offset), so by the project's rule the block is not signed off, and the
+README and the pending list say so. A scheme that counts all of them right
+was studied but does not fit the outline (README, plan section Counts at
+every pass edge). The outline is
 2,758.16 x 1,969.28 um with pins on the west, east and north edges only. The
 power on the workload run is 62.2 mW, of which 45.2 mW is the SRAMs'
 estimate, and the static IR drop 1.78% (32.0 mV) per rail at the feed points

@@ -507,7 +507,7 @@ lane first, and a record's four beats always leave together.
 
 The verdict latency of a pack is counted from the transfer of the last beat
 of its last line to the transfer of its record's fourth beat. With
-``res_tready`` held at 1 it stays below 4,100 cycles for any N from 48 to 96
+``res_tready`` held at 1 it stays below 4,100 cycles at the built size of 48 entries
 (Robinia-XIP plan, section Verdict latency), against the limit of 5,000.
 
 The band pass time of a pass is counted from its first band SRAM read to its

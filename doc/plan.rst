@@ -307,7 +307,12 @@ lane, which is one intake cycle, at most six in the binning unit, and the
 forward write. The resolve step takes at most N contacts in falling-saddle
 order at up to three cycles each (pick the highest saddle, read both items,
 merge), then counts and frees at most N regions at one per cycle, which gives
-4N. A lane's result takes 69 cycles in the verdict (pick, load, four 16-cycle
+4N. The contact search also steps its level down by one every two cycles in
+which no pending contact matches, which the 4N leaves out. No distance in a
+64-bin lane exceeds 96 (3 for each bin to the nearer lane edge), so this
+adds at most 192 cycles to each resolve, and the bound at N = 48 becomes
+4,042 cycles, 958 under the limit. At N = 96 it would be 4,426. A lane's
+result takes 69 cycles in the verdict (pick, load, four 16-cycle
 shift-and-add products, saturate, check and place).
 
 .. list-table::
@@ -955,7 +960,7 @@ listed (pending list, ``band_edges`` and ``band_edges_random``).
 
 The flag costs 64 flops and a second free-entry encoder per lane. Synthesis
 grew from 94,351 to 99,612 cells (+5.6%) and from 3,404,117 to 3,438,555 um2
-of cell area (+1.0%), and the merge update kept +1.496 ns at the slow corner
+of cell area with the nine SRAMs (2,467,020 um2), +3.7% in standard cells, and the merge update kept +1.496 ns at the slow corner
 after placement (01a5ea6, on the floorplan of that time; +1.693 ns in run
 signoff-3). Items whose distances fall and rise again use more region
 and contact entries, so crowded packs reach the table limit sooner. The
@@ -1003,26 +1008,181 @@ to. Merging them early changes no other decision: a higher contact of y's
 side then sees a larger peak only where peak(x) - s', with s' above s, is
 within the margin anyway. So x can be folded into y: y takes x's peak if it
 is higher, x's contacts with y are freed, its other contacts move to y, and
-x's entry is freed. A pair can then be held by two contact entries. That is
-harmless, because the second is met after the first by the resolve step and
-the sweep raises both. The root of a group (its lowest entry) is never
+x's entry is freed. A pair can then be held by two contact entries. The
+count does not change, because the second is met after the first by the
+resolve step and the sweep raises both, but the second entry stays in use,
+and the figures below count it. The root of a group (its lowest entry) is never
 folded, so that group roots stay valid.
 
 The fold engine. At the end of every labeled row but the top one, the
 engine loads a candidate vector with the valid regions that have no bin in
 that row and are not kept. In each cycle of the next row it takes the lowest
 candidate x and decides in that cycle. Every contact entry compares both of
-its regions with x, a 48-input tree picks the highest saddle among those
+its regions with x, an N-input tree picks the highest saddle among those
 that match (the lowest entry on equal saddles) and gives its other region y,
 and x folds if it is not a root and peak(x) <= s + margin. At the clock edge
 every region entry compares its peak with x's and takes it if it is y and
 lower, and each matching contact is freed if its other region is y or else
-has x replaced by y. With 48 entries a round ends within the 64 cycles of a
-row. The bin's own update in the same cycle cannot touch x or its contacts,
+has x replaced by y. A round takes at most N cycles, so with 48 entries it
+ends within the 64 cycles of a row. Above 64 entries it may not, and the
+candidates left would have to carry over to the next round. The bin's own update in the same cycle cannot touch x or its contacts,
 since x has no bin in the frontier. It can raise y's peak, and then the
-higher of the two values is written. After each periodic pass's resolve the
-engine runs one more round over every region that is not open, at most 48
+higher of the two values is written. The bin's join can also give x's group
+a lower root in that cycle, after which x is no longer the root and folds,
+so the root test must see the joined roots. After each periodic pass's resolve the
+engine runs one more round over every region that is not open, at most N
 cycles before the next pass may start.
 
 Pass timing is unchanged, since the engine works beside the sweep. The
-verdict bound grows by the 48 cycles of that last round.
+verdict bound grows by the N cycles of that last round.
+
+The labeling rules that the study keeps are those of the interface
+document (section Labels and contacts): a bin takes the admitting candidate
+with the larger D, the one below on equal D; a flat child of a descending
+bin is descending; every contact, the one with the bin above in the top row
+included, has the smaller of the two distances as its saddle. The rising
+flag of a bin is final only one cycle after the bin, when its left neighbor
+has taken or refused the slot, so the left neighbor's decision is written
+into the newest stage of the shift register. A region seen by the row's
+last bin must not be loaded as a candidate, so the load takes that bin's
+label into account. A folded region's peak compartment moves with its peak.
+Equal peaks are broken by compartment number everywhere (the sweep's peak
+update, the fold and the resolve), the lowest first and no compartment last,
+so that an item whose flat top lies across a compartment edge counts in the
+same compartment at every offset. The design's rule has no such tie break,
+and the band-edge check's two shapes across a compartment edge count in
+compartment 0 or 2 depending on the offset (DR-30).
+
+Figures of the schemes
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each scheme was run in the model on the check's directed shapes, on 1,000
+random shapes (seeds 1 to 1,000, the set on which the earlier rules were
+designed) and on 3,000 tray-like packs and 3,000 tall dense trays (seeds 1
+to 3,000), each at 16 offsets, with ``python3 model/check_band_edges.py
+--scheme S --set SET --random N --seed 1``. The tray and tall sets are new
+in the check script and drawn from seeds, so they are not the sets of the
+second review, whose script was not kept. The tall set is denser: the
+design's rule needs more than 48 entries on 64 of its 3,000 trays. Entries
+at most are regions and contacts at the end of a pass, before its resolve.
+The cell figures are added cells a lane against the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 14 14 14 12 14
+
+   * - Scheme
+     - Directed offsets wrong (of 208)
+     - Random shapes wrong, entries at most
+     - Trays wrong, entries at most, over 48
+     - Tall trays wrong, entries at most, over 48
+     - Pass cycles
+     - Added cells a lane
+   * - Descending flag (the design)
+     - 22
+     - 5 (15 offsets), 23 and 31
+     - 16 (83 offsets), 35 and 39, 0
+     - 14 (47 offsets), 62 and 50, 64
+     - 1,992
+     - 0
+   * - One rising child
+     - 0
+     - 0, 42 and 56
+     - 0, 57 and 61, 143
+     - 0, 98 and 84, 1,090
+     - 1,992
+     - about 100 (flags), estimate
+   * - One rising child, fold after passes of 16 rows
+     - 0
+     - 0, 36 and 51
+     - 0, 54 and 61, 89
+     - 0, 89 and 75, 844
+     - 1,992
+     - as row fold, less the row-end load
+   * - The same, passes of 8 rows
+     - 0
+     - 0, 32 and 47
+     - 0, 51 and 59, 17
+     - 0, 71 and 58, 109
+     - 1,480
+     - as above
+   * - The same, passes of 4 rows
+     - 0
+     - 0, 23 and 37
+     - 0, 49 and 57, 14
+     - 0, 63 and 58, 45
+     - 1,224
+     - as above
+   * - One rising child, fold at every row end (``row-fold``)
+     - 0
+     - 0, 22 and 31
+     - 0, 33 and 38, 0
+     - 0, 47 and 38, 0
+     - 1,992
+     - see Size and fit
+
+Folding only after passes leaves the final pass, up to 29 rows, and every
+pack of under 30 rows with the full one-rising-child count, which is why
+only the row-end fold stays within 48 entries on every set. A third kind of
+scheme, distances one row ahead of the labels, was not tried in the model:
+it needs 64 more cycles a pass (2,056 against 2,048) unless the pass is
+shortened elsewhere, and the row-end fold met the entry goal without it.
+
+On seeds that no rule was tried on, 100,001 to 102,000 of each set, the
+row-end fold again counted every shape as the whole-pack rule does (0 of
+2,000 random shapes, trays and tall trays) and needed at most 25 regions
+and 43 contacts, 34 and 38, and 45 and 38. The design's rule missed 17 of
+2,000 random shapes (111 offsets), 18 trays and 7 tall trays there, more
+than on the seeds it was designed on.
+
+In the test cases, the row-end fold needs more than 48 entries only in
+packs drawn to fill the tables under the design's rule: the four contact
+grids of the lanes run, the four full tables of the tables run and the
+grain pack of the overflow run, which overflows at any size. The workload
+needs 11 regions and 4 contacts at most, against 22 and 17. Those packs
+would be redrawn with the RTL, as they were for the descending flag.
+
+Size and fit
+~~~~~~~~~~~~
+
+A trial RTL of ``row-fold`` (``study/row-fold``, run row-fold-study) was
+synthesized and placed in the frozen outline by ``make study``. It follows
+the model's scheme but for the compartment tie break (scheme
+``row-fold-trial``), and its merge table alone matches the model on 264
+shapes in a unit bench. The whole block was not taken through the bench,
+routing or sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.0
+     - ``row-fold`` trial
+   * - Cells, flat synthesis
+     - 99,414
+     - 148,408
+   * - Merge table, cells a lane
+     - 16,779
+     - 28,202
+   * - Entries
+     - 48 regions, 48 contacts
+     - 48 regions, 48 contacts
+   * - Placed utilization in the frozen outline
+     - 49.8%
+     - 64.4%
+   * - Merge update after placement, worst lane
+     - +1.693 ns
+     - +1.006 ns, fold engine +0.988 ns
+
+The scheme needs no more entries than the design, but its fold engine
+takes about 11,200 cells a lane (the saddle tree about 4,900, the peak take
+about 2,500, the renames about 2,000), where the size bar of 108,000 cells
+leaves about 2,150 a lane. It does not fit: the synthesized block is 37%
+over the bar, and placement lands at 64.4% against the specification's
+48%. At 48% the placed cells would need about 3.39 mm2 of area left after
+macros, halos and keep-outs instead of 2.53 mm2. Widening the spine alone
+would give a die of about 3,201 x 1,969 um (6.30 mm2, aspect 1.63), past the
+outline goal of 5.44 mm2 and the aspect limit of 1.6, so a derivative would
+need a taller outline as well, with limits of its own. The RTL and layout
+of release 1.0 stay as they are.
