@@ -435,3 +435,13 @@ first placement (runs/ has the records).
      - minor
      - The plan gives +3.7% in standard cells.
      - the synthesis figures of 01a5ea6 and the SRAM LEF sizes
+   * - DR-39
+     - Smaller points of the plan's arithmetic: the merge update's 11.93 ns
+       budget subtracts no OCV (about 11.36 ns with 5% on the path), and the
+       10 cycles from a line's last beat to lane 3's last bin name only 1 +
+       6 + 1.
+     - minor
+     - None made. Sign-off times every path with 5% OCV and the update
+       closes there (+1.487 ns routed in signoff-4), and the 10 cycles are
+       an allowance within the measured latency.
+     - run signoff-4 (slack and ``FIGURE verdict_latency_cycles``)
