@@ -95,7 +95,10 @@ the ECO check with cells moved (``FAIL 2.00% of the base cells moved``) and
 with 151 gates, the ECO equivalence of the routed base netlist (exit 1, a
 merge decision named), and the views with a missing register, swapped
 corners and met5 shapes. The negative tests of the scan shift, four-state
-and rule-flop checks belong to ``make ci`` and were not part of this run.
+and rule-flop checks belong to ``make ci`` and were not part of this run;
+they failed for their own reasons in a CI run of 7e568b5 (664 s). The input
+guard itself was seen to fail once: ``make merge-slack-negative
+ROUTED_SPEF=`` an empty file stops with ``FAIL input missing``.
 
 .. image:: pictures/final-4.png
 
