@@ -105,9 +105,15 @@ early: $(PLACED_DEF) $(SRAM_LEFS)
 SIGNOFF_FLAGS ?=
 SIGNOFF_COMMAND = env -u SDC_TEST_PINS signoff run
 
+# Whole sign-off runs take a lock, so that make -j runs them one after the
+# other while the rest goes on beside them. Two side by side peaked at 46 to
+# 47 GB of the machine's 47, and once the kernel killed one of the ECO's
+# checks (run signoff-5); one alone peaks near 28 GB.
+SIGNOFF_WHOLE = mkdir -p $(BUILD) && flock $(BUILD)/signoff.lock $(SIGNOFF_COMMAND)
+
 signoff-run: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(SRAM_LEFS)
 	python3 scripts/power_sources.py $(FINAL_DEF) --check $(SIGNOFF_CONFIG)
-	$(SIGNOFF_COMMAND) $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+	$(SIGNOFF_WHOLE) $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 # Each lane's active rule-enable flop must be in the last netlist and drive
 # logic, since the ECO builds on those four flops. The negative test drops one
@@ -171,7 +177,7 @@ eco-views-update: eco-layout
 	$(MAKE) views-update $(ECO_VIEWS)
 
 signoff-eco-run: eco-layout eco-synth eco-views $(SRAM_LEFS)
-	$(SIGNOFF_COMMAND) $(ECO_CONFIG_FILE) $(SIGNOFF_FLAGS)
+	$(SIGNOFF_WHOLE) $(ECO_CONFIG_FILE) $(SIGNOFF_FLAGS)
 
 check-eco-netlist: eco-layout
 	$(MAKE) check-scan check-xstate-netlist SCAN_NETLIST=$(BUILD)/eco/pnr/final.v \
