@@ -234,3 +234,12 @@ SRAM is an estimate. A dash means that the stage did not produce the figure.
      - not routed
      - 
      - 148,408 cells (bar 108,000), 64.4% placed utilization
+   * - `signoff-5 <signoff-5.rst>`_
+     - 7e568b5
+     - ``make -j2 signoff`` in a fresh clone; base SIGNOFF PASS, ECO SIGNOFF FAIL (routing rule check killed out of memory, both runs side by side)
+     - +1.236 (base), +0.822 (ECO)
+     - 0
+     - +0.056 (shift ff)
+     - 0 edges
+     - base 0; ECO rule check not finished
+     - as signoff-4
