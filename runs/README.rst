@@ -243,3 +243,12 @@ SRAM is an estimate. A dash means that the stage did not produce the figure.
      - 0 edges
      - base 0; ECO rule check not finished
      - as signoff-4
+   * - `signoff-6 <signoff-6.rst>`_
+     - 3ff2f8e
+     - ``make -j2 signoff`` in a fresh clone, whole runs one after the other under the lock, 99 minutes; SIGNOFF PASS on both, own checks pass but the band-edge checks
+     - +1.236 (base), +0.822 (ECO)
+     - 0
+     - +0.056 (shift ff)
+     - 0 edges
+     - 0 (DRC), 0 router markers
+     - as signoff-4; memory peak 37.4 GB
