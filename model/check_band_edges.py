@@ -112,7 +112,8 @@ def compartment_counts(mask, margin, edge, offset, scheme="flag"):
     recipe.width[0] = recipe.width[2] = model.COLUMNS
     recipe.top[2] = edge + offset
     recipe.height[2] = ROWS
-    return model.judge_lane(bins, recipe, entries=1000, scheme=scheme).counts
+    recipe.rule_enable = int(HALF_SADDLE)
+    return model.judge_lane(bins, recipe, entries=1000, scheme=scheme, half_saddle_rule=HALF_SADDLE).counts
 
 
 def shifted(mask, offset):
@@ -122,19 +123,25 @@ def shifted(mask, offset):
     return rows
 
 
+# The split rule of SPLIT bit 8: with --half-saddle every pack is judged
+# with the bit set, by the scheme and by the whole-pack rule alike
+HALF_SADDLE = False
+
+
 def judge(mask, margin, scheme="flag", cut=True):
     """The lane's result for a foreground mask, in one compartment that covers
     the pack, with a table too large to overflow. The foreground alone decides
     distances and labels, so plain bins will do."""
     recipe = model.Recipe(item_threshold=1, tray_threshold=0, margin=margin)
     recipe.height[0] = recipe.width[0] = 255
-    return model.judge_lane(np.where(mask, 2, 0), recipe, entries=1000, cut=cut, scheme=scheme)
+    recipe.rule_enable = int(HALF_SADDLE)
+    return model.judge_lane(np.where(mask, 2, 0), recipe, entries=1000, cut=cut, scheme=scheme,
+                            half_saddle_rule=HALF_SADDLE)
 
 
 def entries_used(result):
-    """Region and contact entries at most, at the end of a pass before its resolve."""
-    return (max(sum(r is not None for r in p["table"]["regions"]) for p in result.passes),
-            max(sum(c is not None for c in p["table"]["contacts"]) for p in result.passes))
+    """Region and contact entries in use at most, at any time of the pack."""
+    return result.most_regions, result.most_contacts
 
 
 def count(mask, margin, cut, scheme="flag"):
@@ -168,7 +175,7 @@ def whole_pack_count(distances, mask, margin):
             if a == b:
                 continue
             higher, lower = (a, b) if peak[a] >= peak[b] else (b, a)
-            if peak[lower] - distance > margin:
+            if peak[lower] - distance > margin and not (HALF_SADDLE and 2 * distance >= peak[lower]):
                 items += 1
             parent[lower] = higher
     return items + len({find(a) for a in parent})
@@ -236,7 +243,9 @@ SETS = {"random": random_shape, "tray": tray_shape, "tall": tall_shape}
 def check_shape(job):
     """Counts of one drawn shape at every offset, against the whole-pack rule.
     Trays get 16 rows of belt more than they need, so that every offset fits."""
-    kind, seed, scheme = job
+    kind, seed, scheme, half_saddle = job
+    global HALF_SADDLE
+    HALF_SADDLE = half_saddle
     mask, margin = SETS[kind](seed)
     if kind != "random":
         mask = np.vstack([mask, np.zeros((len(OFFSETS), model.COLUMNS), bool)])
@@ -256,7 +265,7 @@ def check_shape(job):
 
 
 def check_random(seed):
-    seed, margin, counts, expected, _, _, _ = check_shape(("random", seed, "flag"))
+    seed, margin, counts, expected, _, _, _ = check_shape(("random", seed, "flag", False))
     return seed, margin, counts, expected
 
 
@@ -273,10 +282,14 @@ def main():
     parser.add_argument("--seed", type=int, default=1, help="first seed of the drawn shapes")
     parser.add_argument("--jobs", type=int, default=1, help="processes for the drawn shapes")
     parser.add_argument("--skip-directed", action="store_true", help="count the drawn shapes only")
+    parser.add_argument("--half-saddle", action="store_true",
+                        help="judge with SPLIT bit 8 set, in the scheme and in the whole-pack rule")
     arguments = parser.parse_args()
+    global HALF_SADDLE
+    HALF_SADDLE = arguments.half_saddle
     wrong = 0
     if not arguments.skip_directed:
-        print(f"scheme {arguments.scheme}")
+        print(f"scheme {arguments.scheme}{', SPLIT bit 8 set' if HALF_SADDLE else ''}")
         print(f"{'shape':40s} margin expected  counts at offsets 0 to 15")
         regions = contacts = 0
         for name, mask, margin, expected in SHAPES:
@@ -285,6 +298,14 @@ def main():
             for result in results:
                 used = entries_used(result)
                 regions, contacts = max(regions, used[0]), max(contacts, used[1])
+            if HALF_SADDLE:
+                # The true count under the half-saddle rule is the whole-pack
+                # rule's with the same setting, which is the same at every
+                # offset
+                wholes = {whole_pack_count(result.distances, shifted(mask, k), margin)
+                          for k, result in zip(OFFSETS, results)}
+                assert len(wholes) == 1, f"{name}: whole-pack counts {wholes}"
+                expected = wholes.pop()
             misses = [k for k, n in zip(OFFSETS, counts) if n != expected]
             wrong += len(misses)
             mark = "  differs at " + " ".join(map(str, misses)) if misses else ""
@@ -305,7 +326,7 @@ def main():
         wrong += edge_wrong
     if arguments.random:
         seeds = range(arguments.seed, arguments.seed + arguments.random)
-        jobs = [(arguments.set, seed, arguments.scheme) for seed in seeds]
+        jobs = [(arguments.set, seed, arguments.scheme, arguments.half_saddle) for seed in seeds]
         shapes_wrong = offsets_wrong = overflows = 0
         regions = contacts = cycles = 0
         with Pool(arguments.jobs) as pool:

@@ -224,6 +224,33 @@ SCHEMES = {
     "row-fold-trial": {"band": 16, "one_child": True, "fold": True, "row_fold": True},
 }
 
+# Fold engines that take several cycles a candidate (plan, section The fold
+# engine's size). "scan-K" reads K contact entries a cycle into a register
+# stage, so that a candidate takes ceil(entries / K) cycles of reads, one
+# more to take the last group, one to compare peaks and one to write. A round
+# is loaded at a row end only when the last one is done, and leaves out the
+# roots of groups, which never fold. Each pass starts with a round of the
+# regions that the last resolve kept and that no bin of the new pass can
+# join, and no round follows the resolve. "leaf-8" folds only a region whose
+# contacts are all with one other region, so that no contact is renamed, and
+# "no-take-8" only a region whose peak is not above its neighbor's, so that no
+# peak is written.
+def _scan_scheme(per_cycle, **more):
+    return dict({"band": 16, "one_child": True, "fold": False, "row_fold": True, "compartment_ties": True,
+                 "fold_cycles": -(-MERGE_ENTRIES // per_cycle) + 3, "carry_fold": True,
+                 "skip_roots": True}, **more)
+
+
+for _per_cycle in (2, 4, 8, 16):
+    SCHEMES[f"scan-{_per_cycle}"] = _scan_scheme(_per_cycle)
+SCHEMES["leaf-8"] = _scan_scheme(8, leaf_only=True)
+SCHEMES["no-take-8"] = _scan_scheme(8, no_take=True)
+
+
+# The labeling scheme of the derivative robinia_xip2, which also applies the
+# half-saddle rule wherever the recipe sets SPLIT bit 8
+XIP2_SCHEME = "scan-4"
+
 
 # Merge table
 
@@ -248,11 +275,18 @@ class MergeTable:
         self.regions = [None] * entries
         self.contacts = [None] * entries
         self.overflow = False
+        self.most_regions = 0
+        self.most_contacts = 0
+
+    def note_use(self):
+        self.most_regions = max(self.most_regions, sum(r is not None for r in self.regions))
+        self.most_contacts = max(self.most_contacts, sum(c is not None for c in self.contacts))
 
     def new_region(self, peak, compartment):
         for index, entry in enumerate(self.regions):
             if entry is None:
                 self.regions[index] = Region(peak, compartment)
+                self.note_use()
                 return index
         self.overflow = True
         return None
@@ -288,6 +322,7 @@ class MergeTable:
         for index, entry in enumerate(self.contacts):
             if entry is None:
                 self.contacts[index] = Contact(min(pair), max(pair), saddle)
+                self.note_use()
                 return
         self.overflow = True
 
@@ -328,29 +363,46 @@ def group_root(table, x):
     return min(group)
 
 
-def fold_region(table, x, margin):
-    """One step of the fold engine: region x, which no later bin of the pass
-    can join, folds into the neighbor of its highest contact (the lowest
-    entry among equal saddles) when that merge is decided, that is when its
-    peak is within the margin of that saddle. The split rule must then merge
-    the two, whatever the other side's peak becomes. The root (lowest entry)
-    of a group never folds. The neighbor takes the peak if x's is higher, x's
-    contacts move to the neighbor (a pair may then be held twice), those with
-    the neighbor are freed, and x's entry is freed. Returns True on a fold."""
+def fold_decision(table, x, margin, half_saddle=False, leaf_only=False, no_take=False):
+    """The fold engine's test of region x, which no later bin of the pass can
+    join: x folds into the neighbor y of its highest contact (the lowest entry
+    among equal saddles) when that merge is decided, that is when x's peak is
+    within the margin of that saddle, or under the half-saddle rule when the
+    saddle reaches half of x's peak. The split rule must then merge the two,
+    whatever y's peak becomes. The root (lowest entry) of a group never folds.
+    With `leaf_only` x must have no contact but with y, and with `no_take` its
+    peak must not be above y's. Returns y, or None."""
     region = table.regions[x]
     if region is None:
-        return False
+        return None
     best = None
     for n, entry in enumerate(table.contacts):
         if entry is not None and x in (entry.first, entry.second):
             if best is None or entry.saddle > table.contacts[best].saddle:
                 best = n
-    if best is None or region.peak - table.contacts[best].saddle > margin:
-        return False
+    if best is None:
+        return None
+    saddle = table.contacts[best].saddle
+    if region.peak - saddle > margin and not (half_saddle and 2 * saddle >= region.peak):
+        return None
+    if leaf_only and len({c.first if c.second == x else c.second for c in table.contacts
+                          if c is not None and x in (c.first, c.second)}) > 1:
+        return None
     if group_root(table, x) == x:
-        return False
+        return None
     entry = table.contacts[best]
     y = entry.second if entry.first == x else entry.first
+    neighbor = table.regions[y]
+    if no_take and table.higher(region.peak, region.compartment, neighbor.peak, neighbor.compartment):
+        return None
+    return y
+
+
+def fold_apply(table, x, y):
+    """The fold of x into y: y takes x's peak if it is higher, x's contacts
+    move to y (a pair may then be held twice), those with y are freed, and
+    x's entry is freed."""
+    region = table.regions[x]
     neighbor = table.regions[y]
     if table.higher(region.peak, region.compartment, neighbor.peak, neighbor.compartment):
         neighbor.peak = region.peak
@@ -361,6 +413,14 @@ def fold_region(table, x, margin):
         z = other.second if other.first == x else other.first
         table.contacts[m] = None if z == y else Contact(min(y, z), max(y, z), other.saddle)
     table.regions[x] = None
+
+
+def fold_region(table, x, margin, half_saddle=False):
+    """One step of the one-cycle fold engine. Returns True on a fold."""
+    y = fold_decision(table, x, margin, half_saddle)
+    if y is None:
+        return False
+    fold_apply(table, x, y)
     return True
 
 
@@ -432,6 +492,9 @@ class LaneResult:
     counts: list
     overflow: bool
     rule_enable: int
+    # Region and contact entries in use at most at any time of the pack
+    most_regions: int = 0
+    most_contacts: int = 0
 
 
 def judge_lane(bins, recipe, entries=None, half_saddle_rule=False, cut=True, scheme="flag"):
@@ -463,6 +526,7 @@ def judge_lane(bins, recipe, entries=None, half_saddle_rule=False, cut=True, sch
 
     for top, bottom, label_top, label_bottom, periodic in pass_schedule(rows, settings["band"]):
         distances = pass_distances(forward, foreground, top, bottom, SATURATE if periodic else 0)
+        carried_bottom = {i for i, entry in enumerate(table.regions) if entry is not None and entry.open}
         for entry in table.regions:
             if entry is not None:
                 entry.open = False
@@ -473,12 +537,44 @@ def judge_lane(bins, recipe, entries=None, half_saddle_rule=False, cut=True, sch
         carried = {i for i, entry in enumerate(table.regions) if entry is not None}
         bottom_regions = set()
         pending = []
+        fold_cycles = settings.get("fold_cycles", 1)
+        half_saddle = bool(half_saddle_rule and recipe.rule_enable)
+        if settings.get("carry_fold"):
+            # The regions that the last resolve kept and that have no bin in
+            # its bottom labeled row: no bin of this pass can join them, so
+            # the pass starts with a round of them. The bottom row's regions
+            # stay until the top labeled row has met them.
+            pending = sorted(i for i in carried if i not in carried_bottom)
+            if settings.get("skip_roots"):
+                pending = [i for i in pending if group_root(table, i) != i]
+            carried = set(carried_bottom)
+        engine = {"x": None, "y": None, "cycle": 0, "load": False}
 
         def fold_step():
             # The fold engine examines one region in each cycle of the sweep,
-            # after that cycle's bin has updated the table
-            if pending:
-                fold_region(table, pending.pop(0), recipe.margin)
+            # after that cycle's bin has updated the table. An engine of
+            # several cycles a candidate loads a round in a cycle of its own.
+            if engine["load"]:
+                engine["load"] = False
+                return
+            if engine["x"] is None:
+                if not pending:
+                    return
+                engine["x"], engine["cycle"] = pending.pop(0), 0
+            # An engine of C > 1 cycles decides on the table after the bin of
+            # cycle C - 1 and writes after the bin of cycle C.
+            engine["cycle"] += 1
+            if fold_cycles == 1:
+                fold_region(table, engine["x"], recipe.margin, half_saddle)
+                engine["x"] = None
+                return
+            if engine["cycle"] == fold_cycles - 1:
+                engine["y"] = fold_decision(table, engine["x"], recipe.margin, half_saddle,
+                                            settings.get("leaf_only", False), settings.get("no_take", False))
+            if engine["cycle"] == fold_cycles:
+                if engine["y"] is not None:
+                    fold_apply(table, engine["x"], engine["y"])
+                engine["x"] = None
 
         for r in range(label_bottom, label_top - 1, -1):
             for c in range(COLUMNS - 1, -1, -1):
@@ -538,12 +634,17 @@ def judge_lane(bins, recipe, entries=None, half_saddle_rule=False, cut=True, sch
                 # pass can join. Regions of earlier passes stay until the top
                 # labeled row has met them, and those of a periodic pass's
                 # bottom labeled row until the next pass.
-                assert not pending, "fold round longer than a row"
                 live = {labels[r][c] for c in range(COLUMNS) if labels[r][c] != NO_LABEL}
                 if r == label_bottom and periodic:
                     bottom_regions = set(live)
                 live |= carried | bottom_regions
-                pending = [i for i, entry in enumerate(table.regions) if entry is not None and i not in live]
+                if fold_cycles == 1:
+                    assert not pending, "fold round longer than a row"
+                if fold_cycles == 1 or (not pending and engine["x"] is None):
+                    pending = [i for i, entry in enumerate(table.regions) if entry is not None and i not in live]
+                    if settings.get("skip_roots"):
+                        pending = [i for i in pending if group_root(table, i) != i]
+                    engine["load"] = fold_cycles > 1 and bool(pending)
 
         for r in range(label_top, label_bottom + 1):
             final_distances[r] = distances[r]
@@ -561,7 +662,7 @@ def judge_lane(bins, recipe, entries=None, half_saddle_rule=False, cut=True, sch
         if settings["fold"] and periodic:
             for i, entry in enumerate(table.regions):
                 if entry is not None and not entry.open:
-                    folds += fold_region(table, i, recipe.margin)
+                    folds += fold_region(table, i, recipe.margin, half_saddle)
         passes.append({
             "cycles": pass_cycles(top, bottom),
             "folds": folds,
@@ -576,7 +677,8 @@ def judge_lane(bins, recipe, entries=None, half_saddle_rule=False, cut=True, sch
         })
 
     return LaneResult(rows, corner, compartments, sums, forward, final_distances,
-                      labels, passes, counts, table.overflow, recipe.rule_enable)
+                      labels, passes, counts, table.overflow, recipe.rule_enable,
+                      table.most_regions, table.most_contacts)
 
 
 # Verdict and records
