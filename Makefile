@@ -92,7 +92,6 @@ include checks.mk
 include flow/views.mk
 include eco/eco.mk
 include eco/eco_layout.mk
-include study/study.mk
 
 # Early sign-off on the placed layout
 early: $(PLACED_DEF) $(SRAM_LEFS)

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Op streams for the merge-table unit bench (tb/fold): each shape is judged
-by the model under a labeling scheme, and the bins of every pass are sent to
+"""Op streams for the merge-table unit bench of robinia_xip2: each shape is
+judged by the model under the derivative's labeling scheme, and the bins of every pass are sent to
 the merge table as the band pass sends them, with the model's labels of the
 rows below and above. The bench checks every label and prints the items and
 the tables at each pass end, which check_ops.py compares with the model."""
@@ -12,7 +12,7 @@ from pathlib import Path
 
 import numpy as np
 
-ROOT = Path(__file__).resolve().parents[3]
+ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
 import xip_model as model  # noqa: E402
 import check_band_edges as edges  # noqa: E402
@@ -29,8 +29,8 @@ def word(kind, above=0, right_ok=0, below_ok=0, set_open=0, row_end=0, distance=
     return value
 
 
-def recipe_for(margin):
-    recipe = model.Recipe(item_threshold=1, tray_threshold=0, margin=margin)
+def recipe_for(margin, rule_enable):
+    recipe = model.Recipe(item_threshold=1, tray_threshold=0, margin=margin, rule_enable=rule_enable)
     # Four compartments over the pack, so that peaks name different ones
     boxes = [(0, 0, 20, 32), (0, 32, 20, 32), (20, 0, 20, 32), (20, 32, 200, 32)]
     for i, (top, left, height, width) in enumerate(boxes):
@@ -38,14 +38,14 @@ def recipe_for(margin):
     return recipe
 
 
-def shape_ops(mask, margin, scheme, entries):
-    recipe = recipe_for(margin)
+def shape_ops(mask, margin, scheme, entries, rule_enable):
+    recipe = recipe_for(margin, rule_enable)
     bins = np.where(mask, 2, 0)
-    result = model.judge_lane(bins, recipe, entries, scheme=scheme)
+    result = model.judge_lane(bins, recipe, entries, scheme=scheme, half_saddle_rule=True)
     comp = result.compartments
     labels = result.labels
     final = result.distances
-    words = [word(CLEAR, distance=margin), word(IDLE)]
+    words = [word(CLEAR, above=rule_enable, distance=margin), word(IDLE)]
     expect = []
     for p in result.passes:
         top, bottom = p["rows"]
@@ -99,7 +99,7 @@ def shapes(count, seed):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--scheme", default="row-fold-trial")
+    parser.add_argument("--scheme", default=model.XIP2_SCHEME)
     parser.add_argument("--count", type=int, default=20)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--entries", type=int, default=model.MERGE_ENTRIES)
@@ -108,9 +108,10 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     words = []
     expected = []
-    for name, mask, margin in shapes(arguments.count, arguments.seed):
+    for n, (name, mask, margin) in enumerate(shapes(arguments.count, arguments.seed)):
+        # The rule bit on every other shape
         try:
-            w, e = shape_ops(mask, margin, arguments.scheme, arguments.entries)
+            w, e = shape_ops(mask, margin, arguments.scheme, arguments.entries, n % 2)
         except AssertionError as error:
             print(f"{name}: model assert: {error}")
             continue

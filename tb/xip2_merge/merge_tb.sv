@@ -1,9 +1,8 @@
-// Merge-table unit bench for the row-fold trial: drives op streams from
+// Merge-table unit bench of robinia_xip2: drives op streams from
 // make_ops.py, checks each label, and prints items and tables for
 // check_ops.py. It reads the table flops by hierarchical name.
-module fold_tb;
+module merge_tb;
   parameter int E = xip_pkg::MERGE_ENTRIES;
-  parameter int R = 2;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -18,19 +17,20 @@ module fold_tb;
   logic [7:0] label;
   logic resolve_start = 1'b0;
   logic [7:0] margin = '0;
+  logic       rule_enable = 1'b0;
   logic resolve_done, item_valid, overflow;
   logic [2:0] item_compartment;
 
   always #5 clk = ~clk;
 
-  xip_merge_table #(.ENTRIES(E), .FOLD_RADIX(R)) dut (
+  xip2_merge_table #(.ENTRIES(E)) dut (
     .clk(clk), .gated_clk(clk), .rst_n(rst_n), .clear(clear), .pass_start(pass_start),
     .clock_enable(clock_enable), .op_valid(op_valid), .op_above(op_above),
     .op_right_ok(op_right_ok), .op_below_ok(op_below_ok), .op_set_open(op_set_open),
     .op_row_end(op_row_end), .op_distance(op_distance), .op_right_distance(op_right_distance),
     .op_other_distance(op_other_distance), .op_other_label(op_other_label),
     .op_compartment(op_compartment), .label(label), .resolve_start(resolve_start),
-    .margin(margin), .resolve_done(resolve_done), .item_valid(item_valid),
+    .margin(margin), .rule_enable(rule_enable), .resolve_done(resolve_done), .item_valid(item_valid),
     .item_compartment(item_compartment), .overflow(overflow));
 
   logic [63:0] words [0:4194303];
@@ -41,22 +41,24 @@ module fold_tb;
   int folds = 0;
   int fd;
 
-  // Same-cycle cases of the fold engine and the bin
-  int root_lowered = 0;
+  // Same-cycle cases of the fold engine and the bin, and folds by rule
   int y_raised = 0;
   int y_tied = 0;
-  int renamed_next = 0;
+  int takes = 0;
+  int renames = 0;
+  int half_only = 0;
+  int next_after_fold = 0;
 
   always @(posedge clk) begin
     if (dut.fold) folds++;
-    if (dut.fold_step && dut.best_found && dut.x_within && dut.x_root == dut.fold_x
-        && dut.x_rewritten && dut.joined_root != dut.fold_x) root_lowered++;
-    if (dut.fold && (dut.y_select & dut.bin_raises) != '0) begin
+    if (dut.fold && dut.bin_raises_y) begin
       y_raised++;
       if (dut.bin_distance == dut.x_peak) y_tied++;
     end
-    if (dut.fold && dut.y_is_next && dut.fold_x_valid && (dut.fold_load || dut.fold_step)
-        && dut.fold_source != '0) renamed_next++;
+    if (dut.fold_take) takes++;
+    if (dut.fold && dut.fold_rename != '0) renames++;
+    if (dut.fold && !dut.x_within) half_only++;
+    if (dut.fold && dut.fold_rest != '0) next_after_fold++;
   end
 
   task automatic idle_ops();
@@ -88,7 +90,7 @@ module fold_tb;
     string path;
     if (!$value$plusargs("ops=%s", path)) path = "ops.hex";
     $readmemh(path, words);
-    fd = $fopen("fold_tb.log", "w");
+    fd = $fopen("merge_tb.log", "w");
     expect_check[0] = 1'b0;
     expect_check[1] = 1'b0;
     repeat (3) @(negedge clk);
@@ -135,8 +137,10 @@ module fold_tb;
         end
         4'd4: begin
           idle_ops();
-          // margin rides in the distance field of the clear word
+          // margin rides in the distance field of the clear word, the
+          // rule bit in the above field
           margin = w[16:9];
+          rule_enable = w[4];
           clear = 1'b1;
           tick(1'b0, 8'hFF);
           clear = 1'b0;
@@ -157,9 +161,10 @@ module fold_tb;
         default: begin
           $fdisplay(fd, "END");
           $fclose(fd);
-          $display("fold_tb: %0d labels checked, %0d wrong, %0d folds", checked, errors, folds);
-          $display("fold_tb: same cycle: %0d roots lowered by the bin, %0d y raised by the bin (%0d tied), %0d folds into the next x",
-                   root_lowered, y_raised, y_tied, renamed_next);
+          $display("merge_tb: %0d labels checked, %0d wrong, %0d folds", checked, errors, folds);
+          $display("merge_tb: %0d peak takes, %0d with renames, %0d by the half-saddle rule alone, %0d with a next candidate",
+                   takes, renames, half_only, next_after_fold);
+          $display("merge_tb: same cycle: %0d y raised by the bin (%0d tied with x)", y_raised, y_tied);
           $finish;
         end
       endcase

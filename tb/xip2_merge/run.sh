@@ -1,5 +1,5 @@
 #!/bin/bash
-# Merge-table unit bench of the row-fold study
+# Merge-table unit bench of robinia_xip2
 # Usage: run.sh OUT RTL_DIR [ENTRIES] [COUNT] [SEED]
 set -euo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
@@ -10,8 +10,8 @@ count=${4:-100}
 seed=${5:-1}
 mkdir -p "$out"
 python3 "$here/make_ops.py" --out "$out" --entries "$entries" --count "$count" --seed "$seed"
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -GE="$entries" -GR="${RADIX:-2}" \
-  "$rtl/xip_pkg.sv" "$rtl/xip_merge_table.sv" "$here/fold_tb.sv" \
-  --top-module fold_tb -Mdir "$out/obj" -o fold_tb > "$out/build.log" 2>&1
-(cd "$out" && ./obj/fold_tb +ops=ops.hex)
-python3 "$here/check_ops.py" "$out/fold_tb.log" "$out/expected.json"
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -GE="$entries" \
+  "$rtl/xip_pkg.sv" "$rtl/xip2_merge_table.sv" "$here/merge_tb.sv" \
+  --top-module merge_tb -Mdir "$out/obj" -o merge_tb > "$out/build.log" 2>&1 || { tail -n 30 "$out/build.log"; exit 1; }
+(cd "$out" && ./obj/merge_tb +ops=ops.hex)
+python3 "$here/check_ops.py" "$out/merge_tb.log" "$out/expected.json"
