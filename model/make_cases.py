@@ -1351,6 +1351,8 @@ def summary(case, packs, lost):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("names", nargs="*", help="runs to write, all by default")
+    parser.add_argument("--revision", choices=("base", "xip2"), default="base",
+                        help="xip2 writes the runs of the derivative robinia_xip2 to tests/cases/xip2")
     arguments = parser.parse_args()
     builders = {"workload": workload, "framing": framing, "long": long_packs,
                 "touching": touching, "overflow": overflow, "ring": ring, "resets": resets,
@@ -1358,6 +1360,10 @@ def main():
                 "random1": lambda: random_run("random1", 2008),
                 "random2": lambda: random_run("random2", 2002)}
     total = 0
+    if arguments.revision == "xip2":
+        from xip2_cases import write_runs
+        write_runs(arguments.names)
+        return
     for name in arguments.names or builders:
         case = builders[name]()
         packs, lost = case.write_files()

@@ -40,7 +40,12 @@ module xip_tb;
   logic [7:0]  ring_out_data;
   logic [8:0]  scan_out;
 
-  robinia_xip dut (
+  // The derivative robinia_xip2 has the same ports, and its design file sets XIP_TB_TOP
+`ifndef XIP_TB_TOP
+  `define XIP_TB_TOP robinia_xip
+`endif
+
+  `XIP_TB_TOP dut (
     .clk_core       (clk_core),
     .clk_ring       (clk_ring),
     .rst_core_n     (rst_core_n),
@@ -496,6 +501,11 @@ module xip_tb;
       $display("  got      %s", record_text(record));
       $display("  expected %s", record_text(expected));
     end
+
+    // Each recipe of the pass_edges run expects the true count of every
+    // compartment, and no pack of it may overflow, whatever the model says
+    if (test_name == "pass_edges" && record[116:115] == 2'd0 && (!record[117] || record[114] || record[107:104] != 4'hF))
+      fail($sformatf("pass_edges pack counted wrong or overflowed: %s", record_text(record)));
     if (record[116:115] == 2'd0 && pack_end_known[lane][sequence_number]) begin
       longint latency;
       latency = cycle - pack_end_cycle[lane][sequence_number];
@@ -587,20 +597,26 @@ module xip_tb;
   task automatic send_bytes(logic [55:0] packet, int count = 7, bit with_sof = 1, int gap = 0, bit early = 0);
     if (ring_edge_time + ring_period - $realtime <= DRIVE_DELAY) @(posedge clk_ring);
     if (!early) while (ring_edges + 1 < ring_accept_edge) @(posedge clk_ring);
+    // Delay once and then assign. The simulator holds the process for each delayed assignment in turn, even
+    // one to a concatenation, so three of them land 1, 2 and 3 ns late, and a request that starts between
+    // ring edges could show the node a byte with valid set and no start of frame.
     for (int i = 0; i < count; i++) begin
-      ring_in_valid <= #(DRIVE_DELAY) 1'b1;
-      ring_in_sof <= #(DRIVE_DELAY) with_sof && (i == 0);
-      ring_in_data <= #(DRIVE_DELAY) packet[8 * (6 - i) +: 8];
+      #(DRIVE_DELAY);
+      ring_in_valid <= 1'b1;
+      ring_in_sof <= with_sof && (i == 0);
+      ring_in_data <= packet[8 * (6 - i) +: 8];
       @(posedge clk_ring);
       if (gap > 0 && i < count - 1) begin
-        ring_in_valid <= #(DRIVE_DELAY) 1'b0;
-        ring_in_sof <= #(DRIVE_DELAY) 1'b0;
+        #(DRIVE_DELAY);
+        ring_in_valid <= 1'b0;
+        ring_in_sof <= 1'b0;
         repeat (gap) @(posedge clk_ring);
       end
     end
-    ring_in_valid <= #(DRIVE_DELAY) 1'b0;
-    ring_in_sof <= #(DRIVE_DELAY) 1'b0;
-    ring_in_data <= #(DRIVE_DELAY) 8'h00;
+    #(DRIVE_DELAY);
+    ring_in_valid <= 1'b0;
+    ring_in_sof <= 1'b0;
+    ring_in_data <= 8'h00;
   endtask
 
   task automatic wait_packet(output logic [55:0] packet, output bit got, input int limit = 400);
@@ -1193,7 +1209,7 @@ module xip_tb;
     end
     for (int line = 0; line < line_count; line++) if (stream_words[line + 1][124]) hold_used = 1;
     stalls_enabled = (test_name != "workload" && !hold_used);
-    gaps_enabled = (test_name == "lanes" || test_name == "random1" || test_name == "random2");
+    gaps_enabled = (test_name == "lanes" || test_name == "random1" || test_name == "random2" || test_name == "random");
     gap_state = name_hash({test_name, "gaps"}) | 32'h1;
     if (test_name == "resets") choose_ring_reset_line();
     for (int i = 0; i < operation_count; i++) begin
