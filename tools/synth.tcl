@@ -1,8 +1,12 @@
-# Synthesis of robinia_xip at the slow corner
+# Synthesis of robinia_xip, or of the top that DESIGN_TOP names, at the slow corner
 # Words: output folder, source list, constraints file, and 'units' to keep
 # the unit modules apart for a report of cells by unit
 
 lassign $argv out_dir source_list sdc_file layout
+set design_top robinia_xip
+if {[info exists ::env(DESIGN_TOP)]} {
+  set design_top $::env(DESIGN_TOP)
+}
 
 set pdk_libs $::env(PDK_ROOT)/sky130A/libs.ref
 set cell_lib $pdk_libs/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
@@ -41,10 +45,14 @@ set_keep_registers
 
 # Design
 if {$layout eq "units"} {
-  set_keep_hierarchy {xip_intake xip_binning xip_lane xip_verdict xip_regs xip_ring_node xip_tray_map xip_compartment_sum xip_chamfer_forward xip_band_pass xip_merge_table xip_lane_count}
+  set units {xip_intake xip_binning xip_lane xip_verdict xip_regs xip_ring_node xip_tray_map xip_compartment_sum xip_chamfer_forward xip_band_pass xip_merge_table xip_lane_count}
+  if {$design_top eq "robinia_xip2"} {
+    set units {xip_intake xip_binning xip2_lane xip_verdict xip_regs xip_ring_node xip_tray_map xip_compartment_sum xip_chamfer_forward xip2_band_pass xip2_merge_table xip_lane_count}
+  }
+  set_keep_hierarchy $units
 }
-read_rtl -top robinia_xip {*}$sources
-link_design robinia_xip
+read_rtl -top $design_top {*}$sources
+link_design $design_top
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # The instantiated clock gates stay, also any whose enable turns out constant.
@@ -52,7 +60,7 @@ set_dont_touch [get_cells -hierarchical *_gate.u_cell]
 
 synthesize -stages $out_dir/stages
 
-write_netlist $out_dir/robinia_xip.v
+write_netlist $out_dir/$design_top.v
 
 # Reports
 report_cell_usage > $out_dir/cells.rpt
