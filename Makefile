@@ -92,6 +92,7 @@ include checks.mk
 include flow/views.mk
 include eco/eco.mk
 include eco/eco_layout.mk
+include flow/xip2.mk
 
 # Early sign-off on the placed layout
 early: $(PLACED_DEF) $(SRAM_LEFS)
@@ -148,6 +149,35 @@ check-band-edges-random:
 
 OWN_CHECKS += check-rule-flops
 
+# Robinia-XIP 2: the bench, the merge table's unit bench, and the band-edge
+# checks of its labeling scheme under either setting of SPLIT bit 8, which
+# must pass. The negative test lets descending candidates pass their labels
+# up a rise and expects the check to fail.
+XIP2_SIGNOFF_CONFIG := signoff/robinia_xip2.toml
+XIP2_SCHEME = $(shell python3 -c 'import sys; sys.path.insert(0, "model"); import xip_model; print(xip_model.XIP2_SCHEME)')
+.PHONY: xip2-bench xip2-bench-full xip2-unit-bench xip2-band-edges xip2-band-edges-negative xip2-band-edges-random
+
+xip2-bench: $(SRAM_LEFS)
+	$(SIGNOFF_COMMAND) $(XIP2_SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/xip2-bench -j 4
+
+xip2-bench-full: $(SRAM_LEFS)
+	$(SIGNOFF_COMMAND) $(XIP2_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/xip2-bench-full -j 4
+
+xip2-unit-bench:
+	tb/xip2_merge/run.sh $(BUILD)/xip2-unit rtl $(MERGE_ENTRIES) 20 1
+
+xip2-band-edges:
+	python3 model/check_band_edges.py --scheme $(XIP2_SCHEME)
+	python3 model/check_band_edges.py --scheme $(XIP2_SCHEME) --half-saddle
+
+xip2-band-edges-negative:
+	$(call inputs_present,model/check_band_edges.py model/xip_model.py)
+	! python3 model/check_band_edges.py --scheme $(XIP2_SCHEME) --no-cut
+
+xip2-band-edges-random:
+	python3 model/check_band_edges.py --scheme $(XIP2_SCHEME) --skip-directed --random 1000 --seed 1 --jobs $(BAND_EDGE_JOBS)
+	python3 model/check_band_edges.py --scheme $(XIP2_SCHEME) --skip-directed --random 1000 --seed 1 --jobs $(BAND_EDGE_JOBS) --half-saddle
+
 # SRAM clock pins against the register mean in the routed layout's clock
 # report, which the sign-off's own clock figures leave out
 .PHONY: check-clock-tree check-clock-tree-negative
@@ -203,4 +233,5 @@ signoff:
 
 # Landing checks
 ci: bench-full $(CI_FLOW_TARGETS) equivalence check-rule-flops check-rule-flops-negative \
-    check-scan check-scan-negative check-xstate check-xstate-negative early
+    check-scan check-scan-negative check-xstate check-xstate-negative early \
+    xip2-bench xip2-unit-bench xip2-band-edges xip2-band-edges-negative xip2-band-edges-random

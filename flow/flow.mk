@@ -108,9 +108,14 @@ route: $(PNR_DIR)/5_2_route.odb
 finish: $(PNR_DIR)/final.odb $(PNR_DIR)/final.png
 gds: $(PNR_DIR)/final.gds
 
-$(PNR_DIR)/1_floorplan.odb: $(PNR_NETLIST) $(PNR_SDC) $(PNR_SCRIPTS) flow/floorplan.tcl $(PIN_ORDER) $(MACRO_LEFS) $(SRAM_TIMING_LIBS)
+# A derivative gives its own floorplan script, and its inputs where the pin
+# order file is one of the floorplan's outputs
+FLOORPLAN_SCRIPT := flow/floorplan.tcl
+FLOORPLAN_INPUTS := $(PIN_ORDER)
+
+$(PNR_DIR)/1_floorplan.odb: $(PNR_NETLIST) $(PNR_SDC) $(PNR_SCRIPTS) $(FLOORPLAN_SCRIPT) $(FLOORPLAN_INPUTS) $(MACRO_LEFS) $(SRAM_TIMING_LIBS)
 	mkdir -p $(PNR_DIR)
-	DESIGN_INPUT=$(PNR_NETLIST) $(call run_router,flow/floorplan.tcl,$(PNR_DIR)/1_floorplan.log) \
+	DESIGN_INPUT=$(PNR_NETLIST) $(call run_router,$(FLOORPLAN_SCRIPT),$(PNR_DIR)/1_floorplan.log) \
 	  || { tail -n 30 $(PNR_DIR)/1_floorplan.log; exit 1; }
 
 $(PNR_DIR)/2_pdn.odb: $(PNR_DIR)/1_floorplan.odb $(PNR_SCRIPTS) flow/pdn.tcl
@@ -155,7 +160,7 @@ $(PNR_DIR)/final.def $(PNR_DIR)/final.v: $(PNR_DIR)/final.odb ;
 
 $(PNR_DIR)/final.gds: $(PNR_DIR)/final.def scripts/def_to_gds.py $(MACRO_LEFS)
 	QT_QPA_PLATFORM=offscreen $(LAYOUT_EXE) -zz -r scripts/def_to_gds.py \
-	  -rd def=$(PNR_DIR)/final.def -rd out=$@ -rd top=robinia_xip -rd tech=$(LAYOUT_TECH) \
+	  -rd def=$(PNR_DIR)/final.def -rd out=$@ -rd top=$(TOP) -rd tech=$(LAYOUT_TECH) \
 	  -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" -rd gds="$(CELL_GDS)" > $(PNR_DIR)/gds.log 2>&1 \
 	  || { tail -n 30 $(PNR_DIR)/gds.log; exit 1; }
 

@@ -4,6 +4,9 @@ set_thread_count [expr {[info exists ::env(PNR_THREADS)] ? $::env(PNR_THREADS) :
 
 set results_dir $::env(PNR_DIR)
 set design_top robinia_xip
+if {[info exists ::env(DESIGN_TOP)]} {
+  set design_top $::env(DESIGN_TOP)
+}
 
 # Design input: a netlist for the first stage, the previous database later
 set design_input $::env(DESIGN_INPUT)

@@ -25,6 +25,16 @@ proc um {value} {
 set die [$block getDieArea]
 set core [$block getCoreArea]
 
+# Outline, frozen at RTL freeze unless OUTLINE_FILE names a file with the figures
+# that a sizing floorplan derived
+set outline_kind frozen
+set outline_die {0 0 2758.16 1969.28}
+set outline_core {10.12 10.88 2748.04 1958.40}
+if {[info exists ::env(OUTLINE_FILE)]} {
+  source $::env(OUTLINE_FILE)
+  set outline_kind derived
+}
+
 # Union area of rectangles clipped to a box, by coordinate compression
 proc union_area {rects clip} {
   lassign $clip cx1 cy1 cx2 cy2
@@ -133,9 +143,9 @@ set utilization [expr {100 * $cell_area / $available}]
 set target $::env(UTILIZATION_TARGET)
 set tolerance $::env(UTILIZATION_TOLERANCE)
 verdict [expr {abs($utilization - $target) <= $tolerance}] \
-  [format "utilization %.1f%% of %.0f um2 in the frozen outline (target %s +- %s)" $utilization $available $target $tolerance]
+  [format "utilization %.1f%% of %.0f um2 in the %s outline (target %s +- %s)" $utilization $available $outline_kind $target $tolerance]
 
-# Outline, frozen at RTL freeze
+# Outline
 set width [um [$die dx]]
 set height [um [$die dy]]
 set aspect [expr {max($width, $height) / min($width, $height)}]
@@ -151,8 +161,11 @@ proc same_box {box frozen} {
 proc box_text {box} {
   return [format "(%.2f %.2f) (%.2f %.2f)" [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 }
-verdict [same_box $die {0 0 2758.16 1969.28}] "die [box_text $die], frozen (0.00 0.00) (2758.16 1969.28)"
-verdict [same_box $core {10.12 10.88 2748.04 1958.40}] "core [box_text $core], frozen (10.12 10.88) (2748.04 1958.40)"
+proc list_text {box} {
+  return [format "(%.2f %.2f) (%.2f %.2f)" {*}$box]
+}
+verdict [same_box $die $outline_die] "die [box_text $die], $outline_kind [list_text $outline_die]"
+verdict [same_box $core $outline_core] "core [box_text $core], $outline_kind [list_text $outline_core]"
 
 # Pin sides
 set sides_ok 1

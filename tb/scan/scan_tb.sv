@@ -1,6 +1,11 @@
 // Scan shift test of the stitched netlist, all nine chains at once
 `timescale 1ns / 1ps
 
+// Design top, robinia_xip unless the file list defines another
+`ifndef XIP_TB_TOP
+`define XIP_TB_TOP robinia_xip
+`endif
+
 module scan_tb;
 
   localparam int CHAINS = 9;
@@ -31,7 +36,7 @@ module scan_tb;
   logic [8:0]  scan_in;
   logic [8:0]  scan_out;
 
-  robinia_xip dut (.*);
+  `XIP_TB_TOP dut (.*);
 
   // Both clocks in phase, so one loop shifts every chain
   always #HALF_PERIOD clk_core = ~clk_core;

@@ -1,6 +1,11 @@
 // Four-state reset test: control outputs known after reset from an unknown start
 `timescale 1ns / 1ps
 
+// Design top, robinia_xip unless the file list defines another
+`ifndef XIP_TB_TOP
+`define XIP_TB_TOP robinia_xip
+`endif
+
 module xstate_tb;
 
   localparam realtime CORE_PERIOD = 13.333ns;
@@ -40,7 +45,7 @@ module xstate_tb;
   logic [8:0]  scan_in;
   logic [8:0]  scan_out;
 
-  robinia_xip dut (.*);
+  `XIP_TB_TOP dut (.*);
 
   // Clocks from CLOCK_START on. Before it, only a two-state run gets a few
   // pulses of its own (see the reset below).
