@@ -99,3 +99,17 @@ equivalence-layout: $$(EQUIV_NETLIST) $(SYNTH_NETLIST) tools/drop_port.py equiva
 	  "report_json: report.json" \
 	  "log_file: eqcheck.log" > $(EQUIV_DIR)/layout/job.yaml
 	cd $(EQUIV_DIR)/layout && eqcheck --config job.yaml
+
+# The merge tables alone, for the plan's table of fold engines: the base's
+# and the derivative's at four and eight contacts a cycle
+FOLD_ENGINE_DIR := $(BUILD)/fold-engine
+.PHONY: xip2-fold-engine-synth
+
+xip2-fold-engine-synth:
+	for variant in base:xip_merge_table: scan-4:xip2_merge_table:4 scan-8:xip2_merge_table:8; do \
+	  IFS=: read name top ports <<< "$$variant"; \
+	  mkdir -p $(FOLD_ENGINE_DIR)/$$name; \
+	  $(SYNTH_EXE) tools/synth_unit.tcl $(FOLD_ENGINE_DIR)/$$name $$top rtl/$$top.sv "$$ports" \
+	    > $(FOLD_ENGINE_DIR)/$$name/synth.log 2>&1 || { tail -n 20 $(FOLD_ENGINE_DIR)/$$name/synth.log; exit 1; }; \
+	  echo "$$name: $$(grep -m1 'cells$$' $(FOLD_ENGINE_DIR)/$$name/cells.rpt) $$(grep -m1 '^Endpoint' $(FOLD_ENGINE_DIR)/$$name/setup.rpt)"; \
+	done
