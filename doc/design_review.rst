@@ -366,7 +366,7 @@ first placement (runs/ has the records).
      - None within the frozen outline. The study stops at the model, the
        plan and this review, and a derivative would take an outline of its
        own (plan, Counts at every pass edge).
-     - ``make study`` (synthesis and placement of the trial), run
+     - ``make study`` at 71a0ab8 (synthesis and placement of the trial), run
        row-fold-study
    * - DR-32
      - The one-cycle fold decision (candidate compares, an N-input maximum,
@@ -377,7 +377,7 @@ first placement (runs/ has the records).
      - The trial closed it after placement at +0.988 ns, and the bin update
        kept +1.006 ns, against +1.693 ns in release 1.0 and the 1.0 ns
        target. Not adopted (DR-31).
-     - ``make study``, run row-fold-study
+     - ``make study`` at 71a0ab8, run row-fold-study
    * - DR-33
      - A round takes up to N cycles, so above 64 entries it can outlast a
        row, and the lowest candidates always go first.

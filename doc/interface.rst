@@ -586,3 +586,99 @@ reset, or not-done; which one depends on where the handshake was.
 
 In ``test_mode`` the synchronizers are bypassed so that scan controls reset
 directly.
+
+Robinia-XIP 2
+-------------
+
+Robinia-XIP 2 (top module ``robinia_xip2``) is a derivative whose counts do
+not depend on where a pass edge falls. Its ports, pin order, clocks, modes,
+resets, register map, records and timing are those above, with the
+differences below. Everything else in this document holds for it unchanged.
+
+Registers and records
+~~~~~~~~~~~~~~~~~~~~~
+
+The half-saddle rule is built in, as in the ECO revision of Robinia-XIP.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Field
+     - In Robinia-XIP 2
+   * - ``SPLIT`` bit 8
+     - half-saddle rule enable (see Resolve in Robinia-XIP 2)
+   * - ``ACTIVE_RULE`` bits 3:0
+     - the half-saddle rule enable of each lane's active recipe, lane k in
+       bit k
+   * - record word 0, bit 16
+     - the half-saddle rule enable of the active recipe that judged the pack
+
+Labels
+~~~~~~
+
+Passes, distances, contacts, open regions and the overflow flag are as in
+Labels and contacts, with three changes.
+
+One rising child. A labeled bin passes its label to at most one later bin
+that does not fall from it (its rising child). A candidate y that already has
+a rising child admits x only if x falls from it, that is D(x) < D(y), or
+D(x) = D(y) and y is descending. Only the candidate below can have one, since
+the bin left of it is labeled one step after it.
+
+Equal peaks. A region's peak is raised when D(x) is above it, or when D(x)
+equals it and the compartment number of x is lower than the peak
+compartment's. A bin outside every compartment counts as compartment 4 here.
+
+Folds. A fold engine frees the entries of regions whose merge is already
+decided, during the sweep. Its timing is counted in steps: each bin of a
+labeled row is one step, and each bin of the top labeled row of a pass with
+u > 0 is two (the bin, then its contact with the bin above). The engine
+examines one candidate region x at a time, for N/4 + 3 steps (15 at N = 48,
+rounded up where 4 does not divide N). It decides on the tables as they are
+after the candidate's next-to-last step, and the fold takes effect after its
+last step, after that step's own bin.
+
+Region x folds when it has a contact, is not the lowest entry of its group,
+and, with s the highest saddle of its contacts and y the other region of the
+lowest-numbered contact entry with that saddle,
+
+    peak(x) - s <= margin, or, with the half-saddle rule enabled, 2 s >= peak(x)
+
+In a fold, y takes the peak and peak compartment of x when they are higher
+(by the rule for equal peaks above), including any raise of y by the bin of
+the same step. Every contact of x with y is freed, every other contact of x
+names y in place of x, and the entry of x is freed. A pair of regions can
+then be held by two contact entries, and the sweep raises both.
+
+Candidates come in rounds, each taken in rising entry order:
+
+* At the start of every pass, the regions left by the last resolve that are
+  not the lowest entry of their group and had no bin in the bottom labeled
+  row of the previous pass.
+* After the last bin of every labeled row but the top one, when no candidate
+  of an earlier round is in progress or waiting: the regions that are not the
+  lowest entry of their group, have no bin in that row, and have no bin in
+  the bottom labeled row of the previous pass or, after that row, of this
+  pass. The first step of the next row loads the round, and its first
+  candidate starts at the second step.
+
+A candidate starts at the step after its predecessor's last. Candidates still
+waiting, or in progress, when the pass's last step has been taken are
+dropped. Folds take no time of their own, so pass times are those of
+Robinia-XIP.
+
+Resolve in Robinia-XIP 2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The resolve step is that of Resolve, with the ECO revision's rule: two items
+also merge when the half-saddle rule is enabled in the lane's active recipe
+and 2 s >= min(pA, pB). The merged item keeps the higher peak. On equal peaks
+it keeps the peak compartment with the lower number, and on equal peaks and
+compartments that of the lower representative.
+
+With these rules the count of each compartment is that of the split rule
+applied to the distances of the whole pack, with the same margin and rule
+bit, wherever the pass edges fall, for every shape on which the Robinia-XIP
+plan (section Robinia-XIP 2) reports it. More entries in use at once can
+still overflow the tables.

@@ -1145,8 +1145,8 @@ would be redrawn with the RTL, as they were for the descending flag.
 Size and fit
 ~~~~~~~~~~~~
 
-A trial RTL of ``row-fold`` (``study/row-fold``, run row-fold-study) was
-synthesized and placed in the frozen outline by ``make study``. It follows
+A trial RTL of ``row-fold`` (run row-fold-study, at commit 71a0ab8, where
+``make study`` rebuilt it) was synthesized and placed in the frozen outline. It follows
 the model's scheme but for the compartment tie break (scheme
 ``row-fold-trial``), and its merge table alone matches the model on 264
 shapes in a unit bench. The whole block was not taken through the bench,
@@ -1186,3 +1186,248 @@ would give a die of about 3,201 x 1,969 um (6.30 mm2, aspect 1.63), past the
 outline goal of 5.44 mm2 and the aspect limit of 1.6, so a derivative would
 need a taller outline as well, with limits of its own. The RTL and layout
 of release 1.0 stay as they are.
+
+Robinia-XIP 2
+-------------
+
+Robinia-XIP 2 (``robinia_xip2``) is a derivative that counts every shape of
+the band-edge check right at every offset. It keeps the ports, pins, clocks,
+modes, SRAMs, scan, clock gating, register map and targets of Robinia-XIP,
+builds in the ECO revision's half-saddle rule, and labels by one rising child
+with a fold engine at every row end, as in Counts at every pass edge. It has
+an outline of its own. The lane, band pass and merge table are files of
+their own (``xip2_lane``, ``xip2_band_pass``, ``xip2_merge_table``), and every
+other unit is shared with the base. The interface document gives what is seen
+at the ports, in section Robinia-XIP 2.
+
+The fold engine's size
+~~~~~~~~~~~~~~~~~~~~~~
+
+The trial's engine decided one candidate a cycle. Every contact entry
+compared both of its regions with x, a 48-input tree found the highest
+saddle, every region entry compared its peak with x's for the take, and every
+contact entry could be renamed, all in one cycle. That cost about 11,200
+cells a lane. Most of it goes away when a candidate may take several cycles:
+a row gives 64 cycles, and a round seldom holds more than a few regions that
+can fold.
+
+The engine of Robinia-XIP 2 (scheme ``scan-4`` in the model) reads the
+contact table four entries a cycle through four 12-to-1 selects, into a
+register stage. Each group's highest contact of x comes from a tree of three
+compares before that stage, and the stage after compares it with the best so
+far, in entry order. Each entry that holds x sets a flag, and another says
+whether x is its first region. After 12 cycles of reads, one more takes the
+last group. The next cycle compares x's peak with y's, looked up once by
+y's number, and registers the result together with any raise of y by the bin
+of that cycle. In the fifteenth cycle the engine decides on the root of x and
+the margin test, and at its edge x's flagged contacts are freed where their
+other region is y and renamed otherwise, y takes x's peak, and x's entry is
+freed. These are the cycles of the interface document's steps. Group roots
+are left out of a round by a compare of each entry's root with its own number,
+since they never fold and would take 15 cycles each.
+
+A round is loaded a cycle after a row end, and only when the last one is
+done. Each pass starts with a round of the regions that the last resolve
+kept and that have no bin in its bottom labeled row, so no round follows the
+resolve and the pass and verdict timing are those of Robinia-XIP.
+
+Two further reductions were tried in the model and dropped, because the
+tables overflow. One folds only a region whose contacts are all with one
+other region, so that nothing is renamed (``leaf-8``). The other folds only a
+region whose peak is not above its neighbor's, so that no peak is written
+(``no-take-8``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 14 18 12 22
+
+   * - Structure
+     - Directed offsets wrong (of 208)
+     - Entries at most, tall trays
+     - Tall trays over 48 entries (of 3,000)
+     - Pass cycles
+     - Cells a lane (merge table)
+   * - Descending flag, release 1.0
+     - 22
+     - 62 and 50
+     - 64
+     - 1,992
+     - 16,779 in the block, 15,226 alone
+   * - One candidate a cycle, trial (``row-fold``)
+     - 0
+     - 47 and 38
+     - 0
+     - 1,992
+     - 28,202 in the block
+   * - Four contacts a cycle, 15 cycles a candidate (``scan-4``)
+     - 0
+     - 47 and 39
+     - 0
+     - 1,992
+     - 24,194 in the block (129,422 in all), 22,496 alone
+   * - Eight contacts a cycle, 9 cycles a candidate (``scan-8``)
+     - 0
+     - 47 and 38
+     - 0
+     - 1,992
+     - 22,338 alone, and the group tree misses the cycle by 0.28 ns
+   * - Leaf regions only, 9 cycles (``leaf-8``), model only
+     - 0
+     - 65 and 54
+     - 82
+     - 1,992
+     - not synthesized
+   * - No peak take, 9 cycles (``no-take-8``), model only
+     - 0
+     - 61 and 45
+     - 41
+     - 1,992
+     - not synthesized
+
+Entries at most are the region and contact entries in use at any time of a
+pack (the high-water marks of the tables), on tall trays, seeds 1 to 3,000,
+at 16 offsets each, with the margin rule. "Alone" is a synthesis of the merge
+table by itself with the block's settings (run xip2-fold-engine); "in the
+block" is the flat synthesis with the units kept apart. The eight-wide
+engine has about the same cells as the four-wide one, because the selects
+have the same inputs in all, and its tree is twice as deep, so the
+four-wide engine is the one built.
+
+Figures of Robinia-XIP 2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``python3 model/check_band_edges.py --scheme scan-4`` and its sets, each
+under either setting of ``SPLIT`` bit 8 (``--half-saddle``) against the
+whole-pack rule with the same setting (run xip2-model):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Set (16 offsets each)
+     - Bit 8 clear: shapes wrong, entries at most
+     - Bit 8 set: shapes wrong, entries at most
+   * - Directed shapes (13, of which 3 of DR-28)
+     - 0 of 208 offsets, 13 and 20
+     - 0 of 208 offsets, 12 and 20
+   * - Shapes across a compartment edge (2, DR-30)
+     - 0 of 32 offsets
+     - 0 of 32 offsets
+   * - Random shapes, seeds 1 to 1,000
+     - 0, 23 and 31
+     - 0, 22 and 31
+   * - Trays, seeds 1 to 3,000
+     - 0, 36 and 42
+     - 0, 36 and 42
+   * - Tall trays, seeds 1 to 3,000
+     - 0, 47 and 39, none over 48
+     - 0, 47 and 39, none over 48
+   * - Random shapes, seeds 100,001 to 102,000
+     - 0, 26 and 41
+     - 0, 24 and 39
+   * - Trays, seeds 100,001 to 102,000
+     - 0, 37 and 44
+     - 0, 37 and 44
+   * - Tall trays, seeds 100,001 to 102,000
+     - 0, 45 and 38
+     - 0, 45 and 38
+
+Pass cycles are at most 1,992 on every set, as in Robinia-XIP, and the
+verdict bound of 4,042 cycles at N = 48 (Verdict latency) holds unchanged,
+since no fold round follows a resolve. An engine two contacts wide
+(``scan-2``, 27 cycles a candidate) needs up to 56 regions and overflows 5
+tall trays, so four is the narrowest that keeps the tables within 48.
+
+The tables overflow only in the test cases' packs drawn to fill them, which
+were redrawn for this scheme (the lanes, tables and overflow runs).
+
+Decided merges under the half-saddle rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the rule bit set, two items merge when min(pA, pB) - s <= margin or
+2 s >= min(pA, pB). Both tests hold for a smaller peak whenever they hold for
+a larger one. The engine folds x into y when peak(x) - s <= margin, or, with
+the bit set, when 2 s >= peak(x). In the resolve order the contacts of x are
+met highest saddle first and, among equal saddles, lowest entry first, which
+is the contact through which the engine picks y. Before that contact no
+contact of x has been met, so x's item is x alone, min(pA, pB) <= peak(x),
+and the merge takes place whatever y's side has grown to. The fold is
+therefore the resolve's own first step on x, taken early, and the rest of the
+order is unchanged, because the renamed contacts keep their entry numbers
+and saddles. This holds for either setting of the bit, which is the lane's
+active recipe's for the whole pack, so there is no case where an early merge
+is undone, and the engine needs no special handling for the rule.
+
+Two cases need care and are covered. A pair can be held twice after a
+rename: the resolve meets the second copy after the first, when both sides
+are one item, and does nothing. A bin can raise y in the cycle in which x
+folds: y then keeps the higher of the two, with the compartment rule for
+equal peaks, which the unit bench counts (see Verification of Robinia-XIP 2).
+
+Verification of Robinia-XIP 2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The merge table's unit bench (``make xip2-unit-bench``, tb/xip2_merge) sends
+the model's bins of every pass to the merge table alone and compares labels,
+tables, roots and items with the model, with the rule bit set on every other
+shape. The top-level bench runs the 12 runs of tests/cases/xip2 on
+robinia_xip2, including pass_edges, and the band-edge checks of the scheme
+run in CI with the bench.
+
+Floorplan and outline of Robinia-XIP 2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative keeps the base's floorplan: band SRAMs in the west column and
+label SRAMs in the east column, four rows each with the base's channels of 60
+and 100 um, the binning SRAM centred on the south edge, and the lanes' logic
+in a spine between the columns, each lane level with its own SRAMs. Only the
+spine is wider. The floorplan script (``flow/xip2/floorplan.tcl``) sizes it
+from the synthesized netlist by the sum of Spine width: cell area as scan
+flops with taps and spares, times the base's repair allowance of 1.10, over
+48% gives the area that must be left after macros, halos and keep-outs, and
+the spine width follows. If the die would pass the aspect limit of 1.6, every
+channel grows by one 6.9 um step at a time and the spine is solved again, so
+the columns stay equal and the SRAM tops stay on the grid that routed in the
+base. Pins keep the base's edges, order and layers. The west and east groups
+move with their channels, and the north group keeps ``clk_core`` on the first
+met2 track at or east of the spine's centre. The derived pin order is
+written beside the database, and the floorplan check compares it with the
+base's.
+
+At the RTL of the freeze (129,422 cells with the units kept apart, 131,096
+flat) the sum needs 1,467,032 um2 of cells with the allowance and a spine of
+1,699.70 um, and no channel grows (run xip2-pass-1):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Robinia-XIP 2
+     - Robinia-XIP, frozen
+   * - Die
+     - 3,086.14 x 1,969.28 um, 6,077,474 um2
+     - 2,758.16 x 1,969.28 um, 5,431,589 um2
+   * - Core
+     - 3,065.90 x 1,947.52 um, (10.12, 10.88) to (3,076.02, 1,958.40)
+     - 2,737.92 x 1,947.52 um
+   * - Aspect ratio (limit 1.6)
+     - 1.567
+     - 1.40
+   * - Spine
+     - 1,699.70 um
+     - 1,371.72 um
+   * - Area left after macros, halos and keep-outs
+     - 3,165,468 um2
+     - 2,526,721 um2
+   * - Placed utilization of that area
+     - 49.8% (xip2-pass-1)
+     - 47.9% (signoff-2)
+
+The die grows by 12% for 32% more cells. Repair at placement grew this
+netlist's cell area by about 14% against the base's 9.8%, which is why the
+placed utilization sits above the 48% that the allowance aims at. Placement
+repair aims at 1.1 ns of setup slack, since with the base's 0 the bin update
+of three lanes came out under the plan's 1.0 ns reserve (+0.72 to +0.92 ns);
+with 1.1 every merge-table path is at +1.40 ns or more, at the same placed
+area.

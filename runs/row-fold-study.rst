@@ -1,6 +1,10 @@
 Row-fold study: one rising child and a fold engine in the RTL
 =============================================================
 
+The study's patch, make rules and ``make study`` were removed when the RTL of
+Robinia-XIP 2 superseded them. They are at commit 71a0ab8, where this run
+can be repeated, and the unit bench moved to ``tb/xip2_merge``.
+
 The model's ``row-fold`` scheme counts every shape of the band-edge check
 and of the tray sets right at every offset within 48 entries (plan, section
 Counts at every pass edge). This run asked whether it fits the frozen design.
