@@ -16,7 +16,10 @@ engine (plan, section Counts at every pass edge) was reviewed in the same
 way, on the requirements and the changed plan alone, and a trial of its RTL
 was synthesized and placed. That gave DR-30 to DR-38. The study does not fit
 the frozen outline, so the design keeps the rule of release 1.0, and the
-fixes of these rows are in the plan and the model only.
+fixes of these rows are in the plan and the model only. The derivative Robinia-XIP 2
+builds that scheme with a smaller fold engine in an outline of its own, and
+its plan was reviewed in the same way, on the requirements and the changed
+plan alone, which gave DR-40 to DR-48.
 
 The fix column gives the design as it now stands. A name such as
 ``+test=touching`` is a run of the top-level testbench. Every bench run named
@@ -445,3 +448,87 @@ first placement (runs/ has the records).
        closes there (+1.487 ns routed in signoff-4), and the 10 cycles are
        an allowance within the measured latency.
      - run signoff-4 (slack and ``FIGURE verdict_latency_cycles``)
+   * - DR-40
+     - Robinia-XIP 2: the plan compared x's peak with y's a cycle before the
+       fold and did not say that the bin of the fold's own cycle is taken
+       into account. A bin that raises y to 12 (compartment 2) while x of
+       peak 10 (compartment 0) folds would leave y at 10 in compartment 0 if
+       the fold's write won, and a neighbor z of peak 14 at saddle 9 would
+       then merge at margin 2 where the whole-pack rule keeps two items.
+     - major
+     - The RTL compares x with that bin's value in the fold's cycle too,
+       and writes y only where x's peak is the higher. The plan now says so.
+     - the unit bench (10 folds with y raised by the bin in the same cycle
+       on 714 shapes, against the model); no directed case with the bin's
+       value equal to x's peak, which is open
+   * - DR-41
+     - Robinia-XIP 2 misses the base's outline goal (5,440,000 um2, die
+       6,077,474 um2) and size bar (108,000 cells, 131,096 flat), which
+       the plan used to reject the trial.
+     - major
+     - The derivative has limits of its own (signoff/robinia_xip2.limits.toml:
+       150,000 cells, aspect at most 1.6, the outline joining at its RTL
+       freeze), and the plan states them and the 12% larger die.
+     - the lock check of run xip2-pass-1
+   * - DR-42
+     - A round loaded from the tables after the next row's first bin could
+       take a region that bin started (not a root, through its contact
+       with the row below) and fold it while its label is still read.
+     - major
+     - The RTL loads the round from the tables as they stand after the
+       row's last bin, so such a region is never loaded. The interface
+       document now says so.
+     - the unit bench against the model, which loads at the row end
+   * - DR-43
+     - The interface left three points of the engine's timing open: when the
+       pass-start round's first candidate starts, whether the engine
+       advances in the rows that a pass only reads, and whether a fold
+       ending on the pass's last step takes effect. With 47 entries in use
+       the overflow bit depends on each.
+     - minor
+     - The interface document gives all three: the pass's first step, no
+       advance outside steps, and the fold takes effect before the resolve.
+       Running the pass-start round in the rows that are only read was
+       suggested and not taken, since it changes the function.
+     - the unit bench, and the bench's tables and overflow runs
+   * - DR-44
+     - The placed utilization was missing from the plan, and the repair
+       allowance of 1.10 leaves the aspect ratio 0.03 from its limit:
+       this netlist's own growth of about 14% would give 1.597, and 1.15
+       would give 1.605.
+     - minor
+     - The plan gives 49.8% placed and the headroom (about 4% more cell
+       area at this height). The floorplan grows the channels when the
+       aspect would pass 1.6.
+     - the floorplan check of run xip2-pass-1
+   * - DR-45
+     - The spine sum as written (cells over 48%) gives 1,643.7 um, not the
+       1,699.70 um derived, for the derivative and the base alike.
+     - minor
+     - The plan names the missing term: the tap cells' 1.64 points of
+       utilization, which the floorplan subtracts from 48%.
+     - the floorplan log of run xip2-pass-1
+   * - DR-46
+     - A pair can be held by three or more contact entries after several
+       folds, and the plan's reason why the resolve's later copies do
+       nothing held only where the first copy merges.
+     - minor
+     - Both documents say two or more; the plan gives the reason for a
+       first copy that does not merge. The sweep's raise and lookup take
+       every matching entry.
+     - the unit bench (5,287 folds with renames on 714 shapes)
+   * - DR-47
+     - The interface document said that a region's peak is final after its
+       pass, but in Robinia-XIP 2 a fold in a later pass can raise it.
+     - minor
+     - The derivative's section says so.
+     - none needed (documentation)
+   * - DR-48
+     - Smaller points: the plan said most of the trial engine's cost goes
+       away (about a third does), its verdict table still had the bounds
+       without the resolve's level steps and named 3,200 cycles, and the
+       outline table compared with the base's 47.9% rather than its 49.8%
+       placed.
+     - minor
+     - All three corrected.
+     - none needed (documentation)

@@ -633,7 +633,9 @@ compartment's. A bin outside every compartment counts as compartment 4 here.
 Folds. A fold engine frees the entries of regions whose merge is already
 decided, during the sweep. Its timing is counted in steps: each bin of a
 labeled row is one step, and each bin of the top labeled row of a pass with
-u > 0 is two (the bin, then its contact with the bin above). The engine
+u > 0 is two (the bin, then its contact with the bin above). The rows that a
+pass only reads, and the cycles between bins, are no steps, and the engine
+does not advance in them. The engine
 examines one candidate region x at a time, for N/4 + 3 steps (15 at N = 48,
 rounded up where 4 does not divide N). It decides on the tables as they are
 after the candidate's next-to-last step, and the fold takes effect after its
@@ -649,24 +651,30 @@ In a fold, y takes the peak and peak compartment of x when they are higher
 (by the rule for equal peaks above), including any raise of y by the bin of
 the same step. Every contact of x with y is freed, every other contact of x
 names y in place of x, and the entry of x is freed. A pair of regions can
-then be held by two contact entries, and the sweep raises both.
+then be held by two or more contact entries, and the sweep raises each. Note also that a
+region's peak can still rise after its pass, when a region of a
+later pass folds into it.
 
 Candidates come in rounds, each taken in rising entry order:
 
 * At the start of every pass, the regions left by the last resolve that are
   not the lowest entry of their group and had no bin in the bottom labeled
-  row of the previous pass.
+  row of the previous pass. Its first candidate starts at the pass's first
+  step.
 * After the last bin of every labeled row but the top one, when no candidate
   of an earlier round is in progress or waiting: the regions that are not the
   lowest entry of their group, have no bin in that row, and have no bin in
   the bottom labeled row of the previous pass or, after that row, of this
-  pass. The first step of the next row loads the round, and its first
-  candidate starts at the second step.
+  pass. The set is taken from the tables as they stand after that row's last
+  bin, so a region started by the next row is never in it. The first step of
+  the next row loads the round, and its first candidate starts at the second
+  step.
 
 A candidate starts at the step after its predecessor's last. Candidates still
 waiting, or in progress, when the pass's last step has been taken are
-dropped. Folds take no time of their own, so pass times are those of
-Robinia-XIP.
+dropped, and a fold whose last step is the pass's last step takes effect
+before the resolve. Folds take no time of their own, so pass times are those
+of Robinia-XIP.
 
 Resolve in Robinia-XIP 2
 ~~~~~~~~~~~~~~~~~~~~~~~~

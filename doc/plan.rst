@@ -324,24 +324,26 @@ shift-and-add products, saturate, check and place).
      - Margin to 5,000
      - Tight case
    * - 48
-     - 3,658
-     - 1,342
-     - 2,698
-   * - 64
-     - 3,786
-     - 1,214
-     - 2,826
-   * - 96
      - 4,042
      - 958
      - 3,082
+   * - 64
+     - 4,170
+     - 830
+     - 3,210
+   * - 96
+     - 4,426
+     - 574
+     - 3,466
 
 The margin column is how long the reject controller may hold ``res_tready``
 low, in total over a record's wait, before the bound can fail. The bound is
 loose, because a final pass that waits for a periodic pass has only 15 rows.
-With 1,032 cycles for that pass the worst case is 2,314 + 8N, shown as the
-tight case, and it stays under the 3,200 cycles that the interface document
-(section Records) states for ``res_tready`` held at 1. The sustained workload
+With 1,032 cycles for that pass the worst case is 2,698 + 8N with the
+resolve's level steps, shown as the tight case, and at N = 48 it stays under
+the 4,100 cycles that the interface document (section Records) states for
+``res_tready`` held at 1. Both columns include the 384 cycles of the level
+steps of two resolves. The sustained workload
 run (``+test=workload``) measures the real figure and prints it as
 ``FIGURE verdict_latency_cycles``.
 
@@ -1195,7 +1197,10 @@ the band-edge check right at every offset. It keeps the ports, pins, clocks,
 modes, SRAMs, scan, clock gating, register map and targets of Robinia-XIP,
 builds in the ECO revision's half-saddle rule, and labels by one rising child
 with a fold engine at every row end, as in Counts at every pass edge. It has
-an outline of its own. The lane, band pass and merge table are files of
+an outline and limits of its own (``signoff/robinia_xip2.limits.toml``):
+the base's outline goal of 5,440,000 um2 and size bar of 108,000 cells do not
+apply to it, and it is planned at 150,000 cells with an aspect ratio of at
+most 1.6. At 131,096 cells its die is 12% larger than the base's. The lane, band pass and merge table are files of
 their own (``xip2_lane``, ``xip2_band_pass``, ``xip2_merge_table``), and every
 other unit is shared with the base. The interface document gives what is seen
 at the ports, in section Robinia-XIP 2.
@@ -1207,9 +1212,10 @@ The trial's engine decided one candidate a cycle. Every contact entry
 compared both of its regions with x, a 48-input tree found the highest
 saddle, every region entry compared its peak with x's for the take, and every
 contact entry could be renamed, all in one cycle. That cost about 11,200
-cells a lane. Most of it goes away when a candidate may take several cycles:
-a row gives 64 cycles, and a round seldom holds more than a few regions that
-can fold.
+cells a lane. About a third of it goes away when a candidate may take
+several cycles, since a row gives 64 cycles and a round seldom holds more
+than a few regions that can fold. The renames, the frees and the take still
+need logic at every entry, which is most of what remains.
 
 The engine of Robinia-XIP 2 (scheme ``scan-4`` in the model) reads the
 contact table four entries a cycle through four 12-to-1 selects, into a
@@ -1218,10 +1224,13 @@ compares before that stage, and the stage after compares it with the best so
 far, in entry order. Each entry that holds x sets a flag, and another says
 whether x is its first region. After 12 cycles of reads, one more takes the
 last group. The next cycle compares x's peak with y's, looked up once by
-y's number, and registers the result together with any raise of y by the bin
-of that cycle. In the fifteenth cycle the engine decides on the root of x and
-the margin test, and at its edge x's flagged contacts are freed where their
-other region is y and renamed otherwise, y takes x's peak, and x's entry is
+y's number, and registers the result, or, where the bin of that cycle raises
+y, the compare of x's peak with the bin's. In the fifteenth cycle the engine
+decides on the root of x and the margin test, and compares x's peak with the
+bin of that cycle once more where that bin raises y. At its edge x's flagged
+contacts are freed where their other region is y and renamed otherwise, y
+takes x's peak where x's is the higher of the two (the bin's write to y is
+then overridden, and otherwise the fold does not write y), and x's entry is
 freed. These are the cycles of the interface document's steps. Group roots
 are left out of a round by a compare of each entry's root with its own number,
 since they never fold and would take 15 cycles each.
@@ -1358,9 +1367,12 @@ and saddles. This holds for either setting of the bit, which is the lane's
 active recipe's for the whole pack, so there is no case where an early merge
 is undone, and the engine needs no special handling for the rule.
 
-Two cases need care and are covered. A pair can be held twice after a
-rename: the resolve meets the second copy after the first, when both sides
-are one item, and does nothing. A bin can raise y in the cycle in which x
+Two cases need care and are covered. A pair can be held by two or more
+contact entries after renames. The sweep raises every copy, and the resolve
+meets the copies one after the other. If the first merges the two sides, the
+others find one item and do nothing. If it does not, the others have the
+same or lower saddles and the sides' peaks have not fallen, so they do not
+merge either. A bin can raise y in the cycle in which x
 folds: y then keeps the higher of the two, with the compartment rule for
 equal peaks, which the unit bench counts (see Verification of Robinia-XIP 2).
 
@@ -1383,9 +1395,11 @@ and 100 um, the binning SRAM centred on the south edge, and the lanes' logic
 in a spine between the columns, each lane level with its own SRAMs. Only the
 spine is wider. The floorplan script (``flow/xip2/floorplan.tcl``) sizes it
 from the synthesized netlist by the sum of Spine width: cell area as scan
-flops with taps and spares, times the base's repair allowance of 1.10, over
-48% gives the area that must be left after macros, halos and keep-outs, and
-the spine width follows. If the die would pass the aspect limit of 1.6, every
+flops with spares, times the base's repair allowance of 1.10, over 48% less
+the 1.64 points that the tap cells take (one 0.46 um site every 28 um of
+row), gives the area that must be left after macros, halos and keep-outs,
+and the spine width follows. The base's frozen figures include the same
+tap share. If the die would pass the aspect limit of 1.6, every
 channel grows by one 6.9 um step at a time and the spine is solved again, so
 the columns stay equal and the SRAM tops stay on the grid that routed in the
 base. Pins keep the base's edges, order and layers. The west and east groups
@@ -1422,7 +1436,7 @@ flat) the sum needs 1,467,032 um2 of cells with the allowance and a spine of
      - 2,526,721 um2
    * - Placed utilization of that area
      - 49.8% (xip2-pass-1)
-     - 47.9% (signoff-2)
+     - 49.8% (signoff-4)
 
 The die grows by 12% for 32% more cells. Repair at placement grew this
 netlist's cell area by about 14% against the base's 9.8%, which is why the
@@ -1431,3 +1445,11 @@ repair aims at 1.1 ns of setup slack, since with the base's 0 the bin update
 of three lanes came out under the plan's 1.0 ns reserve (+0.72 to +0.92 ns);
 with 1.1 every merge-table path is at +1.40 ns or more, at the same placed
 area.
+
+The aspect ratio leaves little room. At this height the spine can grow to
+about 1,764 um before the die reaches 1.6, which is about 4% more cell area.
+Beyond that the floorplan grows the channels by a 6.9 um step at a time, so
+the outline stays within the limit, but a netlist change of that size moves
+every macro row. Sizing with this netlist's own repair growth of about 14%
+instead of the base's 10% would give 1.597, and 1.15 would give 1.605 and
+force the first channel step. The outline is frozen with the figures above.
