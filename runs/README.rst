@@ -252,3 +252,30 @@ SRAM is an estimate. A dash means that the stage did not produce the figure.
      - 0 edges
      - 0 (DRC), 0 router markers
      - as signoff-4; memory peak 37.4 GB
+   * - `xip2-fold-engine <xip2-fold-engine.rst>`_
+     - 21a4c73
+     - Robinia-XIP 2's fold engine: model sets, unit bench and the merge table synthesized alone; scheme scan-4 chosen
+     - +0.042 (table alone, no budgets)
+     - 
+     - 
+     - 
+     - 
+     - 22,496 cells a table alone, 24,194 in the block
+   * - `xip2-place-1 <xip2-place-1.rst>`_
+     - 21a4c73, flow 6e559e5
+     - Robinia-XIP 2 placed in its derived outline, repair margin 0 and then 1.1 ns
+     - +0.718, then +1.398 (placed)
+     - 0
+     - +0.153, then +0.157 (placed)
+     - 
+     - 
+     - 4,042,844 um2 placed, 49.8%
+   * - `xip2-pass-1 <xip2-pass-1.rst>`_
+     - 21a4c73, flow 6e559e5
+     - Robinia-XIP 2 first full pass to GDS and whole sign-off; SIGNOFF FAIL on the mutant draw alone (20 of 30), 28 checks pass; RTL freeze
+     - +1.074 (recovery), setup +1.646
+     - 0
+     - +0.044 (shift ff)
+     - 0 edges (2,832 at the first global route)
+     - 0 (DRC), 0 router markers
+     - 131,096 cells, die 6,077,474 um2, aspect 1.567

@@ -17,6 +17,24 @@ robinia_xip,setup_slack_ns,1.23575
 robinia_xip,synth_cells,99405
 robinia_xip,timed_endpoints,91548
 robinia_xip,wire_length_um,5.59928e+06
+robinia_xip2,bench_band_pass_cycles,1989
+robinia_xip2,bench_cycles,516198
+robinia_xip2,bench_intake_stall_cycles,0
+robinia_xip2,bench_verdict_latency_cycles,2157
+robinia_xip2,cell_area_um2,1.62231e+06
+robinia_xip2,core_area_um2,5.9709e+06
+robinia_xip2,die_area_um2,6.07747e+06
+robinia_xip2,die_aspect_ratio,1.56714
+robinia_xip2,excepted_endpoints,956
+robinia_xip2,exceptions,10
+robinia_xip2,hold_slack_ns,0.044416
+robinia_xip2,max_delays_ns,13.333
+robinia_xip2,period_ns,13.333
+robinia_xip2,power_mw,62.3995
+robinia_xip2,setup_slack_ns,1.07408
+robinia_xip2,synth_cells,131087
+robinia_xip2,timed_endpoints,98860
+robinia_xip2,wire_length_um,8.88078e+06
 robinia_xip_eco,bench_band_pass_cycles,1989
 robinia_xip_eco,bench_cycles,516198
 robinia_xip_eco,bench_intake_stall_cycles,0
