@@ -279,3 +279,12 @@ SRAM is an estimate. A dash means that the stage did not produce the figure.
      - 0 edges (2,832 at the first global route)
      - 0 (DRC), 0 router markers
      - 131,096 cells, die 6,077,474 um2, aspect 1.567
+   * - `xip2-mutants-1 <xip2-mutants-1.rst>`_
+     - after a22f5f7 (cases)
+     - Robinia-XIP 2's bench, tables run extended for the mutant survivors; mutants 26 of 30 and 17 of 20, PASS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
