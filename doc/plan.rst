@@ -1382,9 +1382,15 @@ Verification of Robinia-XIP 2
 The merge table's unit bench (``make xip2-unit-bench``, tb/xip2_merge) sends
 the model's bins of every pass to the merge table alone and compares labels,
 tables, roots and items with the model, with the rule bit set on every other
-shape. The top-level bench runs the 12 runs of tests/cases/xip2 on
-robinia_xip2, including pass_edges, and the band-edge checks of the scheme
-run in CI with the bench.
+shape (798 shapes in run xip2-fold-engine and 2,102 more from seeds 5,001
+and 7,001, all
+equal). A bin raising y to exactly x's peak in the fold's own cycle did not
+occur in any of them, so that case of the take has no test yet. The
+top-level bench runs the 12 runs of tests/cases/xip2 on robinia_xip2,
+including pass_edges, and the band-edge checks of the scheme run in CI with
+the bench. Coverage is 99.5% of lines and 99.0% of branches, and the
+sign-off's mutant draw catches 26 of 30 general and 17 of 20 control mutants
+(runs xip2-pass-1 and xip2-mutants-1).
 
 Floorplan and outline of Robinia-XIP 2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -48,8 +48,11 @@ roots and items with the model::
     merge_tb: same cycle: 10 y raised by the bin (0 tied with x)
     714 passed, 0 failed
 
-A bin raising y to exactly x's peak in the fold's own cycle did not occur in
-these shapes, so that case of the take is not exercised here.
+Two more runs at COUNT 450 from seeds 5001 and 7001 gave 1,051 shapes each,
+all equal (16,318 and 16,871 folds, 7 and 5 with y raised by the bin in the
+same cycle). A bin raising y to exactly x's peak in the fold's own cycle did
+not occur in any of these shapes, so that case of the take is not exercised
+(DR-40).
 
 Timing drafts
 -------------
