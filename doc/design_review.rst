@@ -458,9 +458,10 @@ first placement (runs/ has the records).
      - major
      - The RTL compares x with that bin's value in the fold's cycle too,
        and writes y only where x's peak is the higher. The plan now says so.
-     - the unit bench (10 folds with y raised by the bin in the same cycle
-       on 714 shapes, against the model); no directed case with the bin's
-       value equal to x's peak, which is open
+     - the unit bench against the model (10 folds with y raised by the bin
+       in the same cycle on 714 shapes), and its tall tray 20,183, where the
+       bin raises y to exactly x's peak in that cycle (same compartment; a
+       tie across compartments was not found in 1,200 drawn shapes)
    * - DR-41
      - Robinia-XIP 2 misses the base's outline goal (5,440,000 um2, die
        6,077,474 um2) and size bar (108,000 cells, 131,096 flat), which

@@ -1384,8 +1384,10 @@ the model's bins of every pass to the merge table alone and compares labels,
 tables, roots and items with the model, with the rule bit set on every other
 shape (798 shapes in run xip2-fold-engine and 2,102 more from seeds 5,001
 and 7,001, all
-equal). A bin raising y to exactly x's peak in the fold's own cycle did not
-occur in any of them, so that case of the take has no test yet. The
+equal). A bin raising y to exactly x's peak in the fold's own cycle occurs in
+none of these, so the bench always runs tall tray 20,183, found by a search
+of 1,200 drawn shapes, where it does with equal compartments. No such tie
+across two compartments was found, and that case has no test. The
 top-level bench runs the 12 runs of tests/cases/xip2 on robinia_xip2,
 including pass_edges, and the band-edge checks of the scheme run in CI with
 the bench. Coverage is 99.5% of lines and 99.0% of branches, and the

@@ -79,8 +79,17 @@ def shape_ops(mask, margin, scheme, entries, rule_enable):
     return words, {"passes": expect, "overflow": bool(result.overflow), "counts": result.counts}
 
 
+# Drawn shapes in which a bin raises y to exactly x's peak in the cycle in
+# which x folds into y, found by searching seeds 20,001 to 20,400 of each set
+# with the model (DR-40). They run in every bench.
+TIED_TAKES = [("tall", 20183)]
+
+
 def shapes(count, seed):
     out = []
+    for kind, s in TIED_TAKES:
+        mask, margin = edges.SETS[kind](s)
+        out.append((f"{kind} {s} (tied take)", mask, margin))
     for name, mask, margin, _ in edges.SHAPES:
         for k in (0, 5, 11):
             out.append((f"{name} +{k}", edges.shifted(mask, k), margin))
