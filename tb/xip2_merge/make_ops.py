@@ -80,8 +80,8 @@ def shape_ops(mask, margin, scheme, entries, rule_enable):
 
 
 # Drawn shapes in which a bin raises y to exactly x's peak in the cycle in
-# which x folds into y, found by searching seeds 20,001 to 20,400 of each set
-# with the model (DR-40). They run in every bench.
+# which x folds into y, found by find_tied_takes.py on seeds 20,001 to 20,400
+# of each set (DR-40). They run in every bench.
 TIED_TAKES = [("tall", 20183)]
 
 
