@@ -72,7 +72,9 @@ eco-equivalence-layout: $(ECO_EQUIV_NETLIST) $(ECO_SYNTH_NETLIST) tools/drop_por
 
 # The routed base netlist lacks the new term, so the paired proof against
 # the ECO's synthesized netlist must fail on a merge decision
-# (exit 1, not the undecided exit 2).
+# (exit 1, not the undecided exit 2), at the four lanes' merge decisions and
+# nowhere else. The checker's "suspect" lines are a diagnosis that it prints
+# only on some runs, so the test reads the differing points themselves.
 eco-equivalence-negative: $(ECO_BASE)/final.v $(ECO_SYNTH_NETLIST) tools/drop_port.py eco-equivalence-rtl
 	$(call inputs_present,$(ECO_BASE)/final.v $(ECO_SYNTH_NETLIST) $(ECO_EQUIV_DIR)/rtl/in/ref.v.boxes)
 	rm -rf $(ECO_EQUIV_DIR)/negative
@@ -82,4 +84,6 @@ eco-equivalence-negative: $(ECO_BASE)/final.v $(ECO_SYNTH_NETLIST) tools/drop_po
 	cp $(ECO_EQUIV_DIR)/rtl/in/ref.v.boxes $(ECO_EQUIV_DIR)/negative/in/boxes.v
 	$(call paired_job,$(ECO_EQUIV_DIR)/negative/job.yaml)
 	cd $(ECO_EQUIV_DIR)/negative && { eqcheck --config job.yaml > run.log 2>&1; test $$? -eq 1; }
-	grep -c 'suspect: u_lane[0-3].u_merge_table.item_merge' $(ECO_EQUIV_DIR)/negative/eqcheck.log
+	test $$(grep -c 'Found difference for PO: u_lane[0-3]\.u_merge_table\.item_merge' $(ECO_EQUIV_DIR)/negative/eqcheck.log) -eq 4
+	! grep 'Found difference for PO:' $(ECO_EQUIV_DIR)/negative/eqcheck.log | grep -v 'u_merge_table\.item_merge'
+	grep 'Found difference for PO:' $(ECO_EQUIV_DIR)/negative/eqcheck.log
