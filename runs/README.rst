@@ -288,3 +288,12 @@ SRAM is an estimate. A dash means that the stage did not produce the figure.
      - 
      - 
      - 
+   * - `signoff-7 <signoff-7.rst>`_
+     - 3d6e920
+     - ``make -j2 signoff`` in a fresh clone after the derivative landed; ECO SIGNOFF PASS, base 28 checks and a mutant check that could not start its bench, then base SIGNOFF PASS alone; DEFs identical to signoff-6
+     - +1.236 (base), +0.822 (ECO)
+     - 0
+     - +0.056 (shift ff)
+     - 0 edges
+     - 0 (DRC), 0 router markers
+     - as signoff-4
