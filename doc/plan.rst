@@ -1401,20 +1401,25 @@ The derivative keeps the base's floorplan: band SRAMs in the west column and
 label SRAMs in the east column, four rows each with the base's channels of 60
 and 100 um, the binning SRAM centred on the south edge, and the lanes' logic
 in a spine between the columns, each lane level with its own SRAMs. Only the
-spine is wider. The floorplan script (``flow/xip2/floorplan.tcl``) sizes it
-from the synthesized netlist by the sum of Spine width: cell area as scan
-flops with spares, times the base's repair allowance of 1.10, over 48% less
-the 1.64 points that the tap cells take (one 0.46 um site every 28 um of
-row), gives the area that must be left after macros, halos and keep-outs,
-and the spine width follows. The base's frozen figures include the same
-tap share. If the die would pass the aspect limit of 1.6, every
-channel grows by one 6.9 um step at a time and the spine is solved again, so
-the columns stay equal and the SRAM tops stay on the grid that routed in the
-base. Pins keep the base's edges, order and layers. The west and east groups
-move with their channels, and the north group keeps ``clk_core`` on the first
-met2 track at or east of the spine's centre. The derived pin order is
-written beside the database, and the floorplan check compares it with the
-base's.
+spine is wider. The outline, the SRAM places and the channels are frozen in
+``flow/xip2/outline.tcl`` and the pins in ``flow/robinia_xip2.pins``, and the
+floorplan script (``flow/xip2/floorplan.tcl``) reads them and sizes nothing.
+It still lays out the columns and channels from the SRAM sizes and stops if
+an SRAM place in the outline file is not the one that they give. The
+floorplan check holds the placed die, core, SRAMs and pins to the same two
+files.
+
+The figures were found at RTL freeze by a sizing floorplan (commit 21a4c73,
+``flow/xip2/floorplan.tcl`` there), and the derivation is kept here only as
+the record of how. The cell area as scan flops with spares, times the base's
+repair allowance of 1.10, over 48% less the 1.64 points that the tap cells
+take (one 0.46 um site every 28 um of row), gave the area that must be left
+after macros, halos and keep-outs, and the spine width followed. The base's
+frozen figures include the same tap share. Had the die passed the aspect
+limit of 1.6, every channel would have grown by one 6.9 um step at a time.
+Pins keep the base's edges, order and layers. The west and east groups stay
+where they are in the base, and the north group moved 163.76 um east so that
+``clk_core`` is on the first met2 track at or east of the spine's centre.
 
 At the RTL of the freeze (129,422 cells with the units kept apart, 131,096
 flat) the sum needs 1,467,032 um2 of cells with the allowance and a spine of
@@ -1456,8 +1461,9 @@ area.
 
 The aspect ratio leaves little room. At this height the spine can grow to
 about 1,764 um before the die reaches 1.6, which is about 4% more cell area.
-Beyond that the floorplan grows the channels by a 6.9 um step at a time, so
-the outline stays within the limit, but a netlist change of that size moves
-every macro row. Sizing with this netlist's own repair growth of about 14%
-instead of the base's 10% would give 1.597, and 1.15 would give 1.605 and
-force the first channel step. The outline is frozen with the figures above.
+Beyond that the sizing floorplan grew the channels by a 6.9 um step at a time, so
+the outline would have stayed within the limit, but a netlist change of that
+size would have moved every macro row. Sizing with this netlist's own repair
+growth of about 14% instead of the base's 10% would have given 1.597. The
+limits now hold the die to at most 6,085,000 um2, and a rebuild in the frozen
+outline gives the figures of xip2-pass-1 (run xip2-pass-2).

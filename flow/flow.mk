@@ -247,9 +247,12 @@ sram-slew-negative: $(ROUTED_INPUTS)
 
 OWN_CHECKS += merge-slack merge-slack-negative sram-slew sram-slew-negative
 
-# Floorplan and scan targets on the placed design
+# Floorplan and scan targets on the placed design, or on PLACED_CHECK_DEF
+# for a negative test
+PLACED_CHECK_DEF ?= $(PNR_DIR)/3_place.def
+
 check-floorplan: $(PNR_DIR)/3_place.odb
-	DESIGN_DEF=$(PNR_DIR)/3_place.def $(PICTURE_EXE) -no_init -exit scripts/check_floorplan.tcl
+	DESIGN_DEF=$(PLACED_CHECK_DEF) $(PICTURE_EXE) -no_init -exit scripts/check_floorplan.tcl
 
 # The check must fail on a placed design with one pin moved to the south edge,
 # and on one with two bus bits swapped and the die a row taller than frozen.

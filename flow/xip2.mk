@@ -5,21 +5,18 @@
 XIP2_TOP := robinia_xip2
 XIP2_DESIGN := design_xip2.json
 XIP2_CONFIG := signoff/robinia_xip2.toml
-XIP2_LIMITS := signoff/robinia_xip2.limits.toml
 XIP2_BUILD := $(BUILD)/xip2
 XIP2_PNR := $(XIP2_BUILD)/pnr
 XIP2_NETLIST := $(XIP2_BUILD)/synth/$(XIP2_TOP).v
 XIP2_PIN_SOURCE := flow/robinia_xip.pins
+XIP2_PINS := flow/robinia_xip2.pins
+XIP2_OUTLINE := flow/xip2/outline.tcl
 
 XIP2_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(XIP2_DESIGN)"))["files"]))')
 
-# Aspect limit of the die, from the lock
-XIP2_ASPECT_MAX = $(shell python3 -c 'import tomllib; \
-  print(*[goal["max"] for goal in tomllib.load(open("$(XIP2_LIMITS)", "rb"))["goal"] if goal["figure"] == "die_aspect_ratio"])')
-
-# The floorplan sizes the outline from the netlist and writes it, with the
-# pin order at the new edges, beside its database. The benches take the top
-# by a define.
+# The floorplan reads the outline, SRAM places and channels that were frozen
+# at RTL freeze, and the derivative's own pin order. The benches take the
+# top by a define.
 #
 # Placement repair aims at 1.1 ns of setup slack rather than 0. With the
 # base's 0, the bin update of three lanes' merge tables came out of
@@ -30,15 +27,15 @@ XIP2_SETUP_MARGIN := 1.1
 
 XIP2_MAKE = $(MAKE) BUILD=$(XIP2_BUILD) TOP=$(XIP2_TOP) DESIGN_TOP=$(XIP2_TOP) SETUP_SLACK_MARGIN=$(XIP2_SETUP_MARGIN) \
   RTL_FILES="$(XIP2_RTL_FILES)" SIGNOFF_CONFIG=$(XIP2_CONFIG) PNR_NETLIST=$(XIP2_NETLIST) \
-  FLOORPLAN_SCRIPT=flow/xip2/floorplan.tcl FLOORPLAN_INPUTS="$(XIP2_PIN_SOURCE) $(XIP2_LIMITS)" \
-  PIN_ORDER_SOURCE=$(XIP2_PIN_SOURCE) PIN_ORDER=$(XIP2_PNR)/$(XIP2_TOP).pins \
-  OUTLINE_FILE=$(XIP2_PNR)/outline.tcl ASPECT_MAX=$(XIP2_ASPECT_MAX) \
+  FLOORPLAN_SCRIPT=flow/xip2/floorplan.tcl FLOORPLAN_INPUTS="$(XIP2_OUTLINE) $(XIP2_PINS)" \
+  PIN_ORDER=$(XIP2_PINS) OUTLINE_FILE=$(XIP2_OUTLINE) VIEWS_PIN_ORDER=$(XIP2_PINS) \
   CELL_FILES="-DXIP_TB_TOP=$(XIP2_TOP) $(CELL_FILES)"
 
 .PHONY: xip2-synth xip2-floorplan xip2-place xip2-global-route xip2-cts xip2-route xip2-finish xip2-gds \
   xip2-equivalence xip2-check-floorplan xip2-check-floorplan-negative xip2-check-scan xip2-check-scan-negative \
   xip2-check-xstate xip2-check-xstate-negative xip2-check-routed-netlist xip2-merge-slack xip2-merge-slack-negative \
-  xip2-sram-slew xip2-sram-slew-negative xip2-power-sources xip2-early xip2-signoff-run xip2-checks
+  xip2-sram-slew xip2-sram-slew-negative xip2-power-sources xip2-early xip2-signoff-run xip2-checks \
+  xip2-views xip2-views-update xip2-check-views-negative
 
 # Layout stages
 xip2-synth:
@@ -71,10 +68,9 @@ xip2-gds:
 xip2-equivalence:
 	+$(XIP2_MAKE) equivalence
 
-# Floorplan and scan targets on the placed design. The derived pin order
-# must keep the base file's edges, order, layers and names:
+# Floorplan and scan targets on the placed design. The derivative's pin
+# order must keep the base file's edges, order, layers and names:
 # $(call same_pin_order,FILE) compares them.
-XIP2_PINS := $(XIP2_PNR)/$(XIP2_TOP).pins
 pin_columns = awk '!/^\#/ && NF == 5 { print $$1, $$2, $$3, $$5 }' $(1)
 same_pin_order = diff <($(call pin_columns,$(XIP2_PIN_SOURCE))) <($(call pin_columns,$(1))) > /dev/null
 
@@ -94,6 +90,11 @@ xip2-check-floorplan-negative:
 	! cmp -s $(XIP2_PINS) $(XIP2_BUILD)/negative/swapped.pins
 	! $(call same_pin_order,$(XIP2_BUILD)/negative/swapped.pins)
 	echo "pin order check failed on two swapped bus bits, as it must"
+	sed 's/^\(    - u_binning\.u_sram\.u_macro .* FIXED ( \)\([0-9]*\) /\1460 /' $(XIP2_PNR)/3_place.def > $(XIP2_BUILD)/negative/moved_sram.def
+	grep -q 'u_binning\.u_sram\.u_macro .* FIXED ( 460 ' $(XIP2_BUILD)/negative/moved_sram.def
+	if $(XIP2_MAKE) check-floorplan PLACED_CHECK_DEF=$(XIP2_BUILD)/negative/moved_sram.def > $(XIP2_BUILD)/negative/moved_sram.log 2>&1; then \
+	  echo "check_floorplan passed the binning SRAM off its frozen place"; exit 1; fi
+	grep "FAIL macro u_binning.u_sram.u_macro at" $(XIP2_BUILD)/negative/moved_sram.log
 
 # Scan shift on the placed netlist, and the four-state reset check on the RTL
 # and the synthesized netlist
@@ -127,6 +128,17 @@ xip2-sram-slew:
 xip2-sram-slew-negative:
 	+$(XIP2_MAKE) sram-slew-negative
 
+# Hand-off views under build/xip2/views/robinia_xip2, read back, and the
+# committed copies in views/robinia_xip2
+xip2-views:
+	+$(XIP2_MAKE) views
+
+xip2-views-update:
+	+$(XIP2_MAKE) views-update
+
+xip2-check-views-negative:
+	+$(XIP2_MAKE) check-views-negative
+
 # Feed points of the sign-off configuration, from the routed DEF
 xip2-power-sources:
 	+$(XIP2_MAKE) power-sources
@@ -137,7 +149,7 @@ xip2-power-sources:
 xip2-early: xip2-place
 	$(SIGNOFF_COMMAND) $(XIP2_CONFIG) --early $(XIP2_PNR)/3_place.def --out $(XIP2_BUILD)/signoff/early
 
-xip2-signoff-run: xip2-gds
+xip2-signoff-run: xip2-gds xip2-views
 	python3 scripts/power_sources.py $(XIP2_PNR)/final.def --check $(XIP2_CONFIG)
 	$(SIGNOFF_WHOLE) $(XIP2_CONFIG) --out $(XIP2_BUILD)/signoff/$(XIP2_TOP) $(SIGNOFF_FLAGS)
 
@@ -146,7 +158,7 @@ xip2-signoff-run: xip2-gds
 .NOTPARALLEL: xip2-checks
 xip2-checks: xip2-check-floorplan xip2-check-floorplan-negative xip2-check-scan xip2-check-scan-negative \
   xip2-check-xstate xip2-check-xstate-negative xip2-check-routed-netlist xip2-merge-slack xip2-merge-slack-negative \
-  xip2-sram-slew xip2-sram-slew-negative
+  xip2-sram-slew xip2-sram-slew-negative xip2-check-views-negative
 
 # Rules of the derivative's own make
 ifeq ($(DESIGN_TOP),$(XIP2_TOP))

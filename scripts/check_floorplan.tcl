@@ -25,14 +25,13 @@ proc um {value} {
 set die [$block getDieArea]
 set core [$block getCoreArea]
 
-# Outline, frozen at RTL freeze unless OUTLINE_FILE names a file with the figures
-# that a sizing floorplan derived
+# Outline, frozen at RTL freeze. A derivative's OUTLINE_FILE gives its own,
+# with the SRAM places.
 set outline_kind frozen
 set outline_die {0 0 2758.16 1969.28}
 set outline_core {10.12 10.88 2748.04 1958.40}
 if {[info exists ::env(OUTLINE_FILE)]} {
   source $::env(OUTLINE_FILE)
-  set outline_kind derived
 }
 
 # Union area of rectangles clipped to a box, by coordinate compression
@@ -101,6 +100,18 @@ foreach inst $macros {
   }
 }
 verdict [expr {[llength $macros] == 9}] "nine macros ([llength $macros])"
+if {[info exists outline_macros]} {
+  foreach {name x y orient} $outline_macros {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      verdict 0 "macro $name of $::env(OUTLINE_FILE) is in the design"
+      continue
+    }
+    lassign [$inst getLocation] placed_x placed_y
+    verdict [expr {$placed_x == round($x * $dbu) && $placed_y == round($y * $dbu) && [$inst getOrient] eq $orient}] \
+      [format "macro %s at (%.2f %.2f) %s, frozen (%.2f %.2f) %s" $name [um $placed_x] [um $placed_y] [$inst getOrient] $x $y $orient]
+  }
+}
 
 # Keep-outs
 # Every channel above a lane SRAM is mostly blocked, with room left open

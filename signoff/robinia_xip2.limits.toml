@@ -106,4 +106,8 @@ figure = "die_aspect_ratio"
 value = "max(die_width_um, die_height_um) / min(die_width_um, die_height_um)"
 max = 1.6
 
-# The outline that 48% utilization gives joins these at RTL freeze
+# Outline fixed at RTL freeze: 48% utilization of the area left after
+# macros, halos and keep-outs gave a die of 3,086.14 x 1,969.28 um
+[[goal]]
+figure = "die_area_um2"
+max = 6085000

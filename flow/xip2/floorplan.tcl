@@ -1,5 +1,13 @@
 source [file join [file dirname [info script]] .. setup.tcl]
 
+# Outline, SRAM places and channels, frozen at RTL freeze
+source $::env(OUTLINE_FILE)
+set die_area $outline_die
+set core_area $outline_core
+lassign $core_area core_left core_bottom core_right core_top
+set core_width [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
+
 # Placed cell area at scan, with taps and spares
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -22,16 +30,14 @@ foreach lib [$db getLibs] {
     set site [$lib findSite $site_name]
   }
 }
-set site_dbu [$site getWidth]
-set row_dbu [$site getHeight]
-set site_width [expr {$site_dbu / double($dbu)}]
-set row_height [expr {$row_dbu / double($dbu)}]
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
 set tap_distance 14.0
 set tap_share [expr {$site_width / (2 * $tap_distance)}]
 set target_utilization 0.48
 
-# Repair at placement grew the base's cell area by 9.8%, so the outline is
-# sized for the repaired netlist with the base's allowance.
+# Repair at placement grew the base's cell area by 9.8%, so the utilization
+# is estimated for the repaired netlist with the base's allowance.
 set repair_growth 1.10
 set cell_area [expr {$cell_area * $repair_growth}]
 
@@ -43,62 +49,38 @@ set lane_height [expr {[$lane_master getHeight] / double($dbu)}]
 set binning_width [expr {[$binning_master getWidth] / double($dbu)}]
 set binning_height [expr {[$binning_master getHeight] / double($dbu)}]
 
-# Die margin beyond the core on every side, the base's 22 sites and 4 rows
-set margin_sites 22
-set margin_rows 4
-set core_left [expr {$margin_sites * $site_width}]
-set core_bottom [expr {$margin_rows * $row_height}]
-
 # Vertical plan
-# As in the base: the binning SRAM sits on the south core edge, and every
-# lane SRAM top edge is put 0.8 um above a multiple of 6.9 um, where columns
-# of these SRAMs have routed. Channels snap to the nearest height that keeps
-# that offset. When the outline must grow in height, every channel gets the
-# same extra height, so the columns stay equal and each lane's logic stays
-# level with its own SRAMs.
+# The binning SRAM sits on the south core edge. Every lane SRAM top edge is
+# put 0.8 um above a multiple of 6.9 um, where columns of these SRAMs have
+# routed; the bottom ones then stand 1.18 um off the core edge, too little
+# for a row. Channels snap to the nearest height that keeps that offset.
 set track_period 6.9
 set top_offset 0.8
 proc snap_top {top} {
   set period $::track_period
   return [expr {round(($top - $::top_offset) / $period) * $period + $::top_offset}]
 }
+set bottom_top [expr {$core_bottom + $lane_height}]
+set bottom_top [expr {[snap_top $bottom_top] < $bottom_top ? [snap_top [expr {$bottom_top + $track_period}]] : [snap_top $bottom_top]}]
+set lane_bottom [expr {$bottom_top - $lane_height}]
 
 # Channel above row k, west and east; 100 um where the port wires pass
-array set base_channel {
-  west,0 60 west,1 60 west,2 60 west,3 100
-  east,0 60 east,1 60 east,2 100 east,3 60
+array set channel $outline_channels
+foreach side {west east} {
+  set top $bottom_top
+  set sram_y($side,3) $lane_bottom
+  for {set row 2} {$row >= 0} {incr row -1} {
+    set top [snap_top [expr {$top + $channel($side,[expr {$row + 1}]) + $lane_height}]]
+    set sram_y($side,$row) [expr {$top - $lane_height}]
+  }
 }
-
-proc vertical_plan {extra} {
-  global base_channel channel sram_y
-  foreach key [array names base_channel] {
-    set channel($key) [expr {$base_channel($key) + $extra}]
-  }
-  set bottom_top [expr {$::core_bottom + $::lane_height}]
-  set bottom_top [expr {[snap_top $bottom_top] < $bottom_top ? [snap_top [expr {$bottom_top + $::track_period}]] : [snap_top $bottom_top]}]
-  set ::lane_bottom [expr {$bottom_top - $::lane_height}]
-  foreach side {west east} {
-    set top $bottom_top
-    set sram_y($side,3) $::lane_bottom
-    for {set row 2} {$row >= 0} {incr row -1} {
-      set top [snap_top [expr {$top + $channel($side,[expr {$row + 1}]) + $::lane_height}]]
-      set sram_y($side,$row) [expr {$top - $::lane_height}]
-    }
-  }
-  set column_top [expr {$sram_y(west,0) + $::lane_height}]
-  if {abs($column_top - ($sram_y(east,0) + $::lane_height)) > 0.001} {
-    error "west and east columns differ in height"
-  }
-  set ::top_rows [expr {$::margin_rows + int(ceil(($column_top + $channel(west,0) - $::core_bottom) / $::row_height - 1e-9))}]
-  set ::core_top [expr {$::top_rows * $::row_height}]
+set column_top [expr {$sram_y(west,0) + $lane_height}]
+if {abs($column_top - ($sram_y(east,0) + $lane_height)) > 0.001} {
+  error "west and east columns differ in height"
 }
-
-# Channel of a column from the SRAM of row k up to the next SRAM or the core top
-proc channel_span {side row} {
-  global sram_y
-  set floor [expr {$sram_y($side,$row) + $::lane_height}]
-  set ceiling [expr {$row == 0 ? $::core_top : $sram_y($side,[expr {$row - 1}])}]
-  return [list $floor $ceiling]
+set planned_top [expr {$core_bottom + ceil(($column_top + $channel(west,0) - $core_bottom) / $row_height) * $row_height}]
+if {abs($planned_top - $core_top) > 0.001} {
+  error [format "the SRAM columns and channels end at %.2f um, the frozen core at %.2f um" $planned_top $core_top]
 }
 
 # Channel strips and keep-outs, as rectangles relative to a column's own
@@ -106,169 +88,40 @@ proc channel_span {side row} {
 set strip_height [expr {4 * $row_height}]
 set mouth_length 60.0
 set halo $macro_halo
-proc channel_rectangles {} {
-  global channel sram_y halos keepouts
-  set halo $::halo
-  set halos {}
-  set keepouts {}
-  foreach side {west east} {
-    for {set row 0} {$row < 4} {incr row} {
-      lassign [channel_span $side $row] floor ceiling
-      set strip_top [expr {$floor + $halo + $::strip_height}]
-      lappend halos [list $side 0 $floor $::lane_width [expr {$floor + $halo}]]
-      lappend halos [list $side [expr {-$halo}] $sram_y($side,$row) 0 [expr {$sram_y($side,$row) + $::lane_height}]]
-      if {$channel($side,$row) > 60} {
-        lappend keepouts [list $side $::mouth_length $strip_top $::lane_width $ceiling]
-        lappend keepouts [list $side 0 [expr {$ceiling - $halo}] $::mouth_length $ceiling]
-      } else {
-        lappend keepouts [list $side 0 $strip_top $::lane_width $ceiling]
-      }
-    }
-    lappend keepouts [list $side 0 $::core_bottom $::lane_width $::lane_bottom]
-  }
-}
-
-# Area of the macros, halos and keep-outs, none of which depends on the
-# spine width. The rectangles are disjoint, so their areas add up.
-proc blocked_area {} {
-  channel_rectangles
-  set halo $::halo
-  set blocked [expr {8 * $::lane_width * $::lane_height + $::binning_width * $::binning_height}]
-  set blocked [expr {$blocked + 2 * $halo * ($::binning_height + $halo) + $::binning_width * $halo}]
-  foreach rect [concat $::halos $::keepouts] {
-    lassign $rect side x1 y1 x2 y2
-    set blocked [expr {$blocked + ($x2 - $x1) * ($y2 - $y1)}]
-  }
-  return $blocked
-}
-
-# Port channels of the base plan, kept for the pins below
-vertical_plan 0
+set keepouts {}
+set halos {}
 foreach side {west east} {
   for {set row 0} {$row < 4} {incr row} {
-    set base_span($side,$row) [channel_span $side $row]
+    set floor [expr {$sram_y($side,$row) + $lane_height}]
+    set ceiling [expr {$row == 0 ? $core_top : $sram_y($side,[expr {$row - 1}])}]
+    set strip_top [expr {$floor + $halo + $strip_height}]
+    lappend halos [list $side 0 $floor $lane_width [expr {$floor + $halo}]]
+    lappend halos [list $side [expr {-$halo}] $sram_y($side,$row) 0 [expr {$sram_y($side,$row) + $lane_height}]]
+    if {$channel($side,$row) > 60} {
+      lappend keepouts [list $side $mouth_length $strip_top $lane_width $ceiling]
+      lappend keepouts [list $side 0 [expr {$ceiling - $halo}] $mouth_length $ceiling]
+    } else {
+      lappend keepouts [list $side 0 $strip_top $lane_width $ceiling]
+    }
   }
+  lappend keepouts [list $side 0 $core_bottom $lane_width $lane_bottom]
 }
 
-# Outline
-# Available area = core area - macros - halos - keep-outs, and the spine is
-# as wide as 48% of that area needs for the cells and taps. The spine never
-# narrows below the binning SRAM with its halos and 40 um on each side, for
-# lane 3's control wires. Where the die would pass the aspect limit, the
-# channels grow by one track period at a time, which adds spine height and
-# takes spine width back.
-set aspect_max $::env(ASPECT_MAX)
-set needed [expr {$cell_area / ($target_utilization - $tap_share)}]
-set spine_least [expr {$binning_width + 2 * $halo + 2 * 40.0}]
-set extra 0.0
-while 1 {
-  vertical_plan $extra
-  set blocked [blocked_area]
-  set core_height [expr {$core_top - $core_bottom}]
-  set spine_width [expr {max(($needed + $blocked) / $core_height - 2 * $lane_width, $spine_least)}]
-  set spine_sites [expr {int(ceil($spine_width / $site_width - 1e-9))}]
-  set lane_sites [expr {int(round($lane_width / $site_width))}]
-  if {abs($lane_sites * $site_width - $lane_width) > 0.0005} {
-    error "lane SRAM width $lane_width um is not a whole number of sites"
-  }
-  set core_sites [expr {2 * $lane_sites + $spine_sites}]
-  set die_width_dbu [expr {($core_sites + 2 * $margin_sites) * $site_dbu}]
-  set die_height_dbu [expr {($top_rows + $margin_rows) * $row_dbu}]
-  set aspect [expr {max($die_width_dbu, $die_height_dbu) / double(min($die_width_dbu, $die_height_dbu))}]
-  if {$aspect <= $aspect_max} {
-    break
-  }
-  set extra [expr {$extra + $track_period}]
-  if {$extra > 40 * $track_period} {
-    error "no outline within aspect $aspect_max"
-  }
+# Utilization in the frozen outline
+# Available area = core area - macros - halos - keep-outs. The rectangles
+# above are disjoint, so their areas add up.
+set blocked [expr {8 * $lane_width * $lane_height + $binning_width * $binning_height}]
+set blocked [expr {$blocked + 2 * $halo * ($binning_height + $halo) + $binning_width * $halo}]
+foreach rect [concat $halos $keepouts] {
+  lassign $rect side x1 y1 x2 y2
+  set blocked [expr {$blocked + ($x2 - $x1) * ($y2 - $y1)}]
 }
-set spine_width [expr {$spine_sites * $site_width}]
-set core_right [expr {($margin_sites + $core_sites) * $site_width}]
-set core_width [expr {$core_right - $core_left}]
-set die_width [expr {$die_width_dbu / double($dbu)}]
-set die_height [expr {$die_height_dbu / double($dbu)}]
-set die_area [list 0 0 [format %.3f $die_width] [format %.3f $die_height]]
-set core_area [list [format %.3f $core_left] [format %.3f $core_bottom] [format %.3f $core_right] [format %.3f $core_top]]
 set available [expr {$core_width * $core_height - $blocked}]
 set utilization [expr {100 * ($cell_area / $available + $tap_share)}]
-
-puts [format "floorplan: cells %.0f um2 with repair growth, blocked %.0f um2, available %.0f um2" \
-  $cell_area $blocked $available]
-puts [format "floorplan: spine %.2f um, channels %.2f um over the base's (60 and 100 um)" $spine_width $extra]
-puts [format "floorplan: die (0.00 0.00) (%.2f %.2f), %.0f um2, aspect %.3f (limit %s)" \
-  $die_width $die_height [expr {$die_width * $die_height}] $aspect $aspect_max]
-puts [format "floorplan: core (%.2f %.2f) (%.2f %.2f), %.2f x %.2f um" \
-  $core_left $core_bottom $core_right $core_top $core_width $core_height]
-puts [format "floorplan: utilization %.1f%% estimated in the derived outline, target %.0f%%" \
-  $utilization [expr {100 * $target_utilization}]]
-
-# Derived outline, for the floorplan check
-set file [open $::env(OUTLINE_FILE) w]
-puts $file "# Outline that the floorplan derived from [file tail $design_input]"
-puts $file [format "set outline_die {0 0 %.2f %.2f}" $die_width $die_height]
-puts $file [format "set outline_core {%.2f %.2f %.2f %.2f}" $core_left $core_bottom $core_right $core_top]
-close $file
-
-# Pins
-# The base's pin order file gives edges, order, layers and spacing. Each west
-# and east group moves with the channel that it sits in, and the north group
-# keeps clk_core on the first met2 track at or east of the spine centre line,
-# as in the base. Whole track pitches keep every pin on its track.
-array set track_pitch {met2 0.46 met3 0.68}
-array set track_offset {met2 0.23 met3 0.34}
-set entries {}
-set file [open $::env(PIN_ORDER_SOURCE)]
-foreach line [split [read $file] "\n"] {
-  if {[regexp {^\s*(#|$)} $line]} {
-    continue
-  }
-  lassign $line edge order layer position name
-  lappend entries [list $edge $order $layer $position $name]
-  lappend positions($edge) $position
-  if {$name eq "clk_core"} {
-    set clock_entry [list $edge $layer $position]
-  }
-}
-close $file
-if {![info exists clock_entry] || [lindex $clock_entry 0] ne "north"} {
-  error "pin order: clk_core is not on the north edge of $::env(PIN_ORDER_SOURCE)"
-}
-foreach side {west east} {
-  set middle [expr {([tcl::mathfunc::min {*}$positions($side)] + [tcl::mathfunc::max {*}$positions($side)]) / 2}]
-  set found ""
-  for {set row 0} {$row < 4} {incr row} {
-    lassign $base_span($side,$row) floor ceiling
-    if {$middle > $floor && $middle < $ceiling} {
-      set found $row
-    }
-  }
-  if {$found eq ""} {
-    error "pin order: the $side pins lie in no channel of the base plan"
-  }
-  lassign $base_span($side,$found) base_floor base_ceiling
-  lassign [channel_span $side $found] floor ceiling
-  set moved [expr {($floor + $ceiling - $base_floor - $base_ceiling) / 2}]
-  set pitch $track_pitch(met3)
-  set shift($side) [expr {round($moved / $pitch) * $pitch}]
-  puts [format "floorplan: %s pins in channel %d, moved %.2f um" $side $found $shift($side)]
-}
-lassign $clock_entry edge layer clock_position
-set pitch $track_pitch($layer)
-set center [expr {$core_left + $lane_width + $spine_width / 2}]
-set clock_track [expr {$track_offset($layer) + ceil(($center - $track_offset($layer)) / $pitch - 1e-6) * $pitch}]
-set shift(north) [expr {round(($clock_track - $clock_position) / $pitch) * $pitch}]
-puts [format "floorplan: north pins moved %.2f um, clk_core at %.2f um" $shift(north) [expr {$clock_position + $shift(north)}]]
-
-set file [open $::env(PIN_ORDER) w]
-puts $file "# Robinia-XIP 2 pin order, written by the floorplan from $::env(PIN_ORDER_SOURCE) with the same"
-puts $file "# edges, order and layers, each group moved with its channel or the spine centre"
-puts $file ""
-foreach entry $entries {
-  lassign $entry edge order layer position name
-  puts $file [format "  %-5s %6d  %-4s %10.2f  %s" $edge $order $layer [expr {$position + $shift($edge)}] $name]
-}
-close $file
+set spine_width [expr {$core_width - 2 * $lane_width}]
+puts [format "floorplan: cells %.0f um2, blocked %.0f um2, available %.0f um2, spine %.2f um, core %.2f x %.2f um" \
+  $cell_area $blocked $available $spine_width $core_width $core_height]
+puts [format "floorplan: utilization %.1f%% in the frozen outline, target %.0f%%" $utilization [expr {100 * $target_utilization}]]
 
 initialize_floorplan -site $site_name -die_area $die_area -core_area $core_area
 
@@ -287,13 +140,34 @@ proc place_sram {inst x y orient} {
   $inst setLocation [expr {round($x * $dbu / 5) * 5}] [expr {round($y * $dbu / 5) * 5}]
   $inst setPlacementStatus FIRM
 }
+# Each SRAM goes to its place in the outline file, which must be the one
+# that the columns, channels and spine give.
+foreach {name x y orient} $outline_macros {
+  set planned($name) [list $x $y $orient]
+}
+proc frozen_place {inst x y orient} {
+  set name [string map {/ .} [$inst getName]]
+  if {![info exists ::planned($name)]} {
+    error "$name has no place in $::env(OUTLINE_FILE)"
+  }
+  lassign $::planned($name) frozen_x frozen_y frozen_orient
+  if {abs($frozen_x - $x) > 0.001 || abs($frozen_y - $y) > 0.001 || $frozen_orient ne $orient} {
+    error [format "%s is at (%.2f %.2f) %s in %s, the plan gives (%.2f %.2f) %s" \
+      $name $frozen_x $frozen_y $frozen_orient $::env(OUTLINE_FILE) $x $y $orient]
+  }
+  place_sram $inst $frozen_x $frozen_y $frozen_orient
+  unset ::planned($name)
+}
 for {set row 0} {$row < 4} {incr row} {
-  place_sram [lane_macro u_band $row] $core_left $sram_y(west,$row) R180
-  place_sram [lane_macro u_label $row] \
+  frozen_place [lane_macro u_band $row] $core_left $sram_y(west,$row) R180
+  frozen_place [lane_macro u_label $row] \
     [expr {$core_right - $lane_width}] $sram_y(east,$row) MX
 }
 set binning_x [expr {$core_left + $lane_width + round(($spine_width - $binning_width) / 2 / $site_width) * $site_width}]
-place_sram [find_macro $binning_pattern] $binning_x $core_bottom MX
+frozen_place [find_macro $binning_pattern] $binning_x $core_bottom MX
+if {[array size planned] > 0} {
+  error "$::env(OUTLINE_FILE) places [array names planned], which the design does not hold"
+}
 
 # Halos and keep-outs
 proc add_blockage {x1 y1 x2 y2} {
