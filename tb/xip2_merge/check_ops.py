@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Compares the unit bench's log (fold_tb.log) with make_ops.py's expected
+"""Compares the unit bench's log (merge_tb.log) with make_ops.py's expected
 tables and items, shape by shape and pass by pass."""
 
 import argparse
@@ -31,6 +31,8 @@ def parse(path):
             shapes[-1]["passes"][-1]["contacts"][j] = (min(a, b), max(a, b), s)
         elif words[0] == "ITEM":
             shapes[-1]["passes"][-1]["items"].append(int(words[1]))
+        elif words[0] == "TIE":
+            shapes[-1].setdefault("ties", []).append(list(map(int, words[1:])))
     return shapes
 
 
@@ -70,6 +72,10 @@ def main():
                 problems.append(f"pass {k}: roots rtl {g.get('roots')} model {roots}")
             if g["items"] != w["items"]:
                 problems.append(f"pass {k}: items rtl {g['items']} model {w['items']}")
+        # A directed stream must meet its tie in the fold's cycle, or it tests nothing
+        if "ties" in want and got.get("ties", []) != want["ties"]:
+            problems.append(f"ties (peak, x compartment, bin compartment) rtl {got.get('ties', [])} "
+                            f"expected {want['ties']}")
         if got["passes"] and bool(got["passes"][-1]["overflow"]) != want["overflow"]:
             problems.append(f"overflow rtl {got['passes'][-1]['overflow']} model {want['overflow']}")
         if problems:

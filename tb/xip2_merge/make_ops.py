@@ -85,6 +85,82 @@ def shape_ops(mask, margin, scheme, entries, rule_enable):
 TIED_TAKES = [("tall", 20183)]
 
 
+# Directed op streams for DR-40 across compartments, in which no shape is
+# drawn. A pass of three labeled rows, each bin as (distance, compartment,
+# label), swept bottom row first. y (entry 0, peak 2) and x (entry 1, peak 3)
+# meet in the bottom row at saddle 1, and x has no bin in the middle row, so
+# the round of that row end holds x alone. Its steps are the top row's bins
+# from column 62 on, and the bin of its last step raises y to 3 in another
+# compartment than x's. y must keep the lower compartment number of the two.
+def tie_across(x_compartment, y_compartment, entries):
+    steps = -(-entries // 4) + 3
+    w = model.COLUMNS - 1 - steps
+    rows = {
+        2: {w + 2: (1, y_compartment, 0), w + 1: (2, y_compartment, 0), w: (1, y_compartment, 0),
+            w - 1: (2, x_compartment, 1), w - 2: (3, x_compartment, 1), w - 3: (1, x_compartment, 1)},
+        1: {w + 1: (2, y_compartment, 0)},
+        0: {w + 1: (2, y_compartment, 0), w: (3, y_compartment, 0)},
+    }
+    return {"rows": rows, "x": 1, "y": 0, "decide": (0, w + 1), "write": (0, w), "margin": 2}
+
+
+DIRECTED = [
+    ("tie across compartments, x lower (the fold writes y)", 0, 1, 0),
+    ("tie across compartments, y lower (the bin writes y)", 1, 0, 1),
+]
+
+
+def directed_ops(case, entries, rule_enable):
+    rows = case["rows"]
+    top, bottom = min(rows), max(rows)
+    margin = case["margin"]
+    x, y = case["x"], case["y"]
+    table = model.MergeTable(entries, compartment_ties=True)
+
+    def at(r, c):
+        return rows.get(r, {}).get(c, (0, 4, 255))
+
+    words = [word(CLEAR, above=rule_enable, distance=margin), word(IDLE)]
+    words += [word(PASS_START), word(IDLE), word(IDLE), word(IDLE)]
+    decided = None
+    ties = []
+    for r in range(bottom, top - 1, -1):
+        for c in range(model.COLUMNS - 1, -1, -1):
+            d, compartment, label = at(r, c)
+            right = at(r, c + 1) if c < model.COLUMNS - 1 else (0, 4, 255)
+            below = at(r + 1, c) if r < bottom else (0, 4, 255)
+            words.append(word(
+                OP, 0, int(c != 63), int(r < bottom), 0, int(c == 0 and r != top), d, right[0],
+                below[0], below[2], compartment, label, 1))
+
+            # Table as the model keeps it
+            if label != 255:
+                if table.regions[label] is None:
+                    assert table.new_region(d, compartment) == label
+                else:
+                    table.join(label, d, compartment)
+                for other in (right, below):
+                    if other[2] != 255:
+                        table.contact(label, other[2], min(d, other[0]))
+            if (r, c) == case["decide"]:
+                decided = model.fold_decision(table, x, margin, bool(rule_enable))
+                assert decided == y, (decided, y)
+            if (r, c) == case["write"]:
+                peak_x, peak_y = table.regions[x], table.regions[y]
+                assert peak_x.peak == peak_y.peak and peak_x.compartment != peak_y.compartment
+                assert label == y and d == peak_x.peak
+                ties.append([peak_x.peak, peak_x.compartment, compartment])
+                model.fold_apply(table, x, decided)
+
+    words += [word(IDLE)] * 4 + [word(DUMP), word(RESOLVE), word(IDLE)]
+    before = table.snapshot()
+    counts = [0] * 4
+    items = model.resolve(table, margin, counts, bool(rule_enable))
+    expect = {"regions": before["regions"], "contacts": before["contacts"],
+              "items": [4 if i[2] is None else i[2] for i in items]}
+    return words, {"passes": [expect], "overflow": before["overflow"], "counts": counts, "ties": ties}
+
+
 def shapes(count, seed):
     out = []
     for kind, s in TIED_TAKES:
@@ -117,6 +193,12 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     words = []
     expected = []
+    for name, x_compartment, y_compartment, rule_enable in DIRECTED:
+        case = tie_across(x_compartment, y_compartment, arguments.entries)
+        w, e = directed_ops(case, arguments.entries, rule_enable)
+        e["name"] = name
+        words += w
+        expected.append(e)
     for n, (name, mask, margin) in enumerate(shapes(arguments.count, arguments.seed)):
         # The rule bit on every other shape
         try:
@@ -131,7 +213,8 @@ def main():
     (out / "ops.hex").write_text("".join(f"{w:016x}\n" for w in words))
     (out / "expected.json").write_text(json.dumps(expected))
     overflows = sum(e["overflow"] for e in expected)
-    print(f"{len(expected)} shapes ({overflows} overflow), {len(words)} words")
+    print(f"{len(DIRECTED)} directed streams and {len(expected) - len(DIRECTED)} shapes "
+          f"({overflows} overflow), {len(words)} words")
 
 
 if __name__ == "__main__":

@@ -44,6 +44,7 @@ module merge_tb;
   // Same-cycle cases of the fold engine and the bin, and folds by rule
   int y_raised = 0;
   int y_tied = 0;
+  int y_tied_across = 0;
   int takes = 0;
   int renames = 0;
   int half_only = 0;
@@ -53,7 +54,11 @@ module merge_tb;
     if (dut.fold) folds++;
     if (dut.fold && dut.bin_raises_y) begin
       y_raised++;
-      if (dut.bin_distance == dut.x_peak) y_tied++;
+      if (dut.bin_distance == dut.x_peak) begin
+        y_tied++;
+        if (dut.bin_compartment != dut.x_compartment) y_tied_across++;
+        $fdisplay(fd, "TIE %0d %0d %0d", dut.x_peak, dut.x_compartment, dut.bin_compartment);
+      end
     end
     if (dut.fold_take) takes++;
     if (dut.fold && dut.fold_rename != '0) renames++;
@@ -164,7 +169,8 @@ module merge_tb;
           $display("merge_tb: %0d labels checked, %0d wrong, %0d folds", checked, errors, folds);
           $display("merge_tb: %0d peak takes, %0d with renames, %0d by the half-saddle rule alone, %0d with a next candidate",
                    takes, renames, half_only, next_after_fold);
-          $display("merge_tb: same cycle: %0d y raised by the bin (%0d tied with x)", y_raised, y_tied);
+          $display("merge_tb: same cycle: %0d y raised by the bin (%0d tied with x, %0d of them across compartments)",
+                   y_raised, y_tied, y_tied_across);
           $finish;
         end
       endcase
