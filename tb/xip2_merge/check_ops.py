@@ -50,6 +50,8 @@ def main():
         problems = []
         if got["labels"]:
             problems.append(f"{got['labels']} labels differ")
+        if len(got["passes"]) != len(want["passes"]):
+            problems.append(f"rtl logged {len(got['passes'])} passes, model {len(want['passes'])}")
         for k, (g, w) in enumerate(zip(got["passes"], want["passes"])):
             regions = {i: (r[0], 4 if r[1] is None else r[1]) for i, r in enumerate(w["regions"]) if r is not None}
             contacts = {j: (min(c[0], c[1]), max(c[0], c[1]), c[2]) for j, c in enumerate(w["contacts"]) if c is not None}
