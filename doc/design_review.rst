@@ -460,8 +460,12 @@ first placement (runs/ has the records).
        and writes y only where x's peak is the higher. The plan now says so.
      - the unit bench against the model (10 folds with y raised by the bin
        in the same cycle on 714 shapes), and its tall tray 20,183, where the
-       bin raises y to exactly x's peak in that cycle (same compartment; a
-       tie across compartments was not found in 1,200 drawn shapes)
+       bin raises y to exactly x's peak in that cycle (same compartment),
+       and its two directed streams "tie across compartments", which drive
+       that tie at the table's ports with x and y in different
+       compartments, once with each in the lower one, and check that y
+       keeps the lower compartment number (table, item and count) against
+       the model's merge table
    * - DR-41
      - Robinia-XIP 2 misses the base's outline goal (5,440,000 um2, die
        6,077,474 um2) and size bar (108,000 cells, 131,096 flat), which

@@ -1387,7 +1387,15 @@ and 7,001, all
 equal). A bin raising y to exactly x's peak in the fold's own cycle occurs in
 none of these, so the bench always runs tall tray 20,183, found by a search
 of 1,200 drawn shapes, where it does with equal compartments. No such tie
-across two compartments was found, and that case has no test. The
+across two compartments was found in drawn shapes, so two directed streams
+drive it at the table's ports. In each, a bin raises y to exactly x's peak
+in the fold's cycle with x and y in different compartments, once with x and
+once with y in the lower one, and y must keep the lower compartment number.
+The bench logs every tied take and fails a stream whose tie does not happen
+in that cycle. With the compartment compare reversed, or with either write
+made to win every tie, a stream fails. The streams' distances are legal at
+the table's ports but are not shown to come from a real distance transform,
+and a tie with a bin outside every compartment is not tested. The
 top-level bench runs the 12 runs of tests/cases/xip2 on robinia_xip2,
 including pass_edges, and the band-edge checks of the scheme run in CI with
 the bench. Coverage is 99.5% of lines and 99.0% of branches, and the
