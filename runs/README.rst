@@ -288,6 +288,15 @@ SRAM is an estimate. A dash means that the stage did not produce the figure.
      - 
      - 
      - 
+   * - `xip2-pass-2 <xip2-pass-2.rst>`_
+     - 1daff8f
+     - Robinia-XIP 2 rebuilt to GDS in its frozen outline; floorplan, placed and routed DEFs byte-identical to xip2-pass-1
+     - as xip2-pass-1
+     - 
+     - 
+     - 
+     - 
+     - die 6,077,474 um2, 49.8% placed
    * - `signoff-7 <signoff-7.rst>`_
      - 3d6e920
      - ``make -j2 signoff`` in a fresh clone after the derivative landed; ECO SIGNOFF PASS, base 28 checks and a mutant check that could not start its bench, then base SIGNOFF PASS alone; DEFs identical to signoff-6
