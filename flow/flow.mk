@@ -214,7 +214,7 @@ MERGE_SLACK_MIN ?= 0.0
 # The routed layout is timed as sign-off times it, with the test pins held.
 run_timing = (unset SDC_TEST_PINS; export ROUTED_LAYOUT=$(ROUTED_LAYOUT) ROUTED_SPEF=$(ROUTED_SPEF) $(3); \
   $(TIMING_EXE) -exit -no_init -threads $(PNR_THREADS) $(1) > $(2) 2>&1; status=$$?; \
-  grep -E '^(lane |merge update|SRAM inputs|PASS|FAIL|Error)' $(2); exit $$status)
+  grep -E '^(lane |merge update|fold engine|SRAM inputs|PASS|FAIL|Error)' $(2); exit $$status)
 
 .PHONY: merge-slack merge-slack-negative sram-slew sram-slew-negative
 
