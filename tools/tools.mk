@@ -101,12 +101,12 @@ equivalence-layout: $$(EQUIV_NETLIST) $(SYNTH_NETLIST) tools/drop_port.py equiva
 	cd $(EQUIV_DIR)/layout && eqcheck --config job.yaml
 
 # The merge tables alone, for the plan's table of fold engines: the base's
-# and the derivative's at four and eight contacts a cycle
+# and the derivative's
 FOLD_ENGINE_DIR := $(BUILD)/fold-engine
 .PHONY: xip2-fold-engine-synth
 
 xip2-fold-engine-synth:
-	for variant in base:xip_merge_table: scan-4:xip2_merge_table:4 scan-8:xip2_merge_table:8; do \
+	for variant in base:xip_merge_table: scan-4:xip2_merge_table:4; do \
 	  IFS=: read name top ports <<< "$$variant"; \
 	  mkdir -p $(FOLD_ENGINE_DIR)/$$name; \
 	  $(SYNTH_EXE) tools/synth_unit.tcl $(FOLD_ENGINE_DIR)/$$name $$top rtl/$$top.sv "$$ports" \
