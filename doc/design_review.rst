@@ -359,7 +359,7 @@ first placement (runs/ has the records).
        design keeps its rule, and the miss is listed.
      - the model's band-edge check, two shapes across a compartment edge
        (21 of 32 offsets wrong under the design's rule, none under
-       ``row-fold``); pending list
+       ``row-fold`` at d676389); pending list
    * - DR-31
      - The fold engine's size. The merge table of the trial RTL grew from
        16,779 to 28,202 cells a lane (the saddle tree about 4,900, the peak
@@ -420,7 +420,7 @@ first placement (runs/ has the records).
      - None. The count is unchanged, and the figures of the plan count the
        second entries. Both rules overflow on such grids.
      - the model's tray and tall sets (at most 47 regions and 38 contacts
-       under ``row-fold``)
+       under ``row-fold`` at d676389)
    * - DR-37
      - The changed plan did not state the parent choice, when a bin's rising
        flag is final, whether a flat child of a descending bin descends, or
@@ -431,7 +431,7 @@ first placement (runs/ has the records).
      - The plan now keeps the interface document's rules for all of them
        and says that the left neighbor's decision is written into the
        newest stage of the shift register.
-     - the model's band-edge check under ``row-fold``
+     - the model's band-edge check under ``row-fold`` at d676389
    * - DR-38
      - The plan gave the cell-area growth of the descending flag as +1.0%,
        which counted the nine SRAMs (2,467,020 um2).

@@ -978,7 +978,9 @@ region, and counted every shape right, but it needs about twice the entries.
 This study keeps that rule and frees entries during the pass instead, so
 that the table holds the regions that can still grow and those whose merge
 is not yet decided. It was worked out in the reference model (scheme
-``row-fold``), where the other schemes of the table below can also be run.
+``row-fold``). The model now keeps only the base's and the derivative's
+schemes, and ``row-fold`` and the other schemes of the table below run at
+commit d676389.
 The RTL of release 1.0 is unchanged by it.
 
 One rising child. Each labeled bin records whether it has passed its label
@@ -1062,7 +1064,9 @@ Each scheme was run in the model on the check's directed shapes, on 1,000
 random shapes (seeds 1 to 1,000, the set on which the earlier rules were
 designed) and on 3,000 tray-like packs and 3,000 tall dense trays (seeds 1
 to 3,000), each at 16 offsets, with ``python3 model/check_band_edges.py
---scheme S --set SET --random N --seed 1``. The tray and tall sets are new
+--scheme S --set SET --random N --seed 1``. At commit d676389 that command
+repeats every row, with S = ``flag``, ``one-child``, ``fold-16``, ``fold-8``,
+``fold`` and ``row-fold`` from the top. The tray and tall sets are new
 in the check script and drawn from seeds, so they are not the sets of the
 second review, whose script was not kept. The tall set is denser: the
 design's rule needs more than 48 entries on 64 of its 3,000 trays. Entries
@@ -1150,9 +1154,9 @@ Size and fit
 A trial RTL of ``row-fold`` (run row-fold-study, at commit 71a0ab8, where
 ``make study`` rebuilt it) was synthesized and placed in the frozen outline. It follows
 the model's scheme but for the compartment tie break (scheme
-``row-fold-trial``), and its merge table alone matches the model on 264
-shapes in a unit bench. The whole block was not taken through the bench,
-routing or sign-off.
+``row-fold-trial``, in the model up to commit d676389), and its merge table
+alone matches the model on 264 shapes in a unit bench. The whole block was
+not taken through the bench, routing or sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -1301,6 +1305,12 @@ block" is the flat synthesis with the units kept apart. The eight-wide
 engine has about the same cells as the four-wide one, because the selects
 have the same inputs in all, and its tree is twice as deep, so the
 four-wide engine is the one built.
+
+The model keeps only ``scan-4`` of these engines. The other rows run again
+at commit d676389, where ``python3 model/check_band_edges.py --scheme S
+--set tall --random 3000 --seed 1 --skip-directed`` takes S = ``row-fold``,
+``scan-8``, ``leaf-8`` or ``no-take-8`` (and ``scan-2``, below), and ``make
+xip2-fold-engine-synth`` synthesizes the eight-wide table beside the others.
 
 Figures of Robinia-XIP 2
 ~~~~~~~~~~~~~~~~~~~~~~~~

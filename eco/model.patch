@@ -2,26 +2,27 @@ Model: the half-saddle rule follows the recipe's rule bit
 
 --- a/model/xip_model.py
 +++ b/model/xip_model.py
-@@ -496,11 +496,11 @@
+@@ -454,11 +454,12 @@
      most_contacts: int = 0
  
  
--def judge_lane(bins, recipe, entries=None, half_saddle_rule=False, cut=True, scheme="flag"):
+-def judge_lane(bins, recipe, entries=None, half_saddle_rule=False, cut=True, scheme="flag", fold=True):
 -    """Judge one pack of R x 64 bin sums under a recipe. Without `cut` a
 -    descending candidate passes its label up a rise, which only the band-edge
 -    check uses, to show what the cut is for. `scheme` names the labeling
--    (SCHEMES)."""
-+def judge_lane(bins, recipe, entries=None, half_saddle_rule=True, cut=True, scheme="flag"):
+-    (SCHEMES). Without `fold` scan-4 runs with its fold engine off, which the
++def judge_lane(bins, recipe, entries=None, half_saddle_rule=True, cut=True, scheme="flag", fold=True):
 +    """Judge one pack of R x 64 bin sums under a recipe. The half-saddle rule
 +    applies where the recipe's rule bit is set. Without `cut` a descending
 +    candidate passes its label up a rise, which only the band-edge check uses,
-+    to show what the cut is for. `scheme` names the labeling (SCHEMES)."""
++    to show what the cut is for. `scheme` names the labeling (SCHEMES), and
++    without `fold` scan-4 runs with its fold engine off, which the
+     derivative's cases use to show what the engine frees."""
      entries = MERGE_ENTRIES if entries is None else entries
-     settings = SCHEMES[scheme]
-     bins = [[int(v) for v in row] for row in bins]
+     if scheme not in SCHEMES:
 --- a/model/README.rst
 +++ b/model/README.rst
-@@ -119,8 +119,8 @@
+@@ -127,8 +127,8 @@
       - 727
       - 10
       - 10
@@ -32,7 +33,7 @@ Model: the half-saddle rule follows the recipe's rule bit
     * - ``overflow``
       - 196
       - 13
-@@ -150,6 +150,13 @@
+@@ -158,6 +158,13 @@
       - 4
       - One two-pass pack per lane that fills the region table in both
         passes and the contact table in the final one, described below.
@@ -46,7 +47,7 @@ Model: the half-saddle rule follows the recipe's rule bit
     * - ``random1``, ``random2``
       - 140 each
       - 9, 10
-@@ -158,8 +165,8 @@
+@@ -166,8 +173,8 @@
         reach of registration, idle cycles and two random recipes, from fixed
         seeds.
  
@@ -57,7 +58,7 @@ Model: the half-saddle rule follows the recipe's rule bit
  run alone is 1,031 lines, since its packs of 1,024 and 1,025 lines both start
  on line 2. The framing run needs 770 lines for its longest pack plus a phase
  of broken lines, which can only start after the long packs have closed. That
-@@ -226,11 +233,12 @@
+@@ -234,11 +241,12 @@
  The recipes are the same for the packs of one time span, so the directed
  cases share margins: the DR-1 and DR-2 packs run under margin 4, and the
  other packs under margin 10, which the second commit (line 12) brings. The
@@ -75,7 +76,7 @@ Model: the half-saddle rule follows the recipe's rule bit
  
  .. list-table::
     :header-rows: 1
-@@ -260,13 +268,13 @@
+@@ -268,13 +276,13 @@
         4 and 4. The saddle is 3, so peaks of 14 and 14 give two items. A
         saddle from F or from the lower row would be 4 and merge them.
     * - Side-by-side pair across rows 31 and 32, lane 2, 48 rows, margin 10
@@ -93,7 +94,7 @@ Model: the half-saddle rule follows the recipe's rule bit
       - The pair on bin-lines 4 to 24 with the neck on bin-lines 10 to 20,
         all in the final pass: peaks 32 and 32, saddle 18 through column 25.
     * - Contact pair six rows lower, lane 3, lines 260 to 563, margin 10
-@@ -411,7 +419,7 @@
+@@ -419,7 +427,7 @@
  operations:
  
  1. write every pending register with new values, with stray bits set in the
@@ -102,7 +103,7 @@ Model: the half-saddle rule follows the recipe's rule bit
  2. read ``COMMIT`` (expects 0x1, lane 0 outstanding) and ``ACTIVE_RULE``
     (expects 0xE, the idle lanes took the commit at once);
  3. read back every pending register (the stray bits read as 0);
-@@ -541,6 +549,60 @@
+@@ -549,6 +557,60 @@
  bin starts a region next to its candidates) and the entry that each lookup
  finds.
  
@@ -163,7 +164,7 @@ Model: the half-saddle rule follows the recipe's rule bit
  Timing rules used by the cases
  ------------------------------
  
-@@ -856,8 +918,8 @@
+@@ -864,8 +926,8 @@
  full table only up to its last entry. The DR-1 pack of the touching run also
  fills its contact table, by one pair. Two directed shapes still count
  differently depending on the pass edge, so the band-edge check fails (section

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Counts the directed touching shapes at every offset against the pass edges,
 and optionally sets of random shapes and trays, drawn from seeds, against the
-split rule on the whole pack, under one of the model's labeling schemes."""
+split rule on the whole pack, under the base's or the derivative's labeling."""
 
 import argparse
 import sys
@@ -273,8 +273,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--no-cut", action="store_true",
                         help="let descending candidates pass their labels up a rise")
-    parser.add_argument("--scheme", default="flag", choices=sorted(model.SCHEMES),
-                        help="labeling scheme of the model (default flag, the design's)")
+    parser.add_argument("--scheme", default="flag", choices=model.SCHEMES,
+                        help="labeling scheme, flag (the base's, default) or scan-4 (the derivative's)")
     parser.add_argument("--set", default="random", choices=sorted(SETS),
                         help="kind of the drawn shapes (default random)")
     parser.add_argument("--random", type=int, default=0, metavar="N",

@@ -17,12 +17,11 @@ from make_cases import (COLUMNS, LANES, TAIL_LINES, Case, PackPlan, Recipe, Tray
 RELEASE_JUDGE = model.judge_lane
 
 
-def derivative_judge(bins, recipe, entries=None, half_saddle_rule=True, cut=True, scheme=None):
+def derivative_judge(bins, recipe, entries=None, half_saddle_rule=True, cut=True, scheme=model.XIP2_SCHEME,
+                     fold=True):
     """judge_lane as robinia_xip2 judges a pack: the derivative's labeling
-    scheme, and the half-saddle rule wherever the recipe sets SPLIT bit 8.
-    The scheme is read at every call, so the cases follow XIP2_SCHEME."""
-    scheme = model.XIP2_SCHEME if scheme is None else scheme
-    return RELEASE_JUDGE(bins, recipe, entries, half_saddle_rule, cut, scheme)
+    scheme, and the half-saddle rule wherever the recipe sets SPLIT bit 8."""
+    return RELEASE_JUDGE(bins, recipe, entries, half_saddle_rule, cut, scheme, fold)
 
 
 def release_counts(bins, recipe):
@@ -700,7 +699,7 @@ def pass_edges():
             mask, items = fold_field(rows, width, height, gap)
             bins = np.where(mask, 200000, 0)
             result = model.judge_lane(bins, fold_recipe)
-            unfolded = model.judge_lane(bins, fold_recipe, scheme="one-child")
+            unfolded = model.judge_lane(bins, fold_recipe, fold=False)
             if (not result.overflow and max(result.most_regions, result.most_contacts) >= model.MERGE_ENTRIES - 4
                     and unfolded.overflow and result.counts[0] == items
                     and (not fold_plans or items == fold_plans[0][1])):
@@ -760,7 +759,7 @@ def pass_edges():
         assert counts[2] == 1 and counts[0] == 0, (plan.note, counts)
     for plan, items in fold_plans:
         result = case.judge(plan, fields)
-        unfolded = model.judge_lane(case.bins(plan), fields, scheme="one-child")
+        unfolded = model.judge_lane(case.bins(plan), fields, fold=False)
         assert not result.overflow and unfolded.overflow, plan.note
         assert max(result.most_regions, result.most_contacts) >= model.MERGE_ENTRIES - 4, plan.note
         assert sum(result.counts) == items, (plan.note, result.counts)

@@ -185,15 +185,15 @@ def pass_distances(forward, foreground, top, bottom, below_value):
     return distances
 
 
-def pass_schedule(rows, band=16):
+def pass_schedule(rows):
     """Passes as (first row, last row, first labeled row, last labeled row, periodic).
-    A periodic pass labels `band` rows and reads 14 rows below them."""
+    A periodic pass labels 16 rows and reads 14 rows below them."""
     passes = []
     g = 1
-    while band * g + 13 < rows - 1:
-        passes.append((band * g - band, band * g + 13, band * g - band, band * g - 1, True))
+    while 16 * g + 13 < rows - 1:
+        passes.append((16 * g - 16, 16 * g + 13, 16 * g - 16, 16 * g - 1, True))
         g += 1
-    first = band * (g - 1)
+    first = 16 * (g - 1)
     passes.append((first, rows - 1, first, rows - 1, False))
     return passes
 
@@ -205,51 +205,25 @@ def pass_cycles(top, bottom):
     return 64 * rows + (64 if top > 0 else 0) + 8
 
 
-# Labeling schemes of the model. "flag" is the design's: a descending
-# candidate passes no label up a rise, and a periodic pass labels 16 rows.
-# "row-fold" adds one rising child per bin and a fold engine that frees the
-# entries of closed regions whose merge is decided, in rounds at every row
-# end and after each periodic pass's resolve. "one-child" has no fold, and
-# "fold-16", "fold-8" and "fold" fold only after each periodic pass, which
-# labels 16, 8 or 4 rows. "row-fold-trial" is row-fold without the
-# compartment tie break, as the study's trial RTL builds it. The plan
-# (section Labeling and pass edges) gives the figures of each.
-SCHEMES = {
-    "flag": {"band": 16, "one_child": False, "fold": False},
-    "one-child": {"band": 16, "one_child": True, "fold": False},
-    "fold-16": {"band": 16, "one_child": True, "fold": True},
-    "fold-8": {"band": 8, "one_child": True, "fold": True},
-    "fold": {"band": 4, "one_child": True, "fold": True},
-    "row-fold": {"band": 16, "one_child": True, "fold": True, "row_fold": True, "compartment_ties": True},
-    "row-fold-trial": {"band": 16, "one_child": True, "fold": True, "row_fold": True},
-}
-
-# Fold engines that take several cycles a candidate (plan, section The fold
-# engine's size). "scan-K" reads K contact entries a cycle into a register
-# stage, so that a candidate takes ceil(entries / K) cycles of reads, one
-# more to take the last group, one to compare peaks and one to write. A round
-# is loaded at a row end only when the last one is done, and leaves out the
-# roots of groups, which never fold. Each pass starts with a round of the
-# regions that the last resolve kept and that no bin of the new pass can
-# join, and no round follows the resolve. "leaf-8" folds only a region whose
-# contacts are all with one other region, so that no contact is renamed, and
-# "no-take-8" only a region whose peak is not above its neighbor's, so that no
-# peak is written.
-def _scan_scheme(per_cycle, **more):
-    return dict({"band": 16, "one_child": True, "fold": False, "row_fold": True, "compartment_ties": True,
-                 "fold_cycles": -(-MERGE_ENTRIES // per_cycle) + 3, "carry_fold": True,
-                 "skip_roots": True}, **more)
-
-
-for _per_cycle in (2, 4, 8, 16):
-    SCHEMES[f"scan-{_per_cycle}"] = _scan_scheme(_per_cycle)
-SCHEMES["leaf-8"] = _scan_scheme(8, leaf_only=True)
-SCHEMES["no-take-8"] = _scan_scheme(8, no_take=True)
-
-
-# The labeling scheme of the derivative robinia_xip2, which also applies the
-# half-saddle rule wherever the recipe sets SPLIT bit 8
+# Labeling schemes. "flag" is the base's: a descending candidate passes no
+# label up a rise. "scan-4" is the derivative robinia_xip2's, which also
+# applies the half-saddle rule wherever the recipe sets SPLIT bit 8. It lets
+# a bin pass its label to one rising child, breaks equal peaks by
+# compartment, and has a fold engine that frees the entries of closed regions
+# whose merge is decided (plan, sections Counts at every pass edge and The
+# fold engine's size).
+#
+# The engine reads four contact entries a cycle into a register stage, so a
+# candidate takes ceil(entries / 4) cycles of reads, one more to take the
+# last group, one to compare peaks and one to write. A round is loaded at a
+# row end only when the last one is done, and leaves out the roots of
+# groups, which never fold. Each pass starts with a round of the regions that
+# the last resolve kept and that no bin of the new pass can join, and no
+# round follows the resolve.
+SCHEMES = ("flag", "scan-4")
 XIP2_SCHEME = "scan-4"
+FOLD_READS = 4
+FOLD_CYCLES = -(-MERGE_ENTRIES // FOLD_READS) + 3
 
 
 # Merge table
@@ -363,15 +337,14 @@ def group_root(table, x):
     return min(group)
 
 
-def fold_decision(table, x, margin, half_saddle=False, leaf_only=False, no_take=False):
+def fold_decision(table, x, margin, half_saddle=False):
     """The fold engine's test of region x, which no later bin of the pass can
     join: x folds into the neighbor y of its highest contact (the lowest entry
     among equal saddles) when that merge is decided, that is when x's peak is
     within the margin of that saddle, or under the half-saddle rule when the
     saddle reaches half of x's peak. The split rule must then merge the two,
     whatever y's peak becomes. The root (lowest entry) of a group never folds.
-    With `leaf_only` x must have no contact but with y, and with `no_take` its
-    peak must not be above y's. Returns y, or None."""
+    Returns y, or None."""
     region = table.regions[x]
     if region is None:
         return None
@@ -385,17 +358,10 @@ def fold_decision(table, x, margin, half_saddle=False, leaf_only=False, no_take=
     saddle = table.contacts[best].saddle
     if region.peak - saddle > margin and not (half_saddle and 2 * saddle >= region.peak):
         return None
-    if leaf_only and len({c.first if c.second == x else c.second for c in table.contacts
-                          if c is not None and x in (c.first, c.second)}) > 1:
-        return None
     if group_root(table, x) == x:
         return None
     entry = table.contacts[best]
-    y = entry.second if entry.first == x else entry.first
-    neighbor = table.regions[y]
-    if no_take and table.higher(region.peak, region.compartment, neighbor.peak, neighbor.compartment):
-        return None
-    return y
+    return entry.second if entry.first == x else entry.first
 
 
 def fold_apply(table, x, y):
@@ -413,15 +379,6 @@ def fold_apply(table, x, y):
         z = other.second if other.first == x else other.first
         table.contacts[m] = None if z == y else Contact(min(y, z), max(y, z), other.saddle)
     table.regions[x] = None
-
-
-def fold_region(table, x, margin, half_saddle=False):
-    """One step of the one-cycle fold engine. Returns True on a fold."""
-    y = fold_decision(table, x, margin, half_saddle)
-    if y is None:
-        return False
-    fold_apply(table, x, y)
-    return True
 
 
 def resolve(table, margin, counts, half_saddle_rule=False):
@@ -497,13 +454,17 @@ class LaneResult:
     most_contacts: int = 0
 
 
-def judge_lane(bins, recipe, entries=None, half_saddle_rule=False, cut=True, scheme="flag"):
+def judge_lane(bins, recipe, entries=None, half_saddle_rule=False, cut=True, scheme="flag", fold=True):
     """Judge one pack of R x 64 bin sums under a recipe. Without `cut` a
     descending candidate passes its label up a rise, which only the band-edge
     check uses, to show what the cut is for. `scheme` names the labeling
-    (SCHEMES)."""
+    (SCHEMES). Without `fold` scan-4 runs with its fold engine off, which the
+    derivative's cases use to show what the engine frees."""
     entries = MERGE_ENTRIES if entries is None else entries
-    settings = SCHEMES[scheme]
+    if scheme not in SCHEMES:
+        raise ValueError(f"unknown labeling scheme {scheme}")
+    one_child = scheme == XIP2_SCHEME
+    folding = one_child and fold
     bins = [[int(v) for v in row] for row in bins]
     rows = len(bins)
 
@@ -520,11 +481,11 @@ def judge_lane(bins, recipe, entries=None, half_saddle_rule=False, cut=True, sch
     forward = forward_distances(foreground)
     final_distances = [[0] * COLUMNS for _ in range(rows)]
     labels = [[NO_LABEL] * COLUMNS for _ in range(rows)]
-    table = MergeTable(entries, settings.get("compartment_ties", False))
+    table = MergeTable(entries, compartment_ties=one_child)
     counts = [0] * 4
     passes = []
 
-    for top, bottom, label_top, label_bottom, periodic in pass_schedule(rows, settings["band"]):
+    for top, bottom, label_top, label_bottom, periodic in pass_schedule(rows):
         distances = pass_distances(forward, foreground, top, bottom, SATURATE if periodic else 0)
         carried_bottom = {i for i, entry in enumerate(table.regions) if entry is not None and entry.open}
         for entry in table.regions:
@@ -534,26 +495,24 @@ def judge_lane(bins, recipe, entries=None, half_saddle_rule=False, cut=True, sch
         descending = [[False] * COLUMNS for _ in range(rows)]
         # A bin that has passed its label to a child that does not fall
         rising_child = [[False] * COLUMNS for _ in range(rows)]
-        carried = {i for i, entry in enumerate(table.regions) if entry is not None}
         bottom_regions = set()
-        pending = []
-        fold_cycles = settings.get("fold_cycles", 1)
         half_saddle = bool(half_saddle_rule and recipe.rule_enable)
-        if settings.get("carry_fold"):
+        pending = []
+        if folding:
             # The regions that the last resolve kept and that have no bin in
             # its bottom labeled row: no bin of this pass can join them, so
             # the pass starts with a round of them. The bottom row's regions
             # stay until the top labeled row has met them.
-            pending = sorted(i for i in carried if i not in carried_bottom)
-            if settings.get("skip_roots"):
-                pending = [i for i in pending if group_root(table, i) != i]
-            carried = set(carried_bottom)
+            pending = [i for i, entry in enumerate(table.regions)
+                       if entry is not None and i not in carried_bottom and group_root(table, i) != i]
         engine = {"x": None, "y": None, "cycle": 0, "load": False}
 
         def fold_step():
-            # The fold engine examines one region in each cycle of the sweep,
-            # after that cycle's bin has updated the table. An engine of
-            # several cycles a candidate loads a round in a cycle of its own.
+            # The fold engine works in every cycle of the sweep, after that
+            # cycle's bin has updated the table, and loads a round in a cycle
+            # of its own. It decides on the table after the bin of a
+            # candidate's cycle FOLD_CYCLES - 1 and writes after the bin of
+            # its last cycle.
             if engine["load"]:
                 engine["load"] = False
                 return
@@ -561,17 +520,10 @@ def judge_lane(bins, recipe, entries=None, half_saddle_rule=False, cut=True, sch
                 if not pending:
                     return
                 engine["x"], engine["cycle"] = pending.pop(0), 0
-            # An engine of C > 1 cycles decides on the table after the bin of
-            # cycle C - 1 and writes after the bin of cycle C.
             engine["cycle"] += 1
-            if fold_cycles == 1:
-                fold_region(table, engine["x"], recipe.margin, half_saddle)
-                engine["x"] = None
-                return
-            if engine["cycle"] == fold_cycles - 1:
-                engine["y"] = fold_decision(table, engine["x"], recipe.margin, half_saddle,
-                                            settings.get("leaf_only", False), settings.get("no_take", False))
-            if engine["cycle"] == fold_cycles:
+            if engine["cycle"] == FOLD_CYCLES - 1:
+                engine["y"] = fold_decision(table, engine["x"], recipe.margin, half_saddle)
+            if engine["cycle"] == FOLD_CYCLES:
                 if engine["y"] is not None:
                     fold_apply(table, engine["x"], engine["y"])
                 engine["x"] = None
@@ -597,7 +549,7 @@ def judge_lane(bins, recipe, entries=None, half_saddle_rule=False, cut=True, sch
                 # and under one rising child a candidate passes its label to
                 # one child that does not fall
                 admitting = [k for k in candidates if not (cut and distance > k[1] and k[2])]
-                if settings["one_child"]:
+                if one_child:
                     admitting = [k for k in admitting
                                  if distance < k[1] or (distance == k[1] and k[2])
                                  or not rising_child[k[3][0]][k[3][1]]]
@@ -629,7 +581,7 @@ def judge_lane(bins, recipe, entries=None, half_saddle_rule=False, cut=True, sch
                     if labels[r - 1][c] != NO_LABEL:
                         table.contact(label, labels[r - 1][c], min(distance, final_distances[r - 1][c]))
                     fold_step()
-            if settings.get("row_fold") and r > label_top:
+            if folding and r > label_top:
                 # The round of this row: every region that no later bin of the
                 # pass can join. Regions of earlier passes stay until the top
                 # labeled row has met them, and those of a periodic pass's
@@ -637,14 +589,11 @@ def judge_lane(bins, recipe, entries=None, half_saddle_rule=False, cut=True, sch
                 live = {labels[r][c] for c in range(COLUMNS) if labels[r][c] != NO_LABEL}
                 if r == label_bottom and periodic:
                     bottom_regions = set(live)
-                live |= carried | bottom_regions
-                if fold_cycles == 1:
-                    assert not pending, "fold round longer than a row"
-                if fold_cycles == 1 or (not pending and engine["x"] is None):
-                    pending = [i for i, entry in enumerate(table.regions) if entry is not None and i not in live]
-                    if settings.get("skip_roots"):
-                        pending = [i for i in pending if group_root(table, i) != i]
-                    engine["load"] = fold_cycles > 1 and bool(pending)
+                live |= carried_bottom | bottom_regions
+                if not pending and engine["x"] is None:
+                    pending = [i for i, entry in enumerate(table.regions)
+                               if entry is not None and i not in live and group_root(table, i) != i]
+                    engine["load"] = bool(pending)
 
         for r in range(label_top, label_bottom + 1):
             final_distances[r] = distances[r]
@@ -656,16 +605,8 @@ def judge_lane(bins, recipe, entries=None, half_saddle_rule=False, cut=True, sch
         before = table.snapshot()
         items = resolve(table, recipe.margin, counts,
                         half_saddle_rule and recipe.rule_enable)
-        # After a periodic pass's resolve, the fold engine examines every
-        # region left that has no bin in the bottom labeled row
-        folds = 0
-        if settings["fold"] and periodic:
-            for i, entry in enumerate(table.regions):
-                if entry is not None and not entry.open:
-                    folds += fold_region(table, i, recipe.margin, half_saddle)
         passes.append({
             "cycles": pass_cycles(top, bottom),
-            "folds": folds,
             "rows": (top, bottom),
             "labeled": (label_top, label_bottom),
             "periodic": periodic,

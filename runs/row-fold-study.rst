@@ -3,7 +3,9 @@ Row-fold study: one rising child and a fold engine in the RTL
 
 The study's patch, make rules and ``make study`` were removed when the RTL of
 Robinia-XIP 2 superseded them. They are at commit 71a0ab8, where this run
-can be repeated, and the unit bench moved to ``tb/xip2_merge``.
+can be repeated, and the unit bench moved to ``tb/xip2_merge``. The model's
+``row-fold`` and ``row-fold-trial`` schemes were removed later. They run at
+commit d676389 (``python3 model/check_band_edges.py --scheme row-fold``).
 
 The model's ``row-fold`` scheme counts every shape of the band-edge check
 and of the tray sets right at every offset within 48 entries (plan, section

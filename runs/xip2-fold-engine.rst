@@ -23,6 +23,9 @@ rule (entries are the tables' high-water marks)::
     leaf-8      0 of 3000 shapes wrong; entries at most 65 regions and 54 contacts; 82 shapes over 48 entries
     no-take-8   0 of 3000 shapes wrong; entries at most 61 regions and 45 contacts; 41 shapes over 48 entries
 
+The model has since kept only flag and scan-4. The other schemes run again
+with the same command at commit d676389.
+
 Earlier drafts of the engine, tried on 300 tall trays before these sets,
 showed what drives the entry count. Without leaving group roots out of a
 round, an eight-wide engine reached 56 regions and overflowed 3 trays of
@@ -64,6 +67,9 @@ RTL) gave::
     scan-4:   22496   185469.126 cells Endpoint max_saddle[5]$_DFFE_PN0P_/D, slack 0.0420
     scan-8:   22338   184655.846 cells Endpoint group_saddle[2]$_DFFE_PP_/D, slack -0.2774
 
+The scan-8 line comes again only at commit d676389, since the target now
+synthesizes the base's table and scan-4.
+
 The slack of a table synthesized alone has no input or output budgets, so
 only its internal paths mean anything. Three drafts before the final RTL
 missed the cycle in this synthesis, and each fix went into the model too:
@@ -88,7 +94,8 @@ missed the cycle in this synthesis, and each fix went into the model too:
 
 A candidate thus takes 12 cycles of reads, one to take the last group, one to
 compare peaks and one to write, 15 in all, and the model's scan-K schemes
-count ceil(48/K) + 3. Synthesized in the block with the units kept apart
+(scan-4 alone after commit d676389) count ceil(48/K) + 3. Synthesized in
+the block with the units kept apart
 (``DESIGN_TOP=robinia_xip2 gatesyn tools/synth.tcl OUT LIST flow/robinia_xip.sdc units``),
 the merge table is 24,194 cells a lane against the base's 16,779, and the
 block 129,422 cells (131,096 flat, run xip2-pass-1).

@@ -38,10 +38,10 @@ def recipe_for(margin, rule_enable):
     return recipe
 
 
-def shape_ops(mask, margin, scheme, entries, rule_enable):
+def shape_ops(mask, margin, entries, rule_enable):
     recipe = recipe_for(margin, rule_enable)
     bins = np.where(mask, 2, 0)
-    result = model.judge_lane(bins, recipe, entries, scheme=scheme, half_saddle_rule=True)
+    result = model.judge_lane(bins, recipe, entries, scheme=model.XIP2_SCHEME, half_saddle_rule=True)
     comp = result.compartments
     labels = result.labels
     final = result.distances
@@ -108,7 +108,6 @@ def shapes(count, seed):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--scheme", default=model.XIP2_SCHEME)
     parser.add_argument("--count", type=int, default=20)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--entries", type=int, default=model.MERGE_ENTRIES)
@@ -120,7 +119,7 @@ def main():
     for n, (name, mask, margin) in enumerate(shapes(arguments.count, arguments.seed)):
         # The rule bit on every other shape
         try:
-            w, e = shape_ops(mask, margin, arguments.scheme, arguments.entries, n % 2)
+            w, e = shape_ops(mask, margin, arguments.entries, n % 2)
         except AssertionError as error:
             print(f"{name}: model assert: {error}")
             continue
