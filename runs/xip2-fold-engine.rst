@@ -96,7 +96,8 @@ A candidate thus takes 12 cycles of reads, one to take the last group, one to
 compare peaks and one to write, 15 in all, and the model's scan-K schemes
 (scan-4 alone after commit d676389) count ceil(48/K) + 3. Synthesized in
 the block with the units kept apart
-(``DESIGN_TOP=robinia_xip2 gatesyn tools/synth.tcl OUT LIST flow/robinia_xip.sdc units``),
+(the synthesis script ``tools/synth.tcl`` with ``DESIGN_TOP=robinia_xip2`` and
+the units kept apart, as tools/README.rst gives it),
 the merge table is 24,194 cells a lane against the base's 16,779, and the
 block 129,422 cells (131,096 flat, run xip2-pass-1).
 

@@ -68,7 +68,7 @@ Own checks
     four-state check: every control output known, 32 record beats and the ring response known
     merge update: worst setup slack +1.655 ns (lane 1), limit +0.000 ns
     SRAM inputs: worst slew 0.117 ns at u_lane2.u_label_sram.u_macro/din0[8] over 388 driven pins, limit 0.30 ns
-    eqcheck: EQUIVALENT, RTL to synthesized netlist and synthesized to placed netlist
+    equivalence: EQUIVALENT, RTL to synthesized netlist and synthesized to placed netlist
 
 Every negative test failed as it should: the floorplan check on a pin moved
 south and on swapped bus bits with a taller die, the scan shift with one
