@@ -5,9 +5,10 @@ Robinia-XIP is delivered as a hard block for sky130hd, flat, with nine SRAM
 macros inside, closed at 75 MHz. It is delivered in two revisions with the
 same outline, pins, macros and clock tree. The base revision is
 ``robinia_xip``, and the ECO revision ``robinia_xip_eco`` adds the
-half-saddle split rule under ``SPLIT`` bit 8. The function is defined in the
-Robinia-XIP interface and function document and the construction in the
-Robinia-XIP plan.
+half-saddle split rule under ``SPLIT`` bit 8. A derivative, Robinia-XIP 2
+(``robinia_xip2``), has the same pins in a die 12% wider and is described in
+section Robinia-XIP 2. The function is defined in the Robinia-XIP interface
+and function document and the construction in the Robinia-XIP plan.
 
 The state of sign-off is given in section Status at the end, and the
 figures of the last whole run are in the README's target table.
@@ -515,6 +516,81 @@ The models also give ``clk_core`` a minimum period (13.333 ns at ss, 8.368 ns
 at tt and 5.472 ns at ff). We have not traced what the writer takes it from.
 The internal paths of the ss session give 12.16 ns, so the figure must not be
 read as the block's limit, which is the 13.333 ns it is signed off at.
+
+Robinia-XIP 2
+-------------
+
+Robinia-XIP 2 (cell ``robinia_xip2``) is a derivative whose item counts do
+not depend on where a band pass edge falls, with the half-saddle rule of the
+ECO revision built in. It is delivered as a hard block of its own, with the
+same ports, pin edges and pin order, clocks, modes, resets, power grid
+scheme and SDC as the base. The Robinia-XIP interface and function document
+(section Robinia-XIP 2) gives its function, and the Robinia-XIP plan
+(section Robinia-XIP 2) its construction. For the chip these are the
+differences:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * -
+     - ``robinia_xip`` and ``robinia_xip_eco``
+     - ``robinia_xip2``
+   * - Die
+     - 2,758.16 x 1,969.28 um, 5,431,589 um2
+     - 3,086.14 x 1,969.28 um, 6,077,474 um2 (12% larger, the same height)
+   * - Core
+     - (10.12, 10.88) to (2,748.04, 1,958.40)
+     - (10.12, 10.88) to (3,076.02, 1,958.40)
+   * - Aspect ratio
+     - 1.40
+     - 1.567
+   * - Pins
+     - ``flow/robinia_xip.pins``
+     - ``flow/robinia_xip2.pins``: the same edges, order and layers. West
+       and east pins keep the base's positions, and every north pin lies
+       163.76 um further east, so that ``clk_core`` stays on the spine's
+       centre line (1,543.07 um)
+   * - Cells (the sign-off's count of the synthesized netlist)
+     - 99,405 and 99,759
+     - 131,087
+   * - ``SPLIT`` bit 8
+     - reserved in the base, half-saddle enable in the ECO revision
+     - half-saddle enable, 0 after ``rst_core_n``
+   * - ``ACTIVE_RULE`` (0x15) bits 3:0 and record word 0 bit 16
+     - as the two revisions above
+     - the half-saddle enable of each lane's active recipe and of the
+       recipe that judged the pack
+   * - Power on the workload run (SRAMs at the 3 mW estimate)
+     - 62.2 mW
+     - 62.4 mW (run xip2-pass-1)
+   * - Static IR drop at the feed points
+     - 1.78% per rail
+     - 1.75% on vccd1, 1.78% on vssd1 (run xip2-pass-1)
+   * - Views
+     - ``views/robinia_xip/``, ``views/robinia_xip_eco/``
+     - ``views/robinia_xip2/``, library names ``robinia_xip2_<corner>``
+
+The feed points follow the same rule as the base's (met5 lines at a 200 um
+pitch from y = 100 um, one point at each crossing with a met4 strap), so the
+chip grid needs no change beyond the wider block. The macros keep the base's
+arrangement: band SRAMs on the west core edge, label SRAMs on the east one
+and the binning SRAM on the south edge at the spine's centre, now at
+x = 1,303.18 um. The keep-outs over the block are those of section Keep-outs
+over the block.
+
+The views are built by ``make xip2-views`` into
+``build/xip2/views/robinia_xip2/`` and read back by the same checks as the
+base's, and the kept ones are committed under ``views/robinia_xip2/`` by
+``make xip2-views-update``. The wider spine lengthens the port paths. At
+the slow corner the models give 6.794 ns from ``clk_core`` to
+``res_tdata[0]`` (6.339 ns in the base), and the setup of ``pix_tdata[0]``
+is -2.227 ns (-1.153 ns), so the block's port budgets in the SDC still hold
+but the chip should time the derivative from its own models.
+
+The SRAM figures are estimates in the same way as the base's (section SRAM
+estimates): the kit has a typical view only, and every SRAM path and the
+SRAMs' share of power and IR drop rest on it.
 
 Status
 ------
