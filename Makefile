@@ -214,16 +214,19 @@ check-eco-netlist: eco-layout
 
 OWN_CHECKS += check-eco-netlist
 
-# Whole sign-off of both revisions, with the project's own checks listed in
-# OWN_CHECKS, and then the model's band-edge checks. Two of those still fail
-# (signoff/pending), so they run after the rest in a make of their own with
-# -k: each of the three then reports, and the result is the same whether
-# make runs with -k or -j or without. make signoff fails when any part does.
-# The rule comes last because make expands prerequisites as it reads them.
+# Whole sign-off of the three configurations (robinia_xip, robinia_xip_eco
+# and robinia_xip2), with the project's own checks listed in OWN_CHECKS, in
+# xip2-signoff and in XIP2_OWN_CHECKS, and then the model's band-edge checks of the base. Two of
+# those still fail (signoff/pending), so they run after the rest in a make
+# of their own with -k: each of the three then reports, and the result is
+# the same whether make runs with -k or -j or without. make signoff fails
+# when any part does. The rule comes last because make expands
+# prerequisites as it reads them.
 BAND_EDGE_CHECKS := check-band-edges-negative check-band-edges check-band-edges-random
+XIP2_OWN_CHECKS := xip2-unit-bench xip2-band-edges xip2-band-edges-negative xip2-band-edges-random
 
 .PHONY: signoff-checks
-signoff-checks: signoff-run signoff-eco-run eco-picture $(OWN_CHECKS)
+signoff-checks: signoff-run signoff-eco-run eco-picture $(OWN_CHECKS) xip2-signoff $(XIP2_OWN_CHECKS)
 
 signoff:
 	status=0; \

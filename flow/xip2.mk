@@ -149,13 +149,24 @@ xip2-power-sources:
 xip2-early: xip2-place
 	$(SIGNOFF_COMMAND) $(XIP2_CONFIG) --early $(XIP2_PNR)/3_place.def --out $(XIP2_BUILD)/signoff/early
 
-xip2-signoff-run: xip2-gds xip2-views
+xip2-signoff-run:
+	+$(XIP2_MAKE) gds views
 	python3 scripts/power_sources.py $(XIP2_PNR)/final.def --check $(XIP2_CONFIG)
 	$(SIGNOFF_WHOLE) $(XIP2_CONFIG) --out $(XIP2_BUILD)/signoff/$(XIP2_TOP) $(SIGNOFF_FLAGS)
 
 # Each check runs the derivative's make, which brings the layout up to date
-# first, so they go one after the other under make -j too.
+# first, so they go one after the other under make -j too, and after the
+# sign-off run. Two of these makes side by side would build the same
+# layout files at once.
 .NOTPARALLEL: xip2-checks
+.PHONY: xip2-signoff
+xip2-signoff:
+	status=0; \
+	$(MAKE) xip2-signoff-run || status=1; \
+	$(MAKE) xip2-checks || status=1; \
+	$(MAKE) xip2-equivalence || status=1; \
+	exit $$status
+
 xip2-checks: xip2-check-floorplan xip2-check-floorplan-negative xip2-check-scan xip2-check-scan-negative \
   xip2-check-xstate xip2-check-xstate-negative xip2-check-routed-netlist xip2-merge-slack xip2-merge-slack-negative \
   xip2-sram-slew xip2-sram-slew-negative xip2-check-views-negative
