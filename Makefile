@@ -108,8 +108,13 @@ SIGNOFF_COMMAND = env -u SDC_TEST_PINS signoff run
 # Whole sign-off runs take a lock, so that make -j runs them one after the
 # other while the rest goes on beside them. Two side by side peaked at 46 to
 # 47 GB of the machine's 47, and once the kernel killed one of the ECO's
-# checks (run signoff-5); one alone peaks near 28 GB.
-SIGNOFF_WHOLE = mkdir -p $(BUILD) && flock $(BUILD)/signoff.lock $(SIGNOFF_COMMAND)
+# checks (run signoff-5); one alone peaks near 28 GB. The routed extractions
+# take the same lock (flow/flow.mk), and so do the derivative's, whose make
+# has a build folder of its own.
+SIGNOFF_LOCK_FILE ?= $(BUILD)/signoff.lock
+export SIGNOFF_LOCK_FILE
+SIGNOFF_LOCK = mkdir -p $(dir $(SIGNOFF_LOCK_FILE)) && flock $(SIGNOFF_LOCK_FILE)
+SIGNOFF_WHOLE = $(SIGNOFF_LOCK) $(SIGNOFF_COMMAND)
 
 signoff-run: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(SRAM_LEFS)
 	python3 scripts/power_sources.py $(FINAL_DEF) --check $(SIGNOFF_CONFIG)

@@ -94,13 +94,14 @@ ECO_SLACK_EXE ?= openroad
 ECO_SLOW_SPEF := parasitics/ss_100C_1v60.spef
 
 # The base layout's extraction is the routed checks' own (flow/flow.mk).
+# This one takes the whole runs' lock too.
 $(ECO_BUILD)/eco_layout.sha256: $(ECO_PNR)/final.def FORCE
 	$(eco_stamp)
 
 ECO_LAYOUT_SPEF := $(ECO_BUILD)/parasitics/eco/$(ECO_SLOW_SPEF)
 
 $(ECO_LAYOUT_SPEF): $(ECO_BUILD)/eco_layout.sha256 $(SRAM_LEFS)
-	$(SIGNOFF_COMMAND) $(ECO_CONFIG) --only parasitics --out $(ECO_BUILD)/parasitics/eco
+	$(SIGNOFF_LOCK) $(SIGNOFF_COMMAND) $(ECO_CONFIG) --only parasitics --out $(ECO_BUILD)/parasitics/eco
 	test -s $@
 
 # $(call routed_slack,LAYOUT,NAME,SPEF) writes $(ECO_BUILD)/merge_slack_NAME.log

@@ -182,9 +182,14 @@ power-sources: $(PNR_DIR)/final.def
 
 # The routed layout's extraction, made by the sign-off command's own
 # parasitics step in a folder of its own, so that every check that reads it
-# has it as a prerequisite and none waits on the whole sign-off. It is redone
-# when the routed DEF's content changes. The routed figures below and the
-# ECO's base figure read its slow corner.
+# has it as a prerequisite and none needs the whole sign-off's results. It is
+# redone when the routed DEF's content changes. The routed figures below and
+# the ECO's base figure read its slow corner.
+#
+# The extraction waits for the whole runs' lock. A whole run's mutant check
+# once failed to start a bench script that it had just written ("Text file
+# busy") with an extraction beside it. The fault is the sign-off command's,
+# and a loaded machine makes it likelier (runs signoff-7 and script-busy).
 ROUTED_PARASITICS := $(BUILD)/parasitics/base
 ROUTED_SLOW_SPEF := $(ROUTED_PARASITICS)/parasitics/ss_100C_1v60.spef
 
@@ -197,7 +202,7 @@ $(BUILD)/parasitics/base_layout.sha256: $(PNR_DIR)/final.def FORCE
 	$(content_stamp)
 
 $(ROUTED_SLOW_SPEF): $(BUILD)/parasitics/base_layout.sha256 $(MACRO_LEFS)
-	$(SIGNOFF_COMMAND) $(SIGNOFF_CONFIG) --only parasitics --out $(ROUTED_PARASITICS)
+	$(SIGNOFF_LOCK) $(SIGNOFF_COMMAND) $(SIGNOFF_CONFIG) --only parasitics --out $(ROUTED_PARASITICS)
 	test -s $@
 
 # Routed figures at the slow corner: the merge-table update's setup slack

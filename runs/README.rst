@@ -297,3 +297,12 @@ SRAM is an estimate. A dash means that the stage did not produce the figure.
      - 0 edges
      - 0 (DRC), 0 router markers
      - as signoff-4
+   * - `script-busy <script-busy.rst>`_
+     - d676389
+     - mutant-only sign-off (``-j 4``) under a system-call trace beside five routed extractions: mutants PASS (26 of 30, 18 of 20), no "Text file busy"; only the sign-off command's own children can hold the script, and the extractions now take the whole runs' lock
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
