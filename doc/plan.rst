@@ -1391,8 +1391,8 @@ across two compartments was found, and that case has no test. The
 top-level bench runs the 12 runs of tests/cases/xip2 on robinia_xip2,
 including pass_edges, and the band-edge checks of the scheme run in CI with
 the bench. Coverage is 99.5% of lines and 99.0% of branches, and the
-sign-off's mutant draw catches 26 of 30 general and 17 of 20 control mutants
-(runs xip2-pass-1 and xip2-mutants-1).
+sign-off's mutant draw catches 26 of 30 general and 18 of 20 control mutants
+(runs xip2-pass-1, xip2-mutants-1 and xip2-mutants-2).
 
 Floorplan and outline of Robinia-XIP 2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

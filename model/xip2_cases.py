@@ -303,6 +303,7 @@ def tables():
         (2, field_mask(FIELD_ROW_ROUND), "row round of entry 6"),
         (3, field_mask(FIELD_DOUBLE_CUT), "double cut on contact entry 0"),
         (3, carried_head(), "carried head at entry 46"),
+        (3, field_mask(FIELD_LAST_CONTACT), LAST_CONTACT),
     ]
     starts = {}
     for lane, mask, note in following:
@@ -315,8 +316,13 @@ def tables():
     case.total = max(p.start + p.length for p in case.packs) + TAIL_LINES + 3
 
     # The carried head fills the region table to its last entry
-    result = case.judge(case.packs[-1], fields)
+    result = case.judge(case.packs[-2], fields)
     assert not result.overflow and result.most_regions == model.MERGE_ENTRIES, result.most_regions
+
+    # The last field overflows the contact table by exactly one entry
+    result = case.judge(case.packs[-1], fields)
+    assert result.overflow and result.most_regions < model.MERGE_ENTRIES, result.most_regions
+    assert not model.judge_lane(case.bins(case.packs[-1]), fields, model.MERGE_ENTRIES + 1).overflow
     return case
 
 
@@ -381,6 +387,27 @@ FIELD_DOUBLE_CUT = (
     "....##.#####........##...............############...............",
     ".......#####.........#########.......############...............",
     ".......#####.........#########.......############...............",
+    "................................................................",
+)
+
+# A double cut while the contact table has one free entry, so that its second
+# contact is dropped and the pack overflows, which it does at no other bin
+LAST_CONTACT = "double cut on the last free contact entry"
+
+FIELD_LAST_CONTACT = (
+    "................................................................",
+    "................................................................",
+    "......................##.#...###.###.##..###.##..###.###.###.##.",
+    "......................#####..##################################.",
+    ".......................#.##..###.####.#..####.#..###.###.###.##.",
+    "......................###.....#...#...#...#...#...#...#...#...#.",
+    ".......................##....###.###.###.##..##..###.###.###.##.",
+    ".............................##################################.",
+    ".............................###.###.####.#...#..###.###.######.",
+    "..............................#...#...#...#...#...#...#...#...#.",
+    ".............................###.###.###.###.###.##..###.##..##.",
+    ".............................##################################.",
+    ".............................###.###.############.#..###..#..##.",
     "................................................................",
 )
 
@@ -781,8 +808,10 @@ BUILDERS = {
     "lanes": lanes, "tables": tables, "half_saddle": half_saddle, "pass_edges": pass_edges,
 }
 
-# Runs whose packs may overflow the merge table
+# Runs whose packs may overflow the merge table, and packs of other runs that
+# are drawn to overflow it
 OVERFLOWING = {"overflow", "touching"}
+OVERFLOWING_PACKS = {LAST_CONTACT}
 
 
 def write_runs(names):
@@ -794,7 +823,9 @@ def write_runs(names):
         assert len(case.images) <= 1024, (name, "more image rows than a line word addresses")
         packs, lost = case.write_files()
         if name not in OVERFLOWING:
-            overflowed = [(p.lane, p.start) for lane in packs for p in lane if p.result is not None and p.result.overflow]
+            allowed = {(p.lane, p.start) for p in case.packs if p.note in OVERFLOWING_PACKS}
+            overflowed = [(p.lane, p.start) for lane in packs for p in lane
+                          if p.result is not None and p.result.overflow and (p.lane, p.start) not in allowed]
             assert not overflowed, (name, "overflow", overflowed)
         total += case.total
         print(base.summary(case, packs, lost))

@@ -297,3 +297,12 @@ SRAM is an estimate. A dash means that the stage did not produce the figure.
      - 0 edges
      - 0 (DRC), 0 router markers
      - as signoff-4
+   * - `xip2-mutants-2 <xip2-mutants-2.rst>`_
+     - after d676389 (cases)
+     - Robinia-XIP 2's bench and mutant draw, tables run with a pack for control mutant 110; mutants 26 of 30 and 18 of 20, PASS; reasons for the six survivors left
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
