@@ -346,7 +346,11 @@ first placement (runs/ has the records).
      - None. The cuts add a region and one or two contacts each, and 48
        entries are fixed by the frozen outline. The limit is stated in the
        plan.
-     - the review's tray sweep; the tables run fills both tables exactly
+     - the review's tray sweep; the tables run fills both tables exactly.
+       In Robinia-XIP 2 the tables run's last pack of lane 3 is a double
+       cut that meets the contact table with 47 contacts in use, which must
+       set the overflow flag (the generator asserts that one more entry
+       would not), for control mutant 110 (run xip2-mutants-2)
    * - DR-30
      - An item whose flat top lies across a compartment edge counts in a
        compartment that depends on the pass edge. A bar nine bins wide over
