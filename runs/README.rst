@@ -324,3 +324,12 @@ SRAM is an estimate. A dash means that the stage did not produce the figure.
      - 
      - 
      - 
+   * - `xip2-signoff-1 <xip2-signoff-1.rst>`_
+     - 9e34477
+     - Robinia-XIP 2 whole sign-off in its frozen outline with its views: SIGNOFF PASS, 30 checks; every own check passes
+     - +1.074 (recovery), setup +1.646
+     - 0
+     - +0.044 (shift ff)
+     - 0 edges
+     - 0 (DRC), 0 router markers
+     - 131,087 cells, die 6,077,474 um2, aspect 1.567
