@@ -595,22 +595,25 @@ SRAMs' share of power and IR drop rest on it.
 Status
 ------
 
-Both revisions were routed and taken through a whole sign-off run in both
-modes at every corner, and both gave SIGNOFF PASS, with the views above
-built and read back: run signoff-3 at b0acbcc (release 1.0), and run
-signoff-4 of release 1.0.1 (da543e0) from a fresh clone, with the same
-layout and views. The project's own band-edge checks of the reference model
-still fail (three directed shapes and five random ones count one item where
-there are two at some offsets against the pass edges, and an item whose flat
-top lies across a compartment edge counts in either compartment depending on
-the offset), so by the project's rule the block is not signed off, and the
-README and the pending list say so. A scheme that counts all of them right
-was studied but does not fit the outline (README, plan section Counts at
-every pass edge). The outline is
-2,758.16 x 1,969.28 um with pins on the west, east and north edges only. The
-power on the workload run is 62.2 mW, of which 45.2 mW is the SRAMs'
-estimate, and the static IR drop 1.78% (32.0 mV) per rail at the feed points
-above, in both revisions. At the slow corner clk_core reaches its registers
-about 4.4 ns after the pin and clk_ring about the same, since its root carries
-a delay chain that matches the two for scan shift. Every SRAM figure rests on
-the kit's typical-only view and is an estimate.
+Release 2.0 holds the three configurations. ``robinia_xip2`` passes the
+sign-off command in both modes at every corner with its views built and
+read back, and every own check of the project passes on it (run
+xip2-signoff-1, the release run release-2 and the fresh-clone run of
+release 2.0), so it is signed off. ``robinia_xip`` and ``robinia_xip_eco``
+pass the sign-off command as in release 1.0.1, with byte-identical routed
+DEFs, but the base model's own band-edge checks still fail (three directed
+shapes and five random ones count one item where there are two at some
+offsets against the pass edges, and an item whose flat top lies across a
+compartment edge counts in either compartment depending on the offset), so
+by the project's rule those two are not signed off, and the README and the
+pending list say so. The derivative counts all of these right in its own
+outline.
+
+The base outline is 2,758.16 x 1,969.28 um and the derivative's 3,086.14 x
+1,969.28 um, both with pins on the west, east and north edges only. The
+power on the workload run is 62.2 mW in the base revisions and 62.4 mW in
+the derivative, and the static IR drop 1.78% (32.0 mV) at the feed points
+above. At the slow corner clk_core reaches its registers about 4.4 ns after
+the pin and clk_ring about the same, since its root carries a delay chain
+that matches the two for scan shift. Every SRAM figure rests on the kit's
+typical-only view and is an estimate.
