@@ -334,7 +334,7 @@ SRAM is an estimate. A dash means that the stage did not produce the figure.
      - 0 (DRC), 0 router markers
      - 131,087 cells, die 6,077,474 um2, aspect 1.567
    * - `release-2 <release-2.rst>`_
-     - cf45dbb
+     - fb2588b (records to cf45dbb)
      - ``signoff run --release`` of robinia_xip2: SIGNOFF PASS, 31 checks (record check included); mutants 26 of 30 and 18 of 20
      - +1.074 (recovery), setup +1.646
      - 0

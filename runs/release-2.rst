@@ -1,7 +1,8 @@
 release-2: the release run of robinia_xip2
 ==========================================
 
-``make xip2-signoff-run SIGNOFF_FLAGS=--release`` at cf45dbb, on the layout
+``make xip2-signoff-run SIGNOFF_FLAGS=--release``, started at fb2588b and
+run at cf45dbb (the commits between them add run records only), on the layout
 of xip2-pass-2 (the routed DEF of xip2-pass-1), with the cases of run
 xip2-mutants-2 and the figures that xip2-signoff-1 recorded in
 runs/signoff.csv. The run waited for the lock of the fresh clone's
