@@ -342,3 +342,12 @@ SRAM is an estimate. A dash means that the stage did not produce the figure.
      - 0 edges
      - 0 (DRC), 0 router markers
      - as xip2-signoff-1
+   * - `signoff-8 <signoff-8.rst>`_
+     - fb2588b
+     - release 2.0: ``make -j2 signoff`` in a fresh clone for the three configurations; SIGNOFF PASS for each, every own check passing but the base's two band-edge checks; base and ECO DEFs identical to signoff-6
+     - +1.236 (base), +0.822 (ECO), +1.074 (derivative)
+     - 0
+     - +0.044 (derivative, shift ff)
+     - 0 edges
+     - 0 (DRC), 0 router markers
+     - as signoff-4 and xip2-signoff-1
