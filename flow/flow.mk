@@ -175,6 +175,40 @@ $(PNR_DIR)/place.png: $(PNR_DIR)/3_place.odb flow/picture.tcl
 	  $(PICTURE_EXE) -no_init -exit flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
 	  || { tail -n 30 $(PNR_DIR)/picture.log; exit 1; }
 
+# Area by unit and class at synthesis, placement and routing, the outline's
+# breakdown and the routing demand in the SRAM channels
+AREA_DIR := $(BUILD)/area
+AREA_LEFS = $(SC_LEF) $(MACRO_LEFS)
+
+.PHONY: area-accounting
+area-accounting: $(AREA_DIR)/synthesis.txt $(AREA_DIR)/placement.txt $(AREA_DIR)/routed.txt \
+  $(AREA_DIR)/channels.txt $(AREA_DIR)/units.png
+	sed -n '/^class/,$$p' $(AREA_DIR)/routed.txt
+	head -n 8 $(AREA_DIR)/channels.txt
+
+$(AREA_DIR)/synthesis.txt: $(PNR_NETLIST) scripts/area_accounting.py $(MACRO_LEFS)
+	mkdir -p $(@D)
+	python3 scripts/area_accounting.py --lef $(AREA_LEFS) --netlist $< --stage synthesis \
+	  --json $(@:.txt=.json) > $@
+
+$(AREA_DIR)/placement.txt: $(PNR_DIR)/3_place.odb $(PNR_NETLIST) scripts/area_accounting.py
+	mkdir -p $(@D)
+	python3 scripts/area_accounting.py --lef $(AREA_LEFS) --netlist $(PNR_DIR)/3_place.v \
+	  --def $(PNR_DIR)/3_place.def --reference $(PNR_NETLIST) --stage placement --json $(@:.txt=.json) > $@
+
+$(AREA_DIR)/routed.txt: $(PNR_DIR)/final.def $(PNR_NETLIST) scripts/area_accounting.py
+	mkdir -p $(@D)
+	python3 scripts/area_accounting.py --lef $(AREA_LEFS) --netlist $(PNR_DIR)/final.v \
+	  --def $(PNR_DIR)/final.def --reference $(PNR_NETLIST) --stage routed --json $(@:.txt=.json) \
+	  --units-out $(AREA_DIR)/routed.units > $@
+
+$(AREA_DIR)/channels.txt: $(PNR_DIR)/final.def scripts/channel_demand.py
+	mkdir -p $(@D)
+	python3 scripts/channel_demand.py $< --json $(@:.txt=.json) > $@
+
+$(AREA_DIR)/units.png: $(PNR_DIR)/final.def $(AREA_DIR)/routed.txt scripts/unit_picture.py
+	$(PYTHON_EXE) scripts/unit_picture.py $< $(AREA_DIR)/routed.units $@
+
 # IR-drop feed points in the sign-off configuration, at the crossings of our
 # met4 straps with the chip's met5 straps (200 um pitch)
 power-sources: $(PNR_DIR)/final.def

@@ -139,6 +139,12 @@ xip2-views-update:
 xip2-check-views-negative:
 	+$(XIP2_MAKE) check-views-negative
 
+# Area by unit and class, the outline's breakdown and the SRAM channels'
+# routing demand, under build/xip2/area
+.PHONY: xip2-area-accounting
+xip2-area-accounting:
+	+$(XIP2_MAKE) area-accounting
+
 # Feed points of the sign-off configuration, from the routed DEF
 xip2-power-sources:
 	+$(XIP2_MAKE) power-sources
