@@ -58,7 +58,13 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # The instantiated clock gates stay, also any whose enable turns out constant.
 set_dont_touch [get_cells -hierarchical *_gate.u_cell]
 
-synthesize -stages $out_dir/stages
+# Revision B of the derivative maps at a higher effort for area. The other
+# levels keep the default, so that their netlists stay as released.
+set effort {}
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+  set effort [list -effort $::env(SYNTH_EFFORT)]
+}
+synthesize {*}$effort -stages $out_dir/stages
 
 write_netlist $out_dir/$design_top.v
 

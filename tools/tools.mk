@@ -12,6 +12,8 @@ SRAM_LIBS := \
 
 # Synthesis
 SYNTH_EXE := gatesyn
+SYNTH_EFFORT ?=
+export SYNTH_EFFORT
 
 $(SYNTH_NETLIST): $(SYNTH_SOURCES) $(SYNTH_DIR)/sources.f $(SDC) tools/synth.tcl
 	rm -rf $(SYNTH_DIR)/stages
