@@ -15,7 +15,13 @@ SYNTH_EXE := gatesyn
 SYNTH_EFFORT ?=
 export SYNTH_EFFORT
 
-$(SYNTH_NETLIST): $(SYNTH_SOURCES) $(SYNTH_DIR)/sources.f $(SDC) tools/synth.tcl
+# The effort is kept in a file that changes only with it, so that a change
+# of effort synthesizes again.
+$(SYNTH_DIR)/effort: FORCE
+	mkdir -p $(@D)
+	echo '$(SYNTH_EFFORT)' | cmp -s - $@ || echo '$(SYNTH_EFFORT)' > $@
+
+$(SYNTH_NETLIST): $(SYNTH_SOURCES) $(SYNTH_DIR)/sources.f $(SDC) tools/synth.tcl $(SYNTH_DIR)/effort
 	rm -rf $(SYNTH_DIR)/stages
 	$(SYNTH_EXE) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_DIR)/sources.f $(SDC) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
