@@ -93,6 +93,7 @@ include flow/views.mk
 include eco/eco.mk
 include eco/eco_layout.mk
 include flow/xip2.mk
+include flow/xip2b.mk
 
 # Early sign-off on the placed layout
 early: $(PLACED_DEF) $(SRAM_LEFS)
