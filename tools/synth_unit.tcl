@@ -1,8 +1,10 @@
 # Synthesis of one merge table alone with the block's settings, for its cell
-# count and slack. Words: output folder, top module, source file and the
-# SCAN_PORTS value written into a copy of that file.
+# count and slack. Words: output folder, top module, source file, the
+# SCAN_PORTS value written into a copy of that file, and optionally the
+# effort of synthesis and 'netlist' to write the netlist and the stages that
+# guide an equivalence proof.
 
-lassign $argv out_dir top source scan_ports
+lassign $argv out_dir top source scan_ports effort netlist
 
 set pdk_libs $::env(PDK_ROOT)/sky130A/libs.ref
 set cell_lib $pdk_libs/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
@@ -37,7 +39,17 @@ close $channel
 read_rtl -top $top $package $copy
 link_design $top
 create_clock -name clk -period 13.333 [get_ports {clk gated_clk}]
-synthesize
+set options {}
+if {$effort ne ""} {
+  lappend options -effort $effort
+}
+if {$netlist eq "netlist"} {
+  lappend options -stages $out_dir/stages
+}
+synthesize {*}$options
+if {$netlist eq "netlist"} {
+  write_netlist $out_dir/$top.v
+}
 
 report_cell_usage > $out_dir/cells.rpt
 report_checks -path_count 3 > $out_dir/setup.rpt
