@@ -113,3 +113,65 @@ xip2-fold-engine-synth:
 	    > $(FOLD_ENGINE_DIR)/$$name/synth.log 2>&1 || { tail -n 20 $(FOLD_ENGINE_DIR)/$$name/synth.log; exit 1; }; \
 	  echo "$$name: $$(grep -m1 'cells$$' $(FOLD_ENGINE_DIR)/$$name/cells.rpt) $$(grep -m1 '^Endpoint' $(FOLD_ENGINE_DIR)/$$name/setup.rpt)"; \
 	done
+
+# Revision B's merge table against the released one, module against module.
+# The reference is the released RTL, the candidate revision B built alone at
+# the block's effort with its stages as hints. Two proofs: mode replace as in
+# equivalence-rtl, and register by register, which holds every register of
+# the released table to the same next value. The negative run proves a copy
+# with one wrong write value, and each proof must end as not equivalent.
+XIP2B_MERGE_DIR = $(realpath $(BUILD))/xip2b-merge
+XIP2B_MERGE_SOURCE := rtl/xip2b/xip2_merge_table.sv
+XIP2B_MERGE_WALL_S := 1800
+
+# $(call xip2b_merge_job,SOURCE,NAME) prepares both jobs in XIP2B_MERGE_DIR/NAME
+define xip2b_merge_job
+	rm -rf $(XIP2B_MERGE_DIR)/$(2)
+	mkdir -p $(XIP2B_MERGE_DIR)/$(2)/in $(XIP2B_MERGE_DIR)/$(2)/source $(XIP2B_MERGE_DIR)/$(2)/synth
+	cp rtl/xip_pkg.sv $(XIP2B_MERGE_DIR)/$(2)/source/xip_pkg.sv
+	cp $(1) $(XIP2B_MERGE_DIR)/$(2)/source/xip2_merge_table.sv
+	$(SYNTH_EXE) ref --top xip2_merge_table --lib $(SLOW_CELL_LIB) \
+	  --findings $(XIP2B_MERGE_DIR)/$(2)/in/findings.txt -o $(XIP2B_MERGE_DIR)/$(2)/in/ref.v \
+	  rtl/xip_pkg.sv rtl/xip2_merge_table.sv > $(XIP2B_MERGE_DIR)/$(2)/ref.log 2>&1 \
+	  || { tail -n 40 $(XIP2B_MERGE_DIR)/$(2)/ref.log; exit 1; }
+	$(SYNTH_EXE) tools/synth_unit.tcl $(XIP2B_MERGE_DIR)/$(2)/synth xip2_merge_table \
+	  $(XIP2B_MERGE_DIR)/$(2)/source/xip2_merge_table.sv "" max netlist > $(XIP2B_MERGE_DIR)/$(2)/synth/synth.log 2>&1 \
+	  || { tail -n 40 $(XIP2B_MERGE_DIR)/$(2)/synth/synth.log; exit 1; }
+	cp $(XIP2B_MERGE_DIR)/$(2)/synth/xip2_merge_table.v $(XIP2B_MERGE_DIR)/$(2)/in/net.v
+	cp -r $(XIP2B_MERGE_DIR)/$(2)/synth/stages $(XIP2B_MERGE_DIR)/$(2)/in/stages
+	for claim in replace paired; do \
+	  printf '%s\n' \
+	    "input_paths:" \
+	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	    "  - ['in/net.v', 'in/ref.v.boxes']" \
+	    "verilog_design1_top: 'xip2_merge_table'" \
+	    "verilog_design2_top: 'xip2_merge_table'" \
+	    "liberty_files: [$(SLOW_CELL_LIB)]" \
+	    "$$( [ $$claim = replace ] && echo 'mode: replace' || echo 'registers: paired' )" \
+	    "golden_x: free" \
+	    "coarse_cells: true" \
+	    "clock: [clk, gated_clk]" \
+	    "control_rule: off" \
+	    "hints: ['in/stages']" \
+	    "threads: 4" \
+	    "budget_wall_s: $(XIP2B_MERGE_WALL_S)" \
+	    "report_json: report-$$claim.json" \
+	    "log_file: eqcheck-$$claim.log" > $(XIP2B_MERGE_DIR)/$(2)/job-$$claim.yaml; \
+	done
+endef
+
+.PHONY: xip2b-merge-equivalence xip2b-merge-equivalence-negative
+
+xip2b-merge-equivalence: $(XIP2B_MERGE_SOURCE) rtl/xip2_merge_table.sv rtl/xip_pkg.sv tools/synth_unit.tcl
+	$(call xip2b_merge_job,$(XIP2B_MERGE_SOURCE),proof)
+	cd $(XIP2B_MERGE_DIR)/proof && eqcheck --config job-replace.yaml
+	cd $(XIP2B_MERGE_DIR)/proof && eqcheck --config job-paired.yaml
+
+xip2b-merge-equivalence-negative: $(XIP2B_MERGE_SOURCE) rtl/xip2_merge_table.sv rtl/xip_pkg.sv tools/synth_unit.tcl
+	mkdir -p $(XIP2B_MERGE_DIR)
+	sed 's/assign new_first = cut_first ? region_free_index : index_a;/assign new_first = cut_first ? region_free_index : index_b;/' \
+	  $(XIP2B_MERGE_SOURCE) > $(XIP2B_MERGE_DIR)/wrong_merge_table.sv
+	! cmp -s $(XIP2B_MERGE_SOURCE) $(XIP2B_MERGE_DIR)/wrong_merge_table.sv
+	$(call xip2b_merge_job,$(XIP2B_MERGE_DIR)/wrong_merge_table.sv,negative)
+	cd $(XIP2B_MERGE_DIR)/negative && { eqcheck --config job-replace.yaml; status=$$?; test $$status -eq 1; }
+	cd $(XIP2B_MERGE_DIR)/negative && { eqcheck --config job-paired.yaml; status=$$?; test $$status -eq 1; }
