@@ -9,9 +9,9 @@
 // fall, equal peaks go to the lower compartment number, and a fold engine
 // beside the sweep frees closed regions whose merge is already decided.
 // Revision B has the same registers with the same next values and shares
-// more logic: the winner's peak compare serves every entry, x's root test
-// reads a root flag of each entry, and the peak and contact writes merge
-// branches that always carry the same data.
+// more logic: one peak compare serves the winner entry, x's root test reads
+// a root flag of each entry, and the peak and contact writes merge branches
+// that always carry the same data.
 module xip2_merge_table #(
   parameter int ENTRIES = xip_pkg::MERGE_ENTRIES,
   parameter int SCAN_PORTS = 4
@@ -367,18 +367,17 @@ module xip2_merge_table #(
   logic [2:0]         peak_compartment;
 
   // Only the winner entry can be written, and its peak is already read at
-  // index_a or index_b, so the compares at both reads serve all entries. An
-  // index past the last entry reads a zero pad, but its select is then zero
-  // as well. The late take_a selects after the compares, because a compare
-  // behind the select cost the peak write about 0.4 ns.
+  // index_a or index_b, so one compare serves all entries. An index past the
+  // last entry reads a zero pad, but its select is then zero as well. The
+  // read now lies in front of the write enable, which costs the peak
+  // endpoints about 0.2 ns in the table alone.
   logic [ENTRIES-1:0] winner_select;
   logic [ENTRIES-1:0] peak_raise;
   logic               winner_raise;
 
   assign winner_select = take_a ? select_a : select_b;
-  assign winner_raise = take_a
-    ? {bin_distance, ~bin_compartment} > {peak_a, ~compartment_a}
-    : {bin_distance, ~bin_compartment} > {peak_b, ~compartment_b};
+  assign winner_raise = {bin_distance, ~bin_compartment}
+    > (take_a ? {peak_a, ~compartment_a} : {peak_b, ~compartment_b});
   assign peak_raise = {ENTRIES{winner_raise}};
 
   always_comb begin
