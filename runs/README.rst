@@ -351,3 +351,12 @@ SRAM is an estimate. A dash means that the stage did not produce the figure.
      - 0 edges
      - 0 (DRC), 0 router markers
      - as signoff-4 and xip2-signoff-1
+   * - `xip2b-merge-table <xip2b-merge-table.rst>`_
+     - 0188e26
+     - revision B's merge table alone: synthesis, equivalence with the released table register by register (the wrong copy fails), unit bench passes
+     - -0.396 (table alone, maximum effort, mean of 8 seeds, no budgets; released -0.483)
+     - 
+     - 
+     - 
+     - 
+     - 19,712 cells, 167,852 um2 a table alone at seed 0; 167,594 um2 mean (released 179,379)
