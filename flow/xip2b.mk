@@ -16,9 +16,10 @@ XIP2B_OUTLINE := flow/xip2b/outline.tcl
 XIP2B_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(XIP2B_DESIGN)"))["files"]))')
 
 # Placement repair aims at 1.1 ns of setup slack, as for Robinia-XIP 2
-# (run xip2-place-1).
+# (run xip2-place-1). Synthesis maps at its highest effort, which keeps
+# 14,500 um2 of its 24,500 um2 saving through placement (run xip2b-trial-1).
 XIP2B_SETUP_MARGIN := 1.1
-XIP2B_SYNTH_EFFORT :=
+XIP2B_SYNTH_EFFORT := max
 
 XIP2B_MAKE = $(MAKE) BUILD=$(XIP2B_BUILD) TOP=$(XIP2B_TOP) DESIGN_TOP=$(XIP2B_TOP) SETUP_SLACK_MARGIN=$(XIP2B_SETUP_MARGIN) \
   SYNTH_EFFORT=$(XIP2B_SYNTH_EFFORT) \

@@ -163,6 +163,8 @@ def main():
     parser.add_argument("--margin", nargs=2, type=float, required=True)
     parser.add_argument("--pins-from", required=True)
     parser.add_argument("--pin-pitch", type=float, required=True)
+    parser.add_argument("--pin-offset", type=float,
+                        help="first west and east pin this far above the wide channel's floor, um (the base's offset if left out)")
     parser.add_argument("--outline", required=True)
     parser.add_argument("--pins", required=True)
     parser.add_argument("--title", default="Outline")
@@ -242,7 +244,8 @@ def main():
         group = sorted((p for p in pins if p[0] == side), key=lambda p: p[1])
         floor = sram_y[side, wide[side]] + lane_height
         ceiling = sram_y[side, wide[side] - 1]
-        start = first_track(floor + (group[0][3] - base_floor[side]), MET3_Y)
+        offset = args.pin_offset if args.pin_offset is not None else group[0][3] - base_floor[side]
+        start = first_track(floor + offset, MET3_Y)
         steps = round(args.pin_pitch / MET3_Y[1])
         for index, pin in enumerate(group):
             pin[3] = start + index * steps * MET3_Y[1]
