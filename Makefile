@@ -220,9 +220,20 @@ check-eco-netlist: eco-layout
 
 OWN_CHECKS += check-eco-netlist
 
-# Whole sign-off of the three configurations (robinia_xip, robinia_xip_eco
-# and robinia_xip2), with the project's own checks listed in OWN_CHECKS, in
-# xip2-signoff and in XIP2_OWN_CHECKS, and then the model's band-edge checks of the base. Two of
+# Revision B's merge table in the merge-table bench, from a folder that holds
+# it beside the package, as the bench expects
+XIP2B_UNIT_RTL := $(BUILD)/xip2b-unit/rtl
+.PHONY: xip2b-unit-bench
+xip2b-unit-bench:
+	mkdir -p $(XIP2B_UNIT_RTL)
+	cp rtl/xip_pkg.sv $(XIP2B_UNIT_RTL)/xip_pkg.sv
+	cp rtl/xip2b/xip2_merge_table.sv $(XIP2B_UNIT_RTL)/xip2_merge_table.sv
+	tb/xip2_merge/run.sh $(BUILD)/xip2b-unit/run $(XIP2B_UNIT_RTL) $(MERGE_ENTRIES) 20 1
+
+# Whole sign-off of the four configurations (robinia_xip, robinia_xip_eco,
+# robinia_xip2 and robinia_xip2b), with the project's own checks listed in
+# OWN_CHECKS, in xip2-signoff, xip2b-signoff, XIP2_OWN_CHECKS and
+# XIP2B_OWN_CHECKS, and then the model's band-edge checks of the base. Two of
 # those still fail (signoff/pending), so they run after the rest in a make
 # of their own with -k: each of the three then reports, and the result is
 # the same whether make runs with -k or -j or without. make signoff fails
@@ -230,9 +241,11 @@ OWN_CHECKS += check-eco-netlist
 # prerequisites as it reads them.
 BAND_EDGE_CHECKS := check-band-edges-negative check-band-edges check-band-edges-random
 XIP2_OWN_CHECKS := xip2-unit-bench xip2-band-edges xip2-band-edges-negative xip2-band-edges-random
+XIP2B_OWN_CHECKS := xip2b-unit-bench xip2b-merge-equivalence xip2b-merge-equivalence-negative
 
 .PHONY: signoff-checks
-signoff-checks: signoff-run signoff-eco-run eco-picture $(OWN_CHECKS) xip2-signoff $(XIP2_OWN_CHECKS)
+signoff-checks: signoff-run signoff-eco-run eco-picture $(OWN_CHECKS) xip2-signoff $(XIP2_OWN_CHECKS) \
+  xip2b-signoff $(XIP2B_OWN_CHECKS)
 
 signoff:
 	status=0; \
@@ -243,4 +256,5 @@ signoff:
 # Landing checks
 ci: bench-full $(CI_FLOW_TARGETS) equivalence check-rule-flops check-rule-flops-negative \
     check-scan check-scan-negative check-xstate check-xstate-negative early \
-    xip2-bench xip2-unit-bench xip2-band-edges xip2-band-edges-negative xip2-band-edges-random
+    xip2-bench xip2-unit-bench xip2-band-edges xip2-band-edges-negative xip2-band-edges-random \
+    xip2b-unit-bench

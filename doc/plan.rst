@@ -1485,3 +1485,163 @@ size would have moved every macro row. Sizing with this netlist's own repair
 growth of about 14% instead of the base's 10% would have given 1.597. The
 limits now hold the die to at most 6,085,000 um2, and a rebuild in the frozen
 outline gives the figures of xip2-pass-1 (run xip2-pass-2).
+
+Robinia-XIP 2B
+--------------
+
+Robinia-XIP 2B (``robinia_xip2b``) is revision B of the derivative for a
+smaller die, since this block sets most of the chip's die and the die sets
+its cost. It keeps exactly the function, ports, pin edges and order, clocks,
+modes, SRAMs, ``MERGE_ENTRIES`` of 48, scan, clock gating and targets of
+Robinia-XIP 2, and its limits (``signoff/robinia_xip2b.limits.toml``) hold the
+die to 5,755,000 um2 at most, half of Robinia-XIP 2's growth over the base,
+with an aspect ratio of at most 1.6. Robinia-XIP 2 stays as released.
+
+What sets the die
+~~~~~~~~~~~~~~~~~
+
+Run xip2b-area-1 breaks the released derivative down. Of its 6,077,474 um2,
+the SRAMs take 2,467,020, the area left for cells 3,165,468, the channel
+keep-outs 285,791, the core margin 106,572 and the halos 52,622. The placed
+standard cells fill 49.8% of the area left, and the floorplan check allows
+50% at most. Even with no keep-out, halo or margin at all, the SRAMs and the
+area that the placed cells need come to 5,630,000 um2, so the goal cannot be
+met by the outline alone. The placed cell area has to fall as well, and the
+merge tables, which hold 63% of it and most of the repair, are where it can.
+
+The aspect limit ties the two together. The die's height is set by the SRAM
+columns and their channels, and its width by the spine that holds the area
+left. Lower channels shorten the spine too, so the spine must widen, and at
+the released cell area a die lower than about 1,935 um passes 1.6.
+
+Measures
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 26 28
+
+   * - Measure
+     - Saving
+     - Cost
+     - Checked by
+   * - Merge table of revision B (``rtl/xip2b/xip2_merge_table.sv``): one
+       peak compare at the winner entry in place of one at every entry, the
+       fold's root test from the entry's root flag, two sources into each
+       peak, and contact write data shared between the cut and the pair
+     - 11,800 um2 a lane alone (6.6%); 94,500 um2 of placed area in the
+       block at the same synthesis (xip2b-trial-1)
+     - The peak compare now follows the read, 0.1 to 0.15 ns of unit slack
+       on the bin update by the mean over seeds
+     - Equivalence with the released table, module against module, with
+       registers paired by name, and its negative test; the merge-table
+       unit bench; the block's equivalence with its RTL
+       (xip2b-merge-table)
+   * - Synthesis at its highest effort
+     - 24,500 um2 at synthesis, 14,500 um2 placed (xip2b-trial-1)
+     - Repair grows a little, and synthesis takes 1.5 min
+     - The block's equivalence
+   * - Channels from the measured demand: the most used cut of each channel
+       at 70% of its met3 tracks at most, and the wide channels just high
+       enough for their 35 pins at the base's 2.04 um pitch, starting 5.5 um
+       above the floor
+     - Channels of 45.76 and 87.16 um in place of 59.56 and 100.96 um;
+       keep-outs fall from 285,791 to 215,121 um2
+     - More of each channel's tracks in use (up to 66% of met3 at the
+       released demand)
+     - Overflow at global route, and ``scripts/channel_demand.py`` on the
+       routed layout
+   * - Core margins of 5.06 and 2.72 um in place of 10.12 and 10.88 um
+     - 71,000 um2
+     - None seen; pins stay on the die edge
+     - The floorplan check, DRC and LVS
+   * - The 1.0 ns placed reserve on the merge update is kept
+     - None
+     - None
+     - The placed report of each lane's table
+
+Not taken, from the same records: mapping with a tighter aim or heavier
+wires in synthesis changed the placed area by -0.3% and +0.7%, and the free
+register policy saves 2,100 um2 but renames registers that the sign-off
+pairs by name. The halos stay at 5 um, because the SRAM pin buffers sit in
+them. Hold buffers for shift (8,600 um2 after routing) come after the
+outline is sized and are left. The repair allowance stays at 1.10 as for
+Robinia-XIP 2, and a trial in the new outline showed that the narrower spine
+does not by itself reduce repair.
+
+The three attempts, each judged at placement against the floorplan check:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 12 14 14
+
+   * - Attempt
+     - Die (um2)
+     - Aspect
+     - Placed
+     - Result
+   * - Channels and margins, released RTL
+     - 5,994,559
+     - 1.598
+     - 50.1%
+     - over 50%
+   * - The same with synthesis at its highest effort
+     - 5,955,916
+     - 1.566
+     - 50.5%
+     - over 50%
+   * - Both, with revision B's merge table
+     - 5,743,425
+     - 1.589
+     - 49.6%
+     - passes
+
+In the first two, the aspect limit sent the narrow channels back up by one
+and two 6.9 um steps. The channels there were 46 um before that growth, and
+the wide ones 86.2 um with the pins at 15.78 um above the floor.
+
+Outline of Robinia-XIP 2B
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/derive_outline.py`` derives the outline as for Robinia-XIP 2, from
+the synthesized netlist: the cell area as scan flops with spares, times the
+allowance of 1.10, over 48% less the taps' share, is the area to be left
+after macros, halos and keep-outs. From Robinia-XIP 2's netlist and channels
+it gives that revision's frozen outline and pin order exactly. It writes
+``flow/xip2b/outline.tcl`` and ``flow/robinia_xip2b.pins``, which the floorplan
+of Robinia-XIP 2 reads without sizing anything, and the floorplan check
+holds the placed design to them. Pins keep their edges, order, layers and
+pitch. The west and east groups start 5.5 um above the floor of their wide
+channel, and ``clk_core`` is on the first met2 track at or east of the
+spine's centre.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Robinia-XIP 2B
+     - Robinia-XIP 2
+   * - Die
+     - 3,020.82 x 1,901.28 um, 5,743,425 um2
+     - 3,086.14 x 1,969.28 um, 6,077,474 um2
+   * - Aspect ratio (limit 1.6)
+     - 1.589
+     - 1.567
+   * - Spine
+     - 1,644.50 um
+     - 1,699.70 um
+   * - Channels, narrow and wide
+     - 45.76 and 87.16 um
+     - 59.56 and 100.96 um
+   * - Area left after macros, halos and keep-outs
+     - 2,971,321 um2
+     - 3,165,468 um2
+   * - Placed utilization of that area
+     - 49.6%
+     - 49.8%
+
+The RTL of revision B was frozen at commit 8d4d5f4 and its outline at
+f1c9bac. For the chip's floorplan the block is 65.32 um narrower and 68.00
+um lower than Robinia-XIP 2, its west and east pins sit 17.00 um and 30.60 um
+lower, and its north group 32.66 um further west.
