@@ -65,6 +65,23 @@ xip2b-gds:
 xip2b-equivalence:
 	+$(XIP2B_MAKE) equivalence
 
+# The frozen outline and pin order came from the synthesized netlist by
+# scripts/derive_outline.py with these settings: channels from the released
+# layout's routing demand (xip2b-area-1), SRAM top edges 0.60 um above a met3
+# track (xip2b-pass-1), and pins from 5.5 um above their channel's floor.
+# xip2b-outline-check derives them again and compares.
+XIP2B_DERIVE := --channels 46 46 46 86.2 46 46 86.2 46 --margin 5.52 2.72 --top-grid 0.68 0.94 \
+  --pins-from $(XIP2B_PIN_SOURCE) --pin-pitch 2.04 --pin-offset 5.5
+.PHONY: xip2b-outline-check
+xip2b-outline-check: xip2b-synth
+	mkdir -p $(XIP2B_BUILD)/outline
+	python3 scripts/derive_outline.py --netlist $(XIP2B_NETLIST) \
+	  --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_MASTERS:%=$(XIP2B_BUILD)/kit/%.lef) \
+	  $(XIP2B_DERIVE) --outline $(XIP2B_BUILD)/outline/outline.tcl --pins $(XIP2B_BUILD)/outline/pins
+	diff <(grep -v '^#' $(XIP2B_OUTLINE)) <(grep -v '^#' $(XIP2B_BUILD)/outline/outline.tcl)
+	diff <(grep -v '^#' $(XIP2B_PINS)) <(grep -v '^#' $(XIP2B_BUILD)/outline/pins)
+	echo "PASS $(XIP2B_OUTLINE) and $(XIP2B_PINS) derive again from the netlist"
+
 # Floorplan and scan targets on the placed design. The revision's pin order
 # must keep the base file's edges, order, layers and names, which
 # same_pin_order of flow/xip2.mk compares.
@@ -90,6 +107,12 @@ xip2b-check-floorplan-negative:
 	if $(XIP2B_MAKE) check-floorplan PLACED_CHECK_DEF=$(XIP2B_BUILD)/negative/moved_sram.def > $(XIP2B_BUILD)/negative/moved_sram.log 2>&1; then \
 	  echo "check_floorplan passed the binning SRAM off its frozen place"; exit 1; fi
 	grep "FAIL macro u_binning.u_sram.u_macro at" $(XIP2B_BUILD)/negative/moved_sram.log
+	awk '/^ *- u_lane3\.u_band_sram\.u_macro / && /FIXED/ { for (i = 1; i <= NF; i++) if ($$i == "FIXED") $$(i + 3) -= 300 } { print }' \
+	  $(XIP2B_PNR)/3_place.def > $(XIP2B_BUILD)/negative/off_track_sram.def
+	! cmp -s $(XIP2B_PNR)/3_place.def $(XIP2B_BUILD)/negative/off_track_sram.def
+	if $(XIP2B_MAKE) check-floorplan PLACED_CHECK_DEF=$(XIP2B_BUILD)/negative/off_track_sram.def > $(XIP2B_BUILD)/negative/off_track_sram.log 2>&1; then \
+	  echo "check_floorplan passed an SRAM data edge 0.30 um above a met3 track"; exit 1; fi
+	grep "FAIL macro u_lane3.u_band_sram.u_macro data edge 0.30 um above a met3 track" $(XIP2B_BUILD)/negative/off_track_sram.log
 
 # Scan shift on the placed netlist, and the four-state reset check on the RTL
 # and the synthesized netlist
@@ -170,7 +193,7 @@ xip2b-signoff:
 
 xip2b-checks: xip2b-check-floorplan xip2b-check-floorplan-negative xip2b-check-scan xip2b-check-scan-negative \
   xip2b-check-xstate xip2b-check-xstate-negative xip2b-check-routed-netlist xip2b-merge-slack xip2b-merge-slack-negative \
-  xip2b-sram-slew xip2b-sram-slew-negative xip2b-check-views-negative
+  xip2b-sram-slew xip2b-sram-slew-negative xip2b-check-views-negative xip2b-outline-check
 
 # Rules of the derivative's own make
 ifeq ($(DESIGN_TOP),$(XIP2B_TOP))

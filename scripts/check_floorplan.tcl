@@ -100,6 +100,24 @@ foreach inst $macros {
   }
 }
 verdict [expr {[llength $macros] == 9}] "nine macros ([llength $macros])"
+
+# The lane SRAMs' data edge against the met3 tracks. The abstract blocks met3
+# from 0.62 um inside that edge, and the router left spacing faults at the
+# data pins where the edge stood 0.26 to 0.44 um above the track below it
+# (run xip2b-pass-1). Every clean layout so far has it 0.5 to 0.68 um or at
+# most 0.17 um above.
+set met3 [[ord::get_db_tech] findLayer met3]
+set met3_grid [$block findTrackGrid $met3]
+lassign [$met3_grid getGridPatternY 0] met3_origin met3_count met3_step
+foreach inst $macros {
+  set name [$inst getName]
+  if {![regexp "^u_lane\\d${sep}u_(band|label)_sram${sep}u_macro$" $name]} {
+    continue
+  }
+  set edge [[$inst getBBox] yMax]
+  set offset [um [expr {($edge - $met3_origin) % $met3_step}]]
+  verdict [expr {$offset <= 0.17 || $offset >= 0.5}] [format "macro %s data edge %.2f um above a met3 track" $name $offset]
+}
 if {[info exists outline_macros]} {
   foreach {name x y orient} $outline_macros {
     set inst [$block findInst $name]

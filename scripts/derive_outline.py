@@ -91,8 +91,12 @@ def tcl_round(value):
     return math.floor(value + 0.5) if value >= 0 else -math.floor(-value + 0.5)
 
 
+TOP_GRID = [TRACK_PERIOD, TOP_OFFSET]
+
+
 def snap_top(top):
-    return tcl_round((top - TOP_OFFSET) / TRACK_PERIOD) * TRACK_PERIOD + TOP_OFFSET
+    period, offset = TOP_GRID
+    return tcl_round((top - offset) / period) * period + offset
 
 
 def first_track(value, track):
@@ -104,7 +108,7 @@ def size_outline(channel, cells, margin_x, margin_y, lane_width, lane_height, bi
     # Vertical plan, as the floorplan lays it out
     core_bottom = margin_y
     bottom_top = core_bottom + lane_height
-    bottom_top = snap_top(bottom_top + TRACK_PERIOD) if snap_top(bottom_top) < bottom_top else snap_top(bottom_top)
+    bottom_top = snap_top(bottom_top + TOP_GRID[0]) if snap_top(bottom_top) < bottom_top else snap_top(bottom_top)
     lane_bottom = bottom_top - lane_height
     sram_y = {}
     for side in ("west", "east"):
@@ -136,7 +140,12 @@ def size_outline(channel, cells, margin_x, margin_y, lane_width, lane_height, bi
 
     tap_share = SITE / (2 * TAP_DISTANCE)
     needed = cells / (TARGET - tap_share)
-    core_width = math.ceil(round((needed + blocked) / core_height / SITE, 6)) * SITE
+    # Whole sites, as many as 1 more than a multiple of 4, which puts the east
+    # SRAMs on the met4 grid as the west ones and the binning SRAM half a
+    # pitch off it, as in the routed layouts of Robinia-XIP 2
+    sites = math.ceil(round((needed + blocked) / core_height / SITE, 6))
+    sites += (1 - sites) % 4
+    core_width = sites * SITE
     spine = core_width - 2 * lane_width
     available = core_width * core_height - blocked
     utilization = 100 * (cells / available + tap_share)
@@ -169,8 +178,13 @@ def main():
     parser.add_argument("--pins", required=True)
     parser.add_argument("--title", default="Outline")
     parser.add_argument("--aspect-limit", type=float, default=1.6)
+    parser.add_argument("--top-grid", nargs=2, type=float, default=[TRACK_PERIOD, TOP_OFFSET],
+                        help="period and offset of the grid for the SRAM top edges, um")
     args = parser.parse_args()
 
+    TOP_GRID[:] = args.top_grid
+    if abs(args.margin[0] / 0.92 - round(args.margin[0] / 0.92)) > 1e-6:
+        sys.exit("derive_outline: the west margin must be a multiple of 0.92 um, the met4 pitch")
     size = sizes(args.lef)
     lane_width, lane_height = size[LANE]
     binning_width, binning_height = size[BINNING]
@@ -212,6 +226,9 @@ def main():
         for side in ("west", "east"):
             out.write("  " + " ".join(f"{side},{k} {channel[side, k]:g}" for k in range(4)) + "\n")
         out.write("}\n\n")
+        if TOP_GRID != [TRACK_PERIOD, TOP_OFFSET]:
+            out.write("# Grid of the SRAM top edges, period and offset, um\n")
+            out.write(f"set outline_top_grid {{{TOP_GRID[0]:g} {TOP_GRID[1]:g}}}\n\n")
         out.write("# SRAMs: lower-left corner in um and orientation\n")
         out.write("set outline_macros {\n")
         for lane in range(4):

@@ -56,6 +56,12 @@ set binning_height [expr {[$binning_master getHeight] / double($dbu)}]
 # for a row. Channels snap to the nearest height that keeps that offset.
 set track_period 6.9
 set top_offset 0.8
+
+# An outline may put the SRAM top edges on a grid of its own (period and
+# offset, um), such as a fixed place between two met3 tracks.
+if {[info exists outline_top_grid]} {
+  lassign $outline_top_grid track_period top_offset
+}
 proc snap_top {top} {
   set period $::track_period
   return [expr {round(($top - $::top_offset) / $period) * $period + $::top_offset}]
