@@ -19,7 +19,9 @@ the frozen outline, so the design keeps the rule of release 1.0, and the
 fixes of these rows are in the plan and the model only. The derivative Robinia-XIP 2
 builds that scheme with a smaller fold engine in an outline of its own, and
 its plan was reviewed in the same way, on the requirements and the changed
-plan alone, which gave DR-40 to DR-48.
+plan alone, which gave DR-40 to DR-48. Revision B's section was read the same
+way against its budgets, limits and mode changes, with its trial layouts,
+which gave DR-49 to DR-52.
 
 The fix column gives the design as it now stands. A name such as
 ``+test=touching`` is a run of the top-level testbench. Every bench run named
@@ -540,4 +542,47 @@ first placement (runs/ has the records).
        placed.
      - minor
      - All three corrected.
+     - none needed (documentation)
+   * - DR-49
+     - The first frozen outline of revision B left 26 spacing faults after
+       detailed routing, at the data pins of the lane 2 and lane 3 SRAMs,
+       whose top edges stood 0.26 to 0.44 um above the met3 track below.
+       The plan had said that the margins cost nothing, before any DRC.
+     - serious
+     - Every SRAM top edge sits 0.60 um above a met3 track and the columns
+       on Robinia-XIP 2's met4 grid; the floorplan check holds the lane
+       SRAMs to the tracks, and the plan gives the rule.
+     - ``make xip2b-check-floorplan`` and its negative test (an SRAM moved
+       0.30 um), detailed routing with 0 faults and the sign-off's DRC
+       (runs xip2b-pass-1, xip2b-signoff-1)
+   * - DR-50
+     - Revision B's sign-off configuration still held Robinia-XIP 2's feed
+       points, 662 of them, some beyond the new die, so the feed-point check
+       before the sign-off run would have failed. With the die 70.72 um
+       lower, the chip's met5 line at 1,900 um no longer crosses the straps,
+       which are then fed from one end over their top 196 um.
+     - serious
+     - The points come from the routed layout (558). The integration notes
+       give the nine rows, and the sign-off's IR drop judges the one-ended
+       strap ends.
+     - the feed-point check and the sign-off's IR drop (run xip2b-signoff-1)
+   * - DR-51
+     - The plan's argument that the outline alone cannot meet the goal used
+       the SRAMs and the placed cells alone (about 5,620,000 um2, under the
+       goal), and the channels it named did not give the frozen outline
+       again; the derivation's settings were nowhere recorded.
+     - minor
+     - The plan argues from the first attempt (5,994,559 um2). The settings
+       stand in ``flow/xip2b.mk``, and ``make xip2b-outline-check`` derives
+       the outline and pins again and compares.
+     - ``make xip2b-outline-check``
+   * - DR-52
+     - Smaller points: the slack cost of the merge table was 0.06 to 0.17 ns
+       and not 0.1 to 0.15, the halos' reason was wrong (the SRAM pin
+       buffers sit outside them), every channel grows on an aspect miss and
+       not only the narrow ones, the trial and pass records were missing,
+       and the integration notes had no section for revision B.
+     - minor
+     - All corrected; runs xip2b-trial-1 and xip2b-pass-1 are written, and
+       the integration notes have a Robinia-XIP 2B section.
      - none needed (documentation)

@@ -1504,10 +1504,11 @@ Run xip2b-area-1 breaks the released derivative down. Of its 6,077,474 um2,
 the SRAMs take 2,467,020, the area left for cells 3,165,468, the channel
 keep-outs 285,791, the core margin 106,572 and the halos 52,622. The placed
 standard cells fill 49.8% of the area left, and the floorplan check allows
-50% at most. Even with no keep-out, halo or margin at all, the SRAMs and the
-area that the placed cells need come to 5,630,000 um2, so the goal cannot be
-met by the outline alone. The placed cell area has to fall as well, and the
-merge tables, which hold 63% of it and most of the repair, are where it can.
+50% at most. The channels' routing demand allows them to lose about a
+third of their height and the margins half, but with the released cells
+that still leaves a die of about 5,995,000 um2 at the aspect limit (the
+first attempt below). The placed cell area has to fall as well, and the
+merge tables, which hold 63% of it and 79% of the repair, are where it can.
 
 The aspect limit ties the two together. The die's height is set by the SRAM
 columns and their channels, and its width by the spine that holds the area
@@ -1529,10 +1530,10 @@ Measures
        peak compare at the winner entry in place of one at every entry, the
        fold's root test from the entry's root flag, two sources into each
        peak, and contact write data shared between the cut and the pair
-     - 11,800 um2 a lane alone (6.6%); 94,500 um2 of placed area in the
+     - 11,800 um2 a lane alone (6.6%); 89,500 um2 of placed area in the
        block at the same synthesis (xip2b-trial-1)
-     - The peak compare now follows the read, 0.1 to 0.15 ns of unit slack
-       on the bin update by the mean over seeds
+     - The peak compare now follows the read: 0.06 to 0.17 ns of unit slack
+       on the bin update's endpoints, by the mean over seeds
      - Equivalence with the released table, module against module, with
        registers paired by name, and its negative test; the merge-table
        unit bench; the block's equivalence with its RTL
@@ -1545,15 +1546,16 @@ Measures
        at 70% of its met3 tracks at most, and the wide channels just high
        enough for their 35 pins at the base's 2.04 um pitch, starting 5.5 um
        above the floor
-     - Channels of 45.76 and 87.16 um in place of 59.56 and 100.96 um;
-       keep-outs fall from 285,791 to 215,121 um2
-     - More of each channel's tracks in use (up to 66% of met3 at the
-       released demand)
+     - Channels of 45.86 and 85.98 um, and 48.70 um under the core's top, in
+       place of 59.56, 100.96 and 60.10 um; keep-outs fall from 285,791 to
+       214,115 um2
+     - More of each channel's tracks in use: 56% of met3 at most in the
+       routed layout, against 50%
      - Overflow at global route, and ``scripts/channel_demand.py`` on the
-       routed layout
-   * - Core margins of 5.06 and 2.72 um in place of 10.12 and 10.88 um
-     - 71,000 um2
-     - None seen; pins stay on the die edge
+       routed layout (xip2b-pass-1)
+   * - Core margins of 5.52 and 2.72 um in place of 10.12 and 10.88 um
+     - 69,200 um2
+     - The SRAM data edges must sit on the met3 grid (below)
      - The floorplan check, DRC and LVS
    * - The 1.0 ns placed reserve on the merge update is kept
      - None
@@ -1561,13 +1563,13 @@ Measures
      - The placed report of each lane's table
 
 Not taken, from the same records: mapping with a tighter aim or heavier
-wires in synthesis changed the placed area by -0.3% and +0.7%, and the free
+wires in synthesis changed the placed area by -0.3% and +0.3%, and the free
 register policy saves 2,100 um2 but renames registers that the sign-off
-pairs by name. The halos stay at 5 um, because the SRAM pin buffers sit in
-them. Hold buffers for shift (8,600 um2 after routing) come after the
-outline is sized and are left. The repair allowance stays at 1.10 as for
-Robinia-XIP 2, and a trial in the new outline showed that the narrower spine
-does not by itself reduce repair.
+pairs by name. The halos stay at 5 um, which keeps cells clear of the SRAM
+pins for the router. Hold buffers for shift (7,100 um2 after routing) come
+after the outline is sized and are left. The repair allowance stays at 1.10
+as for Robinia-XIP 2, and a trial in the new outline showed that the
+narrower spine does not by itself reduce repair.
 
 The three attempts, each judged at placement against the floorplan check:
 
@@ -1596,9 +1598,24 @@ The three attempts, each judged at placement against the floorplan check:
      - 49.6%
      - passes
 
-In the first two, the aspect limit sent the narrow channels back up by one
-and two 6.9 um steps. The channels there were 46 um before that growth, and
-the wide ones 86.2 um with the pins at 15.78 um above the floor.
+In the first two, the aspect limit sent every channel back up by one and
+two 6.9 um steps.
+
+SRAM rows on the met3 grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The third attempt's outline placed and routed globally without overflow,
+but detailed routing left 26 spacing faults at the data pins of four SRAMs
+(run xip2b-pass-1). The SRAM abstract blocks met3 from 0.62 um inside the
+data edge, and where that edge stood 0.26 to 0.44 um above the met3 track
+below it, the track's wire came too close to the blockage. In every clean
+layout the edge stands 0.5 to 0.68 um, or at most 0.17 um, above a track.
+Robinia-XIP 2's rule of a top edge 0.8 um above a multiple of 6.9 um held
+that only by chance, since each 6.9 um step moves the edge by 0.10 um
+against the tracks, and the thinner south margin moved the bottom row out
+of it. Revision B's outline therefore puts every SRAM top edge 0.60 um above
+a met3 track, keeps the columns on Robinia-XIP 2's met4 grid, and the
+floorplan check holds every lane SRAM to the tracks.
 
 Outline of Robinia-XIP 2B
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1609,8 +1626,9 @@ allowance of 1.10, over 48% less the taps' share, is the area to be left
 after macros, halos and keep-outs. From Robinia-XIP 2's netlist and channels
 it gives that revision's frozen outline and pin order exactly. It writes
 ``flow/xip2b/outline.tcl`` and ``flow/robinia_xip2b.pins``, which the floorplan
-of Robinia-XIP 2 reads without sizing anything, and the floorplan check
-holds the placed design to them. Pins keep their edges, order, layers and
+of Robinia-XIP 2 reads without sizing anything, and ``make
+xip2b-outline-check`` derives both again with the settings in
+``flow/xip2b.mk`` and compares. Pins keep their edges, order, layers and
 pitch. The west and east groups start 5.5 um above the floor of their wide
 channel, and ``clk_core`` is on the first met2 track at or east of the
 spine's centre.
@@ -1623,25 +1641,28 @@ spine's centre.
      - Robinia-XIP 2B
      - Robinia-XIP 2
    * - Die
-     - 3,020.82 x 1,901.28 um, 5,743,425 um2
+     - 3,025.42 x 1,898.56 um, 5,743,941 um2
      - 3,086.14 x 1,969.28 um, 6,077,474 um2
    * - Aspect ratio (limit 1.6)
-     - 1.589
+     - 1.594
      - 1.567
    * - Spine
-     - 1,644.50 um
+     - 1,648.18 um
      - 1,699.70 um
    * - Channels, narrow and wide
-     - 45.76 and 87.16 um
+     - 45.86 and 85.98 um
      - 59.56 and 100.96 um
    * - Area left after macros, halos and keep-outs
-     - 2,971,321 um2
+     - 2,973,673 um2
      - 3,165,468 um2
    * - Placed utilization of that area
-     - 49.6%
+     - 49.8%
      - 49.8%
 
 The RTL of revision B was frozen at commit 8d4d5f4 and its outline at
-f1c9bac. For the chip's floorplan the block is 65.32 um narrower and 68.00
-um lower than Robinia-XIP 2, its west and east pins sit 17.00 um and 30.60 um
-lower, and its north group 32.66 um further west.
+91dd133. For the chip's floorplan the block is 60.72 um narrower and 70.72
+um lower than Robinia-XIP 2, its west and east pin groups sit 19.04 um and
+32.64 um lower, and its north group 30.36 um further west, each measured
+from the die's lower-left corner. Its met4 straps end 1,895.84 um up, so the
+chip's met5 feed lines at 100 + 200 k um reach them at 100 to 1,700 um, nine
+rows in place of ten.

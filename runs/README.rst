@@ -360,3 +360,30 @@ SRAM is an estimate. A dash means that the stage did not produce the figure.
      - 
      - 
      - 19,712 cells, 167,852 um2 a table alone at seed 0; 167,594 um2 mean (released 179,379)
+   * - `xip2b-area-1 <xip2b-area-1.rst>`_
+     - 71d6861
+     - accounting of Robinia-XIP 2's release 2.0 build by outline part, unit and class, and the SRAM channels' routing demand
+     - 
+     - 
+     - 
+     - 
+     - 
+     - die 6,077,474 um2; standard cells 1,192,963 (synthesis), 1,575,824 (placed), 1,676,362 um2 (routed)
+   * - `xip2b-trial-1 <xip2b-trial-1.rst>`_
+     - 343a957 to 8d4d5f4
+     - synthesis settings and revision B's merge table at placement in one trial outline; three attempts at the die goal
+     - +1.528 placed (revision B, effort max)
+     - 0
+     - 
+     - 
+     - 
+     - placed 3,938,475 um2 with SRAMs against 4,051,680; attempts 5,994,559, 5,955,916 and 5,743,425 um2
+   * - `xip2b-pass-1 <xip2b-pass-1.rst>`_
+     - f1c9bac, 91dd133
+     - Robinia-XIP 2B outline frozen; pass 1 routed with 26 spacing faults at SRAM data pins, pass 2 with the SRAM rows on the met3 grid routed clean
+     - +0.641 routed (flow's estimate)
+     - 0
+     - +0.146 (flow's estimate)
+     - 0 edges
+     - 26, then 0 router markers
+     - 115,151 cells synthesized; die 5,743,941 um2, aspect 1.594, placed 49.8%
