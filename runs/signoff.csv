@@ -35,6 +35,24 @@ robinia_xip2,setup_slack_ns,1.07408
 robinia_xip2,synth_cells,131087
 robinia_xip2,timed_endpoints,98860
 robinia_xip2,wire_length_um,8.88078e+06
+robinia_xip2b,bench_band_pass_cycles,1989
+robinia_xip2b,bench_cycles,516198
+robinia_xip2b,bench_intake_stall_cycles,0
+robinia_xip2b,bench_verdict_latency_cycles,2157
+robinia_xip2b,cell_area_um2,1.51021e+06
+robinia_xip2b,core_area_um2,5.70658e+06
+robinia_xip2b,die_area_um2,5.74394e+06
+robinia_xip2b,die_aspect_ratio,1.59353
+robinia_xip2b,excepted_endpoints,956
+robinia_xip2b,exceptions,10
+robinia_xip2b,hold_slack_ns,0.054468
+robinia_xip2b,max_delays_ns,13.333
+robinia_xip2b,period_ns,13.333
+robinia_xip2b,power_mw,62.2276
+robinia_xip2b,setup_slack_ns,0.868548
+robinia_xip2b,synth_cells,115142
+robinia_xip2b,timed_endpoints,98860
+robinia_xip2b,wire_length_um,7.65912e+06
 robinia_xip_eco,bench_band_pass_cycles,1989
 robinia_xip_eco,bench_cycles,516198
 robinia_xip_eco,bench_intake_stall_cycles,0
