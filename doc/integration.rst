@@ -592,6 +592,69 @@ The SRAM figures are estimates in the same way as the base's (section SRAM
 estimates): the kit has a typical view only, and every SRAM path and the
 SRAMs' share of power and IR drop rest on it.
 
+Robinia-XIP 2B
+--------------
+
+Robinia-XIP 2B (cell ``robinia_xip2b``) is Robinia-XIP 2 in a smaller
+outline, with the same function, ports, pin edges and pin order, clocks,
+modes, resets, scan, power grid scheme and SDC. Its merge tables are built
+with less logic and the same registers, and the Robinia-XIP plan (section
+Robinia-XIP 2B) gives how the outline was derived. Everything in section
+Robinia-XIP 2 holds for it except these figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * -
+     - ``robinia_xip2``
+     - ``robinia_xip2b``
+   * - Die
+     - 3,086.14 x 1,969.28 um, 6,077,474 um2
+     - 3,025.42 x 1,898.56 um, 5,743,941 um2 (5.5% smaller, 60.72 um
+       narrower and 70.72 um lower)
+   * - Core
+     - (10.12, 10.88) to (3,076.02, 1,958.40)
+     - (5.52, 2.72) to (3,019.90, 1,895.84)
+   * - Aspect ratio
+     - 1.567
+     - 1.594
+   * - Pins
+     - ``flow/robinia_xip2.pins``
+     - ``flow/robinia_xip2b.pins``: the same edges, order, layers and
+       pitch. From the die's lower-left corner the west group sits 19.04 um
+       lower (``pix_tdata[0]`` at 425.34 um), the east group 32.64 um lower
+       (``res_tvalid`` at 887.74 um) and the north group 30.36 um further
+       west (``clk_core`` at 1,512.71 um, on the spine's centre)
+   * - Binning SRAM
+     - x = 1,303.18 um
+     - x = 1,272.82 um, 2.72 um above the die's south edge
+   * - Cells (the sign-off's count of the synthesized netlist)
+     - 131,087
+     - 115,142
+   * - Power on the workload run (SRAMs at the 3 mW estimate)
+     - 62.4 mW
+     - 62.2 mW
+   * - Static IR drop at the feed points
+     - 1.78%
+     - 1.88% (33.9 mV)
+   * - Clock to ``res_tdata[0]`` and setup of ``pix_tdata[0]``, ss corner
+     - 6.794 ns and -2.227 ns
+     - 5.621 ns and -1.850 ns
+   * - Views
+     - ``views/robinia_xip2/``
+     - ``views/robinia_xip2b/``, library names ``robinia_xip2b_<corner>``
+
+The feed points keep the rule of the base (met5 lines at a 200 um pitch from
+y = 100 um, one point at each crossing with a met4 strap), but the block's
+straps end at 1,895.84 um, so nine lines (100 to 1,700 um) reach them where
+Robinia-XIP 2 had ten. The top 196 um of each strap is fed from below only,
+and the sign-off's IR drop above includes that. The core margins are 5.52 um
+on the west and east and 2.72 um on the south and north edges, so the chip's
+keep-outs around the block are those of section Keep-outs over the block
+with the smaller margins. The figures are from run xip2b-signoff-1, and the
+SRAM figures are estimates as for the other configurations.
+
 Status
 ------
 
