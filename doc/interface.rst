@@ -594,6 +594,8 @@ Robinia-XIP 2 (top module ``robinia_xip2``) is a derivative whose counts do
 not depend on where a pass edge falls. Its ports, pin order, clocks, modes,
 resets, register map, records and timing are those above, with the
 differences below. Everything else in this document holds for it unchanged.
+Its revision B (top module ``robinia_xip2b``) is the same at the ports and in
+the registers, in a smaller outline.
 
 Registers and records
 ~~~~~~~~~~~~~~~~~~~~~
