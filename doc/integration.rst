@@ -658,7 +658,11 @@ SRAM figures are estimates as for the other configurations.
 Status
 ------
 
-Release 2.0 holds the three configurations. ``robinia_xip2`` passes the
+Release 2.1 adds ``robinia_xip2b``, which passes the sign-off command in
+both modes at every corner with its views built, read back and committed,
+and every own check of the project (runs xip2b-signoff-1 and release-2b).
+A fresh clone's run of all four configurations has not been made yet.
+Release 2.0 holds the other three configurations. ``robinia_xip2`` passes the
 sign-off command in both modes at every corner with its views built and
 read back, and every own check of the project passes on it (run
 xip2-signoff-1, the release run release-2 and the fresh-clone run of

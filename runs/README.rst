@@ -387,3 +387,21 @@ SRAM is an estimate. A dash means that the stage did not produce the figure.
      - 0 edges
      - 26, then 0 router markers
      - 115,151 cells synthesized; die 5,743,941 um2, aspect 1.594, placed 49.8%
+   * - `xip2b-signoff-1 <xip2b-signoff-1.rst>`_
+     - 908c2dc
+     - Robinia-XIP 2B whole sign-off in its frozen outline: SIGNOFF PASS, 29 checks; every own check passes
+     - +0.869 (recovery), setup +1.364
+     - 0
+     - +0.054 (shift ff)
+     - 0 edges
+     - 0 (DRC), 0 router markers
+     - 115,142 cells, die 5,743,941 um2, aspect 1.594
+   * - `release-2b <release-2b.rst>`_
+     - 0fb323f
+     - ``signoff run --release`` of robinia_xip2b with its views committed: SIGNOFF PASS, 31 checks; mutants 26 of 30 and 18 of 20
+     - +0.869 (recovery), setup +1.364
+     - 0
+     - +0.054 (shift ff)
+     - 0 edges
+     - 0 (DRC), 0 router markers
+     - as xip2b-signoff-1

@@ -129,3 +129,12 @@ What was not run: a whole sign-off (none is started outside ``make
 signoff``), a ``make -j2 signoff`` with this change, and any run at the
 default thread count of the whole runs. The error was not reproduced, so we
 could not show that the lock makes it rarer.
+
+Tried again
+-----------
+
+The row was tried again with the sign-off command of this machine
+(signoff 1.6d) in the whole runs of Robinia-XIP 2B: xip2b-signoff-1, whose
+mutant check ran beside a CI run on a fresh clone, and release-2b, alone.
+Neither met the error. Since it was never reproduced on demand, this does
+not show it gone, and the row stays open.
