@@ -1,5 +1,5 @@
 xip2b-pass-1: the first frozen outline of revision B, and its fix
-================================================================
+=================================================================
 
 Revision B's RTL was frozen at commit 8d4d5f4 (the merge table of run
 xip2b-merge-table, synthesis at its highest effort) and its outline derived
