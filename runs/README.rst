@@ -405,3 +405,12 @@ SRAM is an estimate. A dash means that the stage did not produce the figure.
      - 0 edges
      - 0 (DRC), 0 router markers
      - as xip2b-signoff-1
+   * - `xip2b-clean-1 <xip2b-clean-1.rst>`_
+     - ff1d5ad
+     - revision B alone from a fresh clone: ``make -j2 xip2b-signoff`` and its own checks; SIGNOFF PASS, 30 checks; netlists and routed DEF byte-identical to xip2b-signoff-1
+     - +0.869 (recovery), setup +1.364
+     - 0
+     - +0.054 (shift ff)
+     - 0 edges
+     - 0 (DRC), 0 router markers
+     - as xip2b-signoff-1
