@@ -37,8 +37,9 @@ Changes kept
      - the first and second free entries of a cut share ``new_first``, and
        a raise shares ``new_saddle`` with a new contact
      - a second free entry implies a first one, so a second cut contact
-       comes only with ``cut_first``; a raise needs ``pair_contact``, which
-       excludes a cut
+       comes only with ``cut_first``; the first and second free entries are
+       never the same entry, so no entry takes both writes; a raise needs
+       ``pair_contact``, which excludes a cut
 
 Synthesis of the table alone
 ----------------------------
