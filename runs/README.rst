@@ -414,3 +414,12 @@ SRAM is an estimate. A dash means that the stage did not produce the figure.
      - 0 edges
      - 0 (DRC), 0 router markers
      - as xip2b-signoff-1
+   * - `signoff-9 <signoff-9.rst>`_
+     - a4208b8
+     - release 2.1: ``make -j2 signoff`` in a fresh clone for the four configurations, 3 h 18 min, 36,405 MiB used at most; SIGNOFF PASS for each, every own check passing but the base's two band-edge checks; the three released configurations byte-identical to signoff-8, revision B to xip2b-signoff-1
+     - +1.236 (base), +0.822 (ECO), +1.074 (derivative, recovery), +0.869 (revision B, recovery)
+     - 0
+     - +0.044 (derivative, shift ff)
+     - 0 edges
+     - 0 (DRC), 0 router markers
+     - as signoff-8 and xip2b-signoff-1

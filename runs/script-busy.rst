@@ -138,3 +138,8 @@ The row was tried again with the sign-off command of this machine
 mutant check ran beside a CI run on a fresh clone, and release-2b, alone.
 Neither met the error. Since it was never reproduced on demand, this does
 not show it gone, and the row stays open.
+
+It was tried again in signoff-9, the fresh clone's ``make -j2 signoff`` of
+the four configurations, whose four whole runs each ran a mutant check
+while the rest of the build went on beside it. None met the error, and the
+row stays open for the same reason.
