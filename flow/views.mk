@@ -119,8 +119,11 @@ $(VIEWS_PINS): $(if $(wildcard $(VIEWS_PIN_ORDER)),$(VIEWS_PIN_ORDER),FORCE)
 	$(VIEWS_STAMP) pins $(VIEWS_PIN_ORDER) $@
 
 # Read-back of every view
+# The read-back of the timing model and the SDC holds the level's own
+# functional clk_core period.
+VIEWS_CORE_PERIOD ?= 13.333
 VIEWS_CHECK_ENV = VIEWS_CELL=$(TOP) VIEWS_NETLIST=$(VIEWS_NETLIST) VIEWS_DEF=$(VIEWS_DEF) VIEWS_LEF=$(VIEWS_LEF) \
-  VIEWS_HARNESS=$(VIEWS_WORK)/harness.v
+  VIEWS_HARNESS=$(VIEWS_WORK)/harness.v VIEWS_CORE_PERIOD=$(VIEWS_CORE_PERIOD)
 VIEWS_SLOW_LIBS := $(call VIEWS_CELL_LIB,ss_100C_1v60) $(SRAM_TIMING_LIBS)
 
 check-views: $(VIEWS_BUILT) scripts/check_view_lef.tcl scripts/check_view_liberty.tcl \

@@ -195,8 +195,8 @@ xip2b-checks: xip2b-check-floorplan xip2b-check-floorplan-negative xip2b-check-s
   xip2b-check-xstate xip2b-check-xstate-negative xip2b-check-routed-netlist xip2b-merge-slack xip2b-merge-slack-negative \
   xip2b-sram-slew xip2b-sram-slew-negative xip2b-check-views-negative xip2b-outline-check
 
-# Rules of the derivative's own make
-ifeq ($(DESIGN_TOP),$(XIP2B_TOP))
+# Rules of the derivative's own make, for revision B and its 90 MHz grade
+ifneq ($(filter $(DESIGN_TOP),$(XIP2B_TOP) robinia_xip2b_90),)
 
 # The source list is redone when the design file's list of sources changes,
 # and not on another edit of that file (its bench section, say).

@@ -31,7 +31,7 @@ foreach corner $corners model $models {
 read_verilog $harness
 link_design views_harness
 
-set period 13.333
+set period $::env(VIEWS_CORE_PERIOD)
 create_clock -name clk_core -period $period [get_ports clk_core]
 create_clock -name clk_ring -period 100.0 [get_ports clk_ring]
 

@@ -48,7 +48,7 @@ set misses [regexp -all -line -inline {^.*(?:not found|Warning|Error|ERROR|WARNI
 verdict [expr {!$read_error && ![llength $misses]}] "read cleanly, [llength $misses] warnings [lrange $misses 0 2]"
 
 # Clocks and test pins of the mode
-set periods [dict create func {clk_core 13.333 clk_ring 100.0} shift {clk_core 50.0 clk_ring 50.0}]
+set periods [dict create func [list clk_core $::env(VIEWS_CORE_PERIOD) clk_ring 100.0] shift {clk_core 50.0 clk_ring 50.0}]
 dict for {clock period} [dict get $periods $mode] {
   set found [get_clocks -quiet $clock]
   set actual [expr {[llength $found] ? [get_property $found period] : "none"}]

@@ -1,0 +1,205 @@
+# Robinia-XIP 2B-90: the 90 MHz grade of revision B, synthesis, layout,
+# checks and sign-off
+# The base rules run in a make of their own under build/xip2b_90, with the
+# grade's top, sources, constraints and sign-off configuration. The outline,
+# SRAM places and pin order are revision B's committed files, read as they
+# are; the floorplan and fold-timing scripts are those of Robinia-XIP 2.
+
+XIP2B90_TOP := robinia_xip2b_90
+XIP2B90_DESIGN := design_xip2b_90.json
+XIP2B90_CONFIG := signoff/robinia_xip2b_90.toml
+XIP2B90_BUILD ?= $(BUILD)/xip2b_90
+XIP2B90_PNR := $(XIP2B90_BUILD)/pnr
+XIP2B90_NETLIST := $(XIP2B90_BUILD)/synth/$(XIP2B90_TOP).v
+XIP2B90_PERIOD := 11.111
+
+# Constraints: the base SDC with clk_core at the grade's period, written by
+# scripts/period_sdc.py and committed. xip2b90-sdc-check derives the file
+# again and compares, and its negative test changes one line of a copy.
+XIP2B90_SDC := flow/robinia_xip2b_90.sdc
+XIP2B90_SDC_DERIVE := python3 scripts/period_sdc.py flow/robinia_xip.sdc $(XIP2B90_PERIOD) "Robinia-XIP 2B-90"
+
+XIP2B90_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(XIP2B90_DESIGN)"))["files"]))')
+
+# Placement repair margin and synthesis effort, as for revision B until the
+# grade's plan sets them
+XIP2B90_SETUP_MARGIN ?= 1.1
+XIP2B90_SYNTH_EFFORT ?= max
+
+XIP2B90_MAKE = $(MAKE) BUILD=$(XIP2B90_BUILD) TOP=$(XIP2B90_TOP) DESIGN_TOP=$(XIP2B90_TOP) \
+  SETUP_SLACK_MARGIN=$(XIP2B90_SETUP_MARGIN) SYNTH_EFFORT=$(XIP2B90_SYNTH_EFFORT) \
+  SDC=$(XIP2B90_SDC) PNR_SDC=$(XIP2B90_SDC) VIEWS_CORE_PERIOD=$(XIP2B90_PERIOD) \
+  RTL_FILES="$(XIP2B90_RTL_FILES)" SIGNOFF_CONFIG=$(XIP2B90_CONFIG) PNR_NETLIST=$(XIP2B90_NETLIST) \
+  FLOORPLAN_SCRIPT=flow/xip2/floorplan.tcl FLOORPLAN_INPUTS="$(XIP2B_OUTLINE) $(XIP2B_PINS)" \
+  PIN_ORDER=$(XIP2B_PINS) OUTLINE_FILE=$(XIP2B_OUTLINE) VIEWS_PIN_ORDER=$(XIP2B_PINS) \
+  CELL_FILES="-DXIP_TB_TOP=$(XIP2B90_TOP) $(CELL_FILES)"
+
+.PHONY: xip2b90-sdc xip2b90-sdc-check xip2b90-sdc-check-negative xip2b90-synth xip2b90-floorplan xip2b90-place \
+  xip2b90-global-route xip2b90-cts xip2b90-route xip2b90-finish xip2b90-gds xip2b90-equivalence \
+  xip2b90-check-floorplan xip2b90-check-floorplan-negative xip2b90-check-scan xip2b90-check-scan-negative \
+  xip2b90-check-xstate xip2b90-check-xstate-negative xip2b90-check-routed-netlist xip2b90-merge-slack \
+  xip2b90-merge-slack-negative xip2b90-sram-slew xip2b90-sram-slew-negative xip2b90-power-sources xip2b90-early \
+  xip2b90-signoff-run xip2b90-checks xip2b90-views xip2b90-views-update xip2b90-check-views-negative \
+  xip2b90-path-classes xip2b90-path-classes-cts
+
+xip2b90-sdc:
+	$(XIP2B90_SDC_DERIVE) $(XIP2B90_SDC)
+
+xip2b90-sdc-check:
+	$(XIP2B90_SDC_DERIVE) $(XIP2B90_SDC) --check
+
+xip2b90-sdc-check-negative:
+	$(call inputs_present,$(XIP2B90_SDC))
+	mkdir -p $(XIP2B90_BUILD)/negative
+	sed 's/-period 11\.111 /-period 11.110 /' $(XIP2B90_SDC) > $(XIP2B90_BUILD)/negative/period.sdc
+	! cmp -s $(XIP2B90_SDC) $(XIP2B90_BUILD)/negative/period.sdc
+	! $(XIP2B90_SDC_DERIVE) $(XIP2B90_BUILD)/negative/period.sdc --check
+	echo "SDC check failed on a copy with clk_core at 11.110 ns, as it must"
+
+# Layout stages
+xip2b90-synth:
+	+$(XIP2B90_MAKE) synth
+	grep -m1 'cells$$' $(XIP2B90_BUILD)/synth/cells.rpt
+
+xip2b90-floorplan:
+	+$(XIP2B90_MAKE) floorplan
+	grep '^floorplan:' $(XIP2B90_PNR)/1_floorplan.log
+
+xip2b90-place:
+	+$(XIP2B90_MAKE) place fold-timing
+	grep '^floorplan:' $(XIP2B90_PNR)/1_floorplan.log
+
+xip2b90-global-route:
+	+$(XIP2B90_MAKE) global-route
+
+xip2b90-cts:
+	+$(XIP2B90_MAKE) cts
+
+xip2b90-route:
+	+$(XIP2B90_MAKE) route
+
+xip2b90-finish:
+	+$(XIP2B90_MAKE) finish
+
+xip2b90-gds:
+	+$(XIP2B90_MAKE) gds
+
+xip2b90-equivalence:
+	+$(XIP2B90_MAKE) equivalence
+
+# Worst slack, failing endpoints and the cell and wire delay of the worst
+# path, by path class, on the placed layout
+xip2b90-path-classes:
+	+$(XIP2B90_MAKE) path-classes
+
+xip2b90-path-classes-cts:
+	+$(XIP2B90_MAKE) path-classes-cts
+
+# Floorplan and scan targets on the placed design. The grade reads revision
+# B's outline and pin files, and the pin order must keep the base file's
+# edges, order, layers and names.
+xip2b90-check-floorplan:
+	+$(XIP2B90_MAKE) check-floorplan
+	$(call same_pin_order,$(XIP2B_PINS))
+	echo "PASS pin order of $(XIP2B_PINS) follows $(XIP2B_PIN_SOURCE)"
+
+# The base's negative tests on the placed DEF, and the frozen SRAM place
+# and met3 grid of revision B
+xip2b90-check-floorplan-negative:
+	+$(XIP2B90_MAKE) check-floorplan-negative
+	mkdir -p $(XIP2B90_BUILD)/negative
+	sed 's/^\(    - u_binning\.u_sram\.u_macro .* FIXED ( \)\([0-9]*\) /\1460 /' $(XIP2B90_PNR)/3_place.def > $(XIP2B90_BUILD)/negative/moved_sram.def
+	grep -q 'u_binning\.u_sram\.u_macro .* FIXED ( 460 ' $(XIP2B90_BUILD)/negative/moved_sram.def
+	if $(XIP2B90_MAKE) check-floorplan PLACED_CHECK_DEF=$(XIP2B90_BUILD)/negative/moved_sram.def > $(XIP2B90_BUILD)/negative/moved_sram.log 2>&1; then \
+	  echo "check_floorplan passed the binning SRAM off its frozen place"; exit 1; fi
+	grep "FAIL macro u_binning.u_sram.u_macro at" $(XIP2B90_BUILD)/negative/moved_sram.log
+	awk '/^ *- u_lane3\.u_band_sram\.u_macro / && /FIXED/ { for (i = 1; i <= NF; i++) if ($$i == "FIXED") $$(i + 3) -= 300 } { print }' \
+	  $(XIP2B90_PNR)/3_place.def > $(XIP2B90_BUILD)/negative/off_track_sram.def
+	! cmp -s $(XIP2B90_PNR)/3_place.def $(XIP2B90_BUILD)/negative/off_track_sram.def
+	if $(XIP2B90_MAKE) check-floorplan PLACED_CHECK_DEF=$(XIP2B90_BUILD)/negative/off_track_sram.def > $(XIP2B90_BUILD)/negative/off_track_sram.log 2>&1; then \
+	  echo "check_floorplan passed an SRAM data edge 0.30 um above a met3 track"; exit 1; fi
+	grep "FAIL macro u_lane3.u_band_sram.u_macro data edge 0.30 um above a met3 track" $(XIP2B90_BUILD)/negative/off_track_sram.log
+
+xip2b90-check-scan:
+	+$(XIP2B90_MAKE) check-scan
+
+xip2b90-check-scan-negative:
+	+$(XIP2B90_MAKE) check-scan-negative
+
+xip2b90-check-xstate:
+	+$(XIP2B90_MAKE) check-xstate check-xstate-netlist
+
+xip2b90-check-xstate-negative:
+	+$(XIP2B90_MAKE) check-xstate-negative
+
+xip2b90-check-routed-netlist:
+	+$(XIP2B90_MAKE) check-routed-netlist
+
+xip2b90-merge-slack:
+	+$(XIP2B90_MAKE) merge-slack
+
+xip2b90-merge-slack-negative:
+	+$(XIP2B90_MAKE) merge-slack-negative
+
+xip2b90-sram-slew:
+	+$(XIP2B90_MAKE) sram-slew
+
+xip2b90-sram-slew-negative:
+	+$(XIP2B90_MAKE) sram-slew-negative
+
+xip2b90-views:
+	+$(XIP2B90_MAKE) views
+
+xip2b90-views-update:
+	+$(XIP2B90_MAKE) views-update
+
+xip2b90-check-views-negative:
+	+$(XIP2B90_MAKE) check-views-negative
+
+xip2b90-power-sources:
+	+$(XIP2B90_MAKE) power-sources
+
+# Sign-off. The whole run takes the base's lock, so that it never runs
+# beside another whole sign-off.
+xip2b90-early: xip2b90-place
+	$(SIGNOFF_COMMAND) $(XIP2B90_CONFIG) --early $(XIP2B90_PNR)/3_place.def --out $(XIP2B90_BUILD)/signoff/early
+
+xip2b90-signoff-run:
+	+$(XIP2B90_MAKE) gds views
+	python3 scripts/power_sources.py $(XIP2B90_PNR)/final.def --check $(XIP2B90_CONFIG)
+	$(SIGNOFF_WHOLE) $(XIP2B90_CONFIG) --out $(XIP2B90_BUILD)/signoff/$(XIP2B90_TOP) $(SIGNOFF_FLAGS)
+
+.NOTPARALLEL: xip2b90-checks
+.PHONY: xip2b90-signoff
+xip2b90-signoff:
+	status=0; \
+	$(MAKE) xip2b90-signoff-run || status=1; \
+	$(MAKE) xip2b90-checks || status=1; \
+	$(MAKE) xip2b90-equivalence || status=1; \
+	exit $$status
+
+xip2b90-checks: xip2b90-sdc-check xip2b90-sdc-check-negative xip2b90-check-floorplan xip2b90-check-floorplan-negative \
+  xip2b90-check-scan xip2b90-check-scan-negative xip2b90-check-xstate xip2b90-check-xstate-negative \
+  xip2b90-check-routed-netlist xip2b90-merge-slack xip2b90-merge-slack-negative xip2b90-sram-slew \
+  xip2b90-sram-slew-negative xip2b90-check-views-negative
+
+# Rules of the grade's own make
+ifeq ($(DESIGN_TOP),$(XIP2B90_TOP))
+
+.PHONY: path-classes
+path-classes: $(PNR_DIR)/3_place_classes.rpt
+
+$(PNR_DIR)/3_place_classes.rpt: $(PNR_DIR)/3_place.odb $(PNR_SCRIPTS) flow/reports.tcl flow/xip2b_90/path_classes.tcl
+	DESIGN_INPUT=$< PATH_CLASS_REPORT=$@ $(call run_router,flow/xip2b_90/path_classes.tcl,$(PNR_DIR)/3_place_classes.log) \
+	  || { tail -n 30 $(PNR_DIR)/3_place_classes.log; exit 1; }
+	sed -n '1,/^== Unit/p' $@ | cut -c1-110
+
+.PHONY: path-classes-cts
+path-classes-cts: $(PNR_DIR)/4_cts_classes.rpt
+
+$(PNR_DIR)/4_cts_classes.rpt: $(PNR_DIR)/4_cts.odb $(PNR_SCRIPTS) flow/reports.tcl flow/xip2b_90/path_classes.tcl
+	DESIGN_INPUT=$< PATH_CLASS_TREE=1 PATH_CLASS_REPORT=$@ $(call run_router,flow/xip2b_90/path_classes.tcl,$(PNR_DIR)/4_cts_classes.log) \
+	  || { tail -n 30 $(PNR_DIR)/4_cts_classes.log; exit 1; }
+	sed -n '1,/^== Unit/p' $@ | cut -c1-110
+
+endif
