@@ -423,3 +423,12 @@ SRAM is an estimate. A dash means that the stage did not produce the figure.
      - 0 edges
      - 0 (DRC), 0 router markers
      - as signoff-8 and xip2b-signoff-1
+   * - `xip2b90-timing-1 <xip2b90-timing-1.rst>`_
+     - 6ed6399
+     - Robinia-XIP 2B-90 accounting: revision B's RTL synthesized at 11.111 ns and placed in its frozen outline with repair margins of 1.1 and 0 ns, timed by path class; trials of synthesis, placement and area recovery
+     - +0.730 placed (margin 1.1), +0.574 (margin 0); behind the tree +0.368
+     - 0
+     -
+     -
+     -
+     - 116,049 cells synthesized; placed 50.8% (1.1) and 50.0% (0), both outside the band; 49.6% with area recovery

@@ -165,9 +165,9 @@ for {set lane 0} {$lane < 4} {incr lane} {
   puts $report $line
 }
 
-# The worst path of the SRAM and merge classes in full
+# The worst path of the SRAM, merge, pixel and crossing classes in full
 foreach {name path} $worst_paths {
-  if {[string match "lane 0 bin update" $name] || [string match "SRAM*" $name] || [string match "clk_core*" $name]} {
+  if {$name in {"lane 0 bin update" "pixel inputs" "crossings clk_core to clk_ring"} || [string match "SRAM*" $name] || [string match "clk_core*" $name]} {
     sta::redirect_string_begin
     report_checks -path_delay max -corner slow -from [get_property $path startpoint] \
       -to [get_property $path endpoint] -fields {fanout cap} -digits 3
