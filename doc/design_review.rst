@@ -21,7 +21,9 @@ builds that scheme with a smaller fold engine in an outline of its own, and
 its plan was reviewed in the same way, on the requirements and the changed
 plan alone, which gave DR-40 to DR-48. Revision B's section was read the same
 way against its budgets, limits and mode changes, with its trial layouts,
-which gave DR-49 to DR-52.
+which gave DR-49 to DR-52. The section of the 90 MHz grade Robinia-XIP 2B-90
+was read the same way, with its accounting and its first layouts, which gave
+DR-53 to DR-59.
 
 The fix column gives the design as it now stands. A name such as
 ``+test=touching`` is a run of the top-level testbench. Every bench run named
@@ -586,3 +588,74 @@ first placement (runs/ has the records).
      - All corrected; runs xip2b-trial-1 and xip2b-pass-1 are written, and
        the integration notes have a Robinia-XIP 2B section.
      - none needed (documentation)
+   * - DR-53
+     - The grade's first plan put a shorter delay cell (``dlygate4sd2_1``)
+       ahead of the ring node's core-reset synchronizer. Its functional
+       recovery check launches at the 6.0 ns budget after the core tree's
+       mean arrival, so it closes only with that arrival under 4.76 ns, and
+       the layout's was 5.035 ns at global route (-0.277 ns); the shift
+       removal check at the same flops needs about 0.44 ns of delay, which
+       leaves a window of about 70 ps.
+     - serious
+     - The two flops are clocked from the ring root's delay chain 1.0 ns
+       ahead of the ring tree, and their reset has no delay cell, so the
+       removal check in shift gets its margin from the clock.
+     - The sign-off's recovery and removal checks at every corner and its
+       ``clk_ring`` port-skew check (runs xip2b90-route-2 and
+       xip2b90-signoff-1)
+   * - DR-54
+     - The layout wrapper cut the setup of paths from ``scan_en`` and
+       ``test_mode`` only, and ``rst_core_n`` through the reset
+       synchronizer's test bypass into ``u_ring_node.core_in_reset`` (a path
+       that exists with ``test_mode`` at 1 alone) stopped the flow at the
+       gate to detailed routing at -1.133 ns. The record of the first
+       routing attempt was missing.
+     - serious
+     - The wrapper bounds both pins, and ``rst_core_n`` into data pins, as
+       shift would. Run xip2b90-route-1 records both passes.
+     - The gate to detailed routing (run xip2b90-route-2)
+   * - DR-55
+     - The 0.4 ns merge-update reserve was the worst of four samples from
+       revision B, on paths with about 2 ns in hand; at this clock the bin
+       update lost 0.61 ns from placement to the global-route estimate.
+       Placement aimed at 0.2 ns, under the reserve, and nothing checked
+       the placed figure.
+     - serious
+     - The reserve is 0.6 ns, from this clock's layout, and every repair
+       stage aims at it; ``make xip2b90-merge-placed`` fails a lane under
+       it, and its negative test asks for a whole period.
+     - ``make xip2b90-merge-placed`` and ``make xip2b90-merge-slack`` on the
+       routed layout (run xip2b90-signoff-1)
+   * - DR-56
+     - The pixel inputs were set to miss: revision B lost 0.605 ns on them
+       from placement to sign-off, and the plan's fallback waited for a
+       routed layout that the gate to detailed routing would not let exist.
+     - serious
+     - The classes are judged at the global-route estimate by ``make
+       xip2b90-path-classes-groute``, which runs on a layout that the gate
+       stopped too; pipelining stays the fallback if they miss there.
+     - Runs xip2b90-route-2 and xip2b90-signoff-1
+   * - DR-57
+     - The step that gives spare slack back for area after setup repair
+       resized no cell in one layout, so the utilization it was credited
+       with came from elsewhere.
+     - minor
+     - Dropped; the wrapper is what frees the area (49.8% at a 0.6 ns aim).
+     - The floorplan check (run xip2b90-route-2)
+   * - DR-58
+     - The plan's power figure split revision B's 62.2 mW as 35.2 mW of
+       logic, where the sign-off counted 45.2 mW for the SRAMs and 17.0 mW
+       for the logic.
+     - minor
+     - Corrected; the total of 74.6 mW is unchanged.
+     - none needed (documentation)
+   * - DR-59
+     - The plan said that the sign-off times the test pins in shift, but
+       the SDC holds both at 1 there, so no path from them is timed in any
+       mode, and the wrapper's false path left the settling of ``scan_en``
+       unchecked in the layout too.
+     - minor
+     - The wrapper bounds them at 35.6 ns from the functional budget, the
+       shift mode's 50 ns less 0.40 ns and its 20 ns budget; the text is
+       corrected.
+     - The layout's repair (run xip2b90-route-2)

@@ -1666,3 +1666,171 @@ um lower than Robinia-XIP 2, its west and east pin groups sit 19.04 um and
 from the die's lower-left corner. Its met4 straps end 1,895.84 um up, so the
 chip's met5 feed lines at 100 + 200 k um reach them at 100 to 1,700 um, nine
 rows in place of ten.
+
+Robinia-XIP 2B-90
+-----------------
+
+Robinia-XIP 2B-90 (``robinia_xip2b_90``) is the 90 MHz speed grade of
+revision B, for inspection lines whose detector link runs ``clk_core`` at
+11.111 ns. The belt, the line pitch and the reject gate scale together, so
+every cycle count stays as it is. It keeps exactly the function, ports, pin
+edges and order, outline, SRAM places, modes, SRAMs, ``MERGE_ENTRIES`` of 48,
+scan and clock gating of revision B, and its limits
+(``signoff/robinia_xip2b_90.limits.toml``) are revision B's with the faster
+clock. The RTL is revision B's with the top renamed, and the floorplan reads
+revision B's committed outline and pin files. Revision B and the earlier
+levels stay as released.
+
+Figures that follow from the period
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Robinia-XIP 2B-90
+     - Robinia-XIP 2B
+     - Rule
+   * - ``clk_core`` in ``func``
+     - 11.111 ns
+     - 13.333 ns
+     - Locked limit
+   * - SRAM read half cycle, less the setup uncertainty
+     - 5.556 - 0.40 = 5.156 ns
+     - 6.267 ns
+     - Half a period
+   * - Merge update at placement
+     - at most 10.31 ns
+     - at most 11.93 ns
+     - Period less uncertainty and the placed reserve (below)
+   * - ``rst_core_n`` minimum length
+     - 16 ``clk_core`` and 4 ``clk_ring`` cycles, 400 ns
+     - the same, 400 ns
+     - Counted in cycles (section Clocks, resets and modes); the four ring
+       cycles set the time
+   * - ``rst_ring_n`` minimum length
+     - 4 ``clk_ring`` cycles, 400 ns
+     - the same
+     - Ring clock unchanged
+   * - Crossing bound (payload, synchronizers, raw ``rst_core_n``)
+     - 11.111 ns
+     - 13.333 ns
+     - One core period, clock latency ignored
+   * - Time left after the port budgets (pixel and control inputs at 6.0 ns,
+       results at 7.3 ns)
+     - 5.11 and 3.81 ns
+     - 7.33 and 6.03 ns
+     - Budgets are absolute in the limits
+   * - Power on the workload (estimate)
+     - 74.6 mW: the logic's 17.0 mW and the SRAMs' 45.2 mW, each times 1.2
+     - 62.2 mW (xip2b-signoff-1)
+     - Logic scales with the clock, and the SRAM estimate goes from 3.0 to
+       3.6 mW
+   * - Static IR drop (estimate)
+     - about 2.3%
+     - 1.88%
+     - Revision B's drop scaled by power, against 3%
+
+The port budgets are absolute, so a faster clock takes its 2.2 ns from the
+logic behind the ports. The SDC of the grade
+(``flow/robinia_xip2b_90.sdc``) is written from the base SDC by
+``scripts/period_sdc.py``, which changes the clock and the three crossing
+bounds and nothing else, and ``make xip2b90-sdc-check`` derives it again.
+
+Where the time goes
+~~~~~~~~~~~~~~~~~~~
+
+Run xip2b90-timing-1 placed revision B's RTL, synthesized for 11.111 ns, in
+the frozen outline. Every path class met at placement, with the plan's 1.1
+ns repair margin and with none: the bin update at +1.177 ns and +0.624 ns,
+every class at +0.574 ns or more. The layout's limit is its area. The 1.1 ns
+margin cost 23,900 um2 of repair at this clock and put the placed cells at
+50.8% of the area left, and even without it they were at 50.0%, 460 um2
+over the floorplan check's band of 48 +- 2%. Much of that repair went to
+paths from the free test pins, which the layout flow times as functional
+inputs (below). Behind the clock tree two
+classes lost most of their slack, because the port budgets then count from
+the tree's mean arrival: the raw ``rst_core_n`` into the ring node's
+core-reset synchronizer (+5.05 to +0.40 ns) and the pixel inputs (+0.73 to
++0.37 ns). Wire delay is under 1% of every worst logic path, and the lanes
+whose merge tables sit off their SRAMs' height are not the worst ones, so
+the placement of the tables costs the bin update no slack that can be told
+apart.
+
+Merge update reserve
+~~~~~~~~~~~~~~~~~~~~
+
+On revision B the merge update of each lane went from placement to the
+routed sign-off extraction by -0.137, -0.198, -0.016 and -0.394 ns (placed
+fold report against ``make xip2b-merge-slack``), on paths with about 2 ns
+in hand that later repair left alone. At this clock the first layout with
+the layout wrapper lost 0.61 ns from placement to the global-route estimate
+on the bin update (+0.685 to +0.074 ns, run xip2b90-route-1), where the
+estimate reads 0.32 ns under the sign-off's extraction on revision B. The
+placed reserve for 90 MHz is therefore 0.6 ns, and every repair stage aims
+at it. ``make xip2b90-merge-placed`` holds each lane's placed table to it.
+The one-cycle merge update stays a rule, since the next bin may hit the
+entry that it has just changed, and this grade does not restructure it.
+
+Measures
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 24 24 26
+
+   * - Measure
+     - Expected gain
+     - Cost against the frozen outline
+     - Checked by
+   * - Synthesis against the grade's SDC at the highest effort
+     - 0.5% of placed utilization against repairing the 75 MHz netlist
+       (50.0% against 50.5% at margin 0)
+     - 4,700 um2 at synthesis
+     - The block's equivalence with its RTL; the path classes
+   * - The layout flow bounds ``scan_en``, ``test_mode`` and the
+       ``rst_core_n`` test bypass as shift would
+       (``flow/xip2b_90/layout.sdc``)
+     - The flow frees the test pins for hold repair, which also timed
+       these as functional inputs into every scan enable and ring register,
+       paths that neither mode has. Repairing them cost the placed area
+       most of the margin's room, and they alone stopped routing (down to
+       -1.133 ns)
+     - None; the sign-off reads the grade's SDC, where both pins are held
+       in each mode
+     - Placed utilization; the gate to detailed routing
+   * - Repair aimed at 0.6 ns at placement, behind the tree and at global
+       route
+     - Every placed class at +0.72 ns or more with the table at +0.82 ns,
+       at 49.8% (margins of 0.4, 0.8 and 1.1 ns gave 49.8%, 49.9% and
+       50.1%)
+     - Slack above the margin on paths that had it
+     - The floorplan check; ``make xip2b90-merge-placed``; the sign-off's
+       slack check
+   * - The ring node's core-reset synchronizer clocked from the ring root's
+       delay chain 1.0 ns ahead of the ring tree, with no delay cell on its
+       reset (``RING_RESET_CLOCK_LEAD``)
+     - The functional recovery check, which ignores the capture's latency,
+       keeps the budget for the wire from the pin, and the shift removal
+       check gets its margin from the earlier clock. A delay cell left a
+       window of about 70 ps between the two (run xip2b90-route-1)
+     - Hold buffers behind the two flops, in the ring domain
+     - The sign-off's recovery and removal checks at every corner; its
+       port-skew check for ``clk_ring`` (within 3% of the period in
+       ``func`` and 1.5 ns in ``shift``)
+
+Not taken, from the same records: the plan's 1.1 ns margin (50.8% with the
+test pins repaired, 50.1% without), timing-driven global placement (50.5%),
+a step that gives spare slack back for area after setup repair (it resized
+no cell in one layout and 0.2% of the area in another), and placement
+regions for the tables, whose wires cost the bin update under 0.07 ns. A
+bound on the raw reset counted from the pin, adding the tree's mean
+arrival back in the SDC, was tried and dropped, because the SDC reads that
+figure before the parasitics are. Pipelining the long port paths inside the
+block would change registers and the latency of the pixel checks; the pixel
+inputs lose 0.53 ns to their capture registers' early clocks at the
+global-route estimate, and the sign-off's port-skew check (0.5 ns) bounds
+that skew. They are judged on the next routed layout. The RTL is not
+changed, so there is no hazard to cover; ``make xip2b90-rtl-check`` holds
+the grade's top to revision B's text but for the module name.

@@ -179,11 +179,70 @@ puts [format "cts: %d delay cells on clk_ring, mean arrival %.3f ns against clk_
 puts [format "cts: at the fast corner clk_ring %.3f ns, clk_core %.3f ns" \
   [mean_clock_arrival clk_ring fast] [mean_clock_arrival clk_core fast]]
 
+# Ring node's core-reset synchronizer ahead of the ring tree
+# A level may clock the synchronizer's two flops from the ring root's delay
+# chain, RING_RESET_CLOCK_LEAD ns ahead of the ring mean at the slow corner,
+# in place of a delay cell on their reset. The removal check in shift then
+# has that lead, and the functional recovery check, which ignores clock
+# latency, keeps the whole core period for the wire from the pin.
+proc ring_arrival {pin} {
+  sta::redirect_string_begin
+  report_arrival -scene slow -digits 4 $pin
+  set text [sta::redirect_string_end]
+  if {[regexp {\(clk_ring \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2}]
+  }
+  error "no clk_ring arrival at [get_full_name $pin]"
+}
+
+if {$::env(RING_RESET_CLOCK_LEAD) ne ""} {
+  set goal [expr {[mean_clock_arrival clk_ring slow] - $::env(RING_RESET_CLOCK_LEAD)}]
+  set tap ""
+  set tap_arrival ""
+  set net $ring_port
+  while {1} {
+    set cell ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match clk_ring_delay* [[$iterm getInst] getName]]} {
+        set cell [$iterm getInst]
+      }
+    }
+    if {$cell eq ""} {
+      break
+    }
+    set arrival [ring_arrival [get_pins [$cell getName]/X]]
+    set net [[$cell findITerm X] getNet]
+    if {$arrival <= $goal} {
+      set tap $net
+      set tap_arrival $arrival
+    }
+  }
+  if {$tap eq ""} {
+    error [format "no point of the clk_ring delay chain lies %.3f ns ahead of the ring mean" $::env(RING_RESET_CLOCK_LEAD)]
+  }
+  set moved {}
+  foreach inst [$block getInsts] {
+    if {[string match u_ring_node?u_core_reset_sync?* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+      set clock_pin [$inst findITerm CLK]
+      $clock_pin disconnect
+      $clock_pin connect $tap
+      lappend moved [$inst getName]
+    }
+  }
+  if {[llength $moved] != 2} {
+    error "expected the two flops of u_ring_node.u_core_reset_sync, found: $moved"
+  }
+  estimate_parasitics -placement
+  puts [format "cts: %s clocked from %s at %.3f ns, ring mean %.3f ns" $moved [$tap getName] $tap_arrival \
+    [mean_clock_arrival clk_ring slow]]
+}
+
 # Core reset into the ring node
 # The ring node's copy of rst_core_n feeds clk_ring flops straight from the
 # port buffer. With the ring tree as late as the core tree, the removal check
 # in shift, which counts from the core's mean arrival, misses by about 0.4 ns
-# at the slow corner, so that branch gets a delay cell of its own.
+# at the slow corner, so that branch gets a delay cell of its own, unless the
+# level clocks those flops ahead of the tree (above) and names no cell.
 set ring_leaves [lmap leaf [register_leaves clk_ring] {lindex $leaf 0}]
 set reset_pins {}
 set reset_groups [dict create]
@@ -213,13 +272,20 @@ while {[llength $nets]} {
 # Placement repair can split the branch over several nets, and each net
 # gets its own delay cell.
 set group_index 0
+if {$::env(RESET_DELAY_MASTER) eq ""} {
+  set reset_groups [dict create]
+}
 dict for {net_name pins} $reset_groups {
   set reset_delay [insert_buffer -load_pins [get_pins $pins] -buffer_cell $::env(RESET_DELAY_MASTER) \
     -buffer_name ring_core_reset_delay_$group_index -net_name ring_core_reset_delayed_$group_index]
   set_dont_touch $reset_delay
   incr group_index
 }
-puts "cts: delay cell ahead of [llength $reset_pins] ring reset pins: $reset_pins"
+if {$::env(RESET_DELAY_MASTER) eq ""} {
+  puts "cts: no delay cell ahead of [llength $reset_pins] ring reset pins: $reset_pins"
+} else {
+  puts "cts: delay cell ahead of [llength $reset_pins] ring reset pins: $reset_pins"
+}
 detailed_placement
 estimate_parasitics -placement
 

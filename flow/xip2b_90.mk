@@ -21,16 +21,25 @@ XIP2B90_SDC_DERIVE := python3 scripts/period_sdc.py flow/robinia_xip.sdc $(XIP2B
 
 XIP2B90_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(XIP2B90_DESIGN)"))["files"]))')
 
-# Placement repair margin and synthesis effort, as for revision B until the
-# grade's plan sets them
-XIP2B90_SETUP_MARGIN ?= 1.1
+# Repair and synthesis (plan, section Robinia-XIP 2B-90). Repair aims at
+# 0.6 ns at every stage, the most that keeps the placed cells inside the
+# floorplan check's band (runs xip2b90-timing-1 and xip2b90-route-2). The
+# ring node's core-reset synchronizer is clocked 1.0 ns ahead of the ring
+# tree in place of a delay cell on its reset, since the cell's delay and the
+# functional bound on that path no longer fit together at this clock (run
+# xip2b90-route-1).
+XIP2B90_SETUP_MARGIN ?= 0.6
+XIP2B90_RESET_DELAY ?=
+XIP2B90_RING_RESET_LEAD ?= 1.0
 XIP2B90_SYNTH_EFFORT ?= max
+XIP2B90_LAYOUT_SDC := flow/xip2b_90/layout.sdc
 
 XIP2B90_MAKE = $(MAKE) BUILD=$(XIP2B90_BUILD) TOP=$(XIP2B90_TOP) DESIGN_TOP=$(XIP2B90_TOP) \
-  SETUP_SLACK_MARGIN=$(XIP2B90_SETUP_MARGIN) SYNTH_EFFORT=$(XIP2B90_SYNTH_EFFORT) \
-  SDC=$(XIP2B90_SDC) PNR_SDC=$(XIP2B90_SDC) VIEWS_CORE_PERIOD=$(XIP2B90_PERIOD) \
+  SETUP_SLACK_MARGIN=$(XIP2B90_SETUP_MARGIN) \
+  RESET_DELAY_MASTER=$(XIP2B90_RESET_DELAY) RING_RESET_CLOCK_LEAD=$(XIP2B90_RING_RESET_LEAD) SYNTH_EFFORT=$(XIP2B90_SYNTH_EFFORT) \
+  SDC=$(XIP2B90_SDC) PNR_SDC=$(XIP2B90_LAYOUT_SDC) VIEWS_CORE_PERIOD=$(XIP2B90_PERIOD) \
   RTL_FILES="$(XIP2B90_RTL_FILES)" SIGNOFF_CONFIG=$(XIP2B90_CONFIG) PNR_NETLIST=$(XIP2B90_NETLIST) \
-  FLOORPLAN_SCRIPT=flow/xip2/floorplan.tcl FLOORPLAN_INPUTS="$(XIP2B_OUTLINE) $(XIP2B_PINS)" \
+  FLOORPLAN_SCRIPT=flow/xip2/floorplan.tcl FLOORPLAN_INPUTS="$(XIP2B_OUTLINE) $(XIP2B_PINS) $(XIP2B90_SDC)" \
   PIN_ORDER=$(XIP2B_PINS) OUTLINE_FILE=$(XIP2B_OUTLINE) VIEWS_PIN_ORDER=$(XIP2B_PINS) \
   CELL_FILES="-DXIP_TB_TOP=$(XIP2B90_TOP) $(CELL_FILES)"
 
@@ -40,7 +49,7 @@ XIP2B90_MAKE = $(MAKE) BUILD=$(XIP2B90_BUILD) TOP=$(XIP2B90_TOP) DESIGN_TOP=$(XI
   xip2b90-check-xstate xip2b90-check-xstate-negative xip2b90-check-routed-netlist xip2b90-merge-slack \
   xip2b90-merge-slack-negative xip2b90-sram-slew xip2b90-sram-slew-negative xip2b90-power-sources xip2b90-early \
   xip2b90-signoff-run xip2b90-checks xip2b90-views xip2b90-views-update xip2b90-check-views-negative \
-  xip2b90-path-classes xip2b90-path-classes-cts
+  xip2b90-path-classes xip2b90-path-classes-cts xip2b90-path-classes-groute
 
 xip2b90-sdc:
 	$(XIP2B90_SDC_DERIVE) $(XIP2B90_SDC)
@@ -55,6 +64,26 @@ xip2b90-sdc-check-negative:
 	! cmp -s $(XIP2B90_SDC) $(XIP2B90_BUILD)/negative/period.sdc
 	! $(XIP2B90_SDC_DERIVE) $(XIP2B90_BUILD)/negative/period.sdc --check
 	echo "SDC check failed on a copy with clk_core at 11.110 ns, as it must"
+
+# The grade's RTL is revision B's with the top renamed: the top's text but
+# for its first two lines, and the design file's source list but for the
+# top. The negative test changes one line of a copy of the top.
+XIP2B90_SOURCES_OF = python3 -c 'import json, sys; print("\n".join(f for f in json.load(open(sys.argv[1]))["files"] if not f.startswith("rtl/robinia_")))'
+same_top_text = diff <(sed '1,2d' rtl/robinia_xip2b.sv) <(sed '1,2d' $(1)) && sed -n 2p $(1) | grep -qx 'module robinia_xip2b_90'
+
+.PHONY: xip2b90-rtl-check xip2b90-rtl-check-negative
+xip2b90-rtl-check:
+	$(call same_top_text,rtl/robinia_xip2b_90.sv)
+	diff <($(XIP2B90_SOURCES_OF) $(XIP2B_DESIGN)) <($(XIP2B90_SOURCES_OF) $(XIP2B90_DESIGN))
+	echo "PASS rtl/robinia_xip2b_90.sv and $(XIP2B90_DESIGN) are revision B's but for the top's name"
+
+xip2b90-rtl-check-negative:
+	$(call inputs_present,rtl/robinia_xip2b_90.sv)
+	mkdir -p $(XIP2B90_BUILD)/negative
+	sed '0,/assign/s/assign/assign  /' rtl/robinia_xip2b_90.sv > $(XIP2B90_BUILD)/negative/top.sv
+	! cmp -s rtl/robinia_xip2b_90.sv $(XIP2B90_BUILD)/negative/top.sv
+	! $(call same_top_text,$(XIP2B90_BUILD)/negative/top.sv)
+	echo "RTL check failed on a top with one line changed, as it must"
 
 # Layout stages
 xip2b90-synth:
@@ -94,6 +123,27 @@ xip2b90-path-classes:
 
 xip2b90-path-classes-cts:
 	+$(XIP2B90_MAKE) path-classes-cts
+
+xip2b90-path-classes-groute:
+	+$(XIP2B90_MAKE) path-classes-groute
+
+# Placed merge tables against the plan's reserve at this clock. The negative
+# test asks for a whole period and must fail.
+XIP2B90_MERGE_RESERVE := 0.6
+merge_placed = awk -v limit=$(2) '/^lane [0-3]:/ { lane = $$2; sub(":", "", lane) } \
+  /^  merge table \(all\)/ { seen++; slack = $$4 + 0; ok = slack >= limit; \
+    printf "%s lane %s merge table %+.3f ns placed, reserve %.3f\n", ok ? "PASS" : "FAIL", lane, slack, limit; \
+    if (!ok) bad++ } \
+  END { if (seen != 4) { print "FAIL " seen " lanes in the report, 4 expected"; exit 1 } exit bad > 0 }' $(1)
+
+.PHONY: xip2b90-merge-placed xip2b90-merge-placed-negative
+xip2b90-merge-placed: xip2b90-place
+	$(call merge_placed,$(XIP2B90_PNR)/3_place_fold.rpt,$(XIP2B90_MERGE_RESERVE))
+
+xip2b90-merge-placed-negative: xip2b90-place
+	$(call inputs_present,$(XIP2B90_PNR)/3_place_fold.rpt)
+	! $(call merge_placed,$(XIP2B90_PNR)/3_place_fold.rpt,$(XIP2B90_PERIOD))
+	echo "placed merge check failed against a whole period, as it must"
 
 # Floorplan and scan targets on the placed design. The grade reads revision
 # B's outline and pin files, and the pin order must keep the base file's
@@ -178,7 +228,8 @@ xip2b90-signoff:
 	$(MAKE) xip2b90-equivalence || status=1; \
 	exit $$status
 
-xip2b90-checks: xip2b90-sdc-check xip2b90-sdc-check-negative xip2b90-check-floorplan xip2b90-check-floorplan-negative \
+xip2b90-checks: xip2b90-sdc-check xip2b90-sdc-check-negative xip2b90-rtl-check xip2b90-rtl-check-negative \
+  xip2b90-merge-placed xip2b90-merge-placed-negative xip2b90-check-floorplan xip2b90-check-floorplan-negative \
   xip2b90-check-scan xip2b90-check-scan-negative xip2b90-check-xstate xip2b90-check-xstate-negative \
   xip2b90-check-routed-netlist xip2b90-merge-slack xip2b90-merge-slack-negative xip2b90-sram-slew \
   xip2b90-sram-slew-negative xip2b90-check-views-negative
@@ -201,5 +252,16 @@ $(PNR_DIR)/4_cts_classes.rpt: $(PNR_DIR)/4_cts.odb $(PNR_SCRIPTS) flow/reports.t
 	DESIGN_INPUT=$< PATH_CLASS_TREE=1 PATH_CLASS_REPORT=$@ $(call run_router,flow/xip2b_90/path_classes.tcl,$(PNR_DIR)/4_cts_classes.log) \
 	  || { tail -n 30 $(PNR_DIR)/4_cts_classes.log; exit 1; }
 	sed -n '1,/^== Unit/p' $@ | cut -c1-110
+
+.PHONY: path-classes-groute
+# The global-route database is written before the gate to detailed
+# routing, so this report also serves a layout that the gate stopped.
+path-classes-groute:
+	$(call inputs_present,$(PNR_DIR)/5_1_groute.odb)
+	DESIGN_INPUT=$(PNR_DIR)/5_1_groute.odb PATH_CLASS_TREE=1 PATH_CLASS_PARASITICS=global_routing \
+	  PATH_CLASS_REPORT=$(PNR_DIR)/5_1_groute_classes.rpt \
+	  $(call run_router,flow/xip2b_90/path_classes.tcl,$(PNR_DIR)/5_1_groute_classes.log) \
+	  || { tail -n 30 $(PNR_DIR)/5_1_groute_classes.log; exit 1; }
+	sed -n '1,/^== Unit/p' $(PNR_DIR)/5_1_groute_classes.rpt | cut -c1-110
 
 endif

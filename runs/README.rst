@@ -432,3 +432,12 @@ SRAM is an estimate. A dash means that the stage did not produce the figure.
      -
      -
      - 116,049 cells synthesized; placed 50.8% (1.1) and 50.0% (0), both outside the band; 49.6% with area recovery
+   * - `xip2b90-route-1 <xip2b90-route-1.rst>`_
+     - e08a1dd and the working tree after it
+     - Robinia-XIP 2B-90, two layouts to global route, both stopped at the gate to detailed routing: pass 1 by the free test pins' paths, pass 2 by the ``rst_core_n`` test bypass; the functional pixel inputs and reset crossing miss at the global-route estimate
+     - -0.243 (pixel inputs, global-route estimate, pins held); flow's view -0.654 and -1.133
+     -
+     - +0.150 (flow's estimate)
+     - 0 edges
+     -
+     - placed 49.6% and 49.7%

@@ -244,6 +244,6 @@ placed class at +0.41 ns or more. Behind the tree that layout missed on the
 ring reset crossing alone (2 endpoints), whose delay cell is sized for the
 shift-mode removal check.
 
-Layout picture: the 1.1 ns placement (SRAMs in red, cells grey).
+Layout picture: the placement without margin (SRAMs in red, cells grey).
 
 .. image:: pictures/xip2b90-timing-1.png

@@ -20,7 +20,12 @@ if {[info exists ::env(PATH_CLASS_TREE)] && $::env(PATH_CLASS_TREE)} {
   set_propagated_clock [all_clocks]
   set stage "behind the clock tree"
 }
-estimate_parasitics -placement
+if {[info exists ::env(PATH_CLASS_PARASITICS)] && $::env(PATH_CLASS_PARASITICS) eq "global_routing"} {
+  estimate_parasitics -global_routing
+  set stage "$stage, global routes"
+} else {
+  estimate_parasitics -placement
+}
 set report [open $::env(PATH_CLASS_REPORT) w]
 set period [get_property [get_clocks clk_core] period]
 puts $report [format "clk_core period %.3f ns, %s, slow corner, func with the test pins held" $period $stage]
