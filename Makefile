@@ -231,10 +231,13 @@ xip2b-unit-bench:
 	cp rtl/xip2b/xip2_merge_table.sv $(XIP2B_UNIT_RTL)/xip2_merge_table.sv
 	tb/xip2_merge/run.sh $(BUILD)/xip2b-unit/run $(XIP2B_UNIT_RTL) $(MERGE_ENTRIES) 20 1
 
-# Whole sign-off of the four configurations (robinia_xip, robinia_xip_eco,
-# robinia_xip2 and robinia_xip2b), with the project's own checks listed in
-# OWN_CHECKS, in xip2-signoff, xip2b-signoff, XIP2_OWN_CHECKS and
-# XIP2B_OWN_CHECKS, and then the model's band-edge checks of the base. Two of
+# Whole sign-off of the five configurations (robinia_xip, robinia_xip_eco,
+# robinia_xip2, robinia_xip2b and robinia_xip2b_90), with the project's own
+# checks listed in OWN_CHECKS, in xip2-signoff, xip2b-signoff,
+# xip2b90-signoff, XIP2_OWN_CHECKS and XIP2B_OWN_CHECKS, and then the
+# model's band-edge checks of the base. The 90 MHz grade has revision B's
+# RTL, so revision B's merge-table bench and proofs and the derivative's
+# band-edge checks serve it too. Two of
 # those still fail (signoff/pending), so they run after the rest in a make
 # of their own with -k: each of the three then reports, and the result is
 # the same whether make runs with -k or -j or without. make signoff fails
@@ -246,7 +249,7 @@ XIP2B_OWN_CHECKS := xip2b-unit-bench xip2b-merge-equivalence xip2b-merge-equival
 
 .PHONY: signoff-checks
 signoff-checks: signoff-run signoff-eco-run eco-picture $(OWN_CHECKS) xip2-signoff $(XIP2_OWN_CHECKS) \
-  xip2b-signoff $(XIP2B_OWN_CHECKS)
+  xip2b-signoff $(XIP2B_OWN_CHECKS) xip2b90-signoff
 
 signoff:
 	status=0; \
@@ -258,4 +261,5 @@ signoff:
 ci: bench-full $(CI_FLOW_TARGETS) equivalence check-rule-flops check-rule-flops-negative \
     check-scan check-scan-negative check-xstate check-xstate-negative early \
     xip2-bench xip2-unit-bench xip2-band-edges xip2-band-edges-negative xip2-band-edges-random \
-    xip2b-unit-bench
+    xip2b-unit-bench xip2b90-bench xip2b90-rtl-check xip2b90-rtl-check-negative xip2b90-sdc-check \
+    xip2b90-sdc-check-negative xip2b90-equivalence-rtl

@@ -85,6 +85,15 @@ xip2b90-rtl-check-negative:
 	! $(call same_top_text,$(XIP2B90_BUILD)/negative/top.sv)
 	echo "RTL check failed on a top with one line changed, as it must"
 
+# Bench of the grade's top, and equivalence of its synthesized netlist alone
+# for CI
+.PHONY: xip2b90-bench xip2b90-equivalence-rtl
+xip2b90-bench: $(SRAM_LEFS)
+	$(SIGNOFF_COMMAND) $(XIP2B90_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/xip2b90-bench -j 4
+
+xip2b90-equivalence-rtl:
+	+$(XIP2B90_MAKE) equivalence-rtl
+
 # Layout stages
 xip2b90-synth:
 	+$(XIP2B90_MAKE) synth

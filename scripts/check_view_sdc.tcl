@@ -21,6 +21,7 @@ proc verdict {ok what} {
 
 set sdc $::env(VIEWS_CHECKED_SDC)
 set mode $::env(VIEWS_MODE)
+set core_period $::env(VIEWS_CORE_PERIOD)
 set file [open $sdc]
 set text [read $file]
 close $file
@@ -48,7 +49,7 @@ set misses [regexp -all -line -inline {^.*(?:not found|Warning|Error|ERROR|WARNI
 verdict [expr {!$read_error && ![llength $misses]}] "read cleanly, [llength $misses] warnings [lrange $misses 0 2]"
 
 # Clocks and test pins of the mode
-set periods [dict create func [list clk_core $::env(VIEWS_CORE_PERIOD) clk_ring 100.0] shift {clk_core 50.0 clk_ring 50.0}]
+set periods [dict create func [list clk_core $core_period clk_ring 100.0] shift {clk_core 50.0 clk_ring 50.0}]
 dict for {clock period} [dict get $periods $mode] {
   set found [get_clocks -quiet $clock]
   set actual [expr {[llength $found] ? [get_property $found period] : "none"}]
