@@ -47,7 +47,7 @@ XIP2B90_MAKE = $(MAKE) BUILD=$(XIP2B90_BUILD) TOP=$(XIP2B90_TOP) DESIGN_TOP=$(XI
   xip2b90-global-route xip2b90-cts xip2b90-route xip2b90-finish xip2b90-gds xip2b90-equivalence \
   xip2b90-check-floorplan xip2b90-check-floorplan-negative xip2b90-check-scan xip2b90-check-scan-negative \
   xip2b90-check-xstate xip2b90-check-xstate-negative xip2b90-check-routed-netlist xip2b90-merge-slack \
-  xip2b90-merge-slack-negative xip2b90-sram-slew xip2b90-sram-slew-negative xip2b90-power-sources xip2b90-early \
+  xip2b90-merge-slack-negative xip2b90-sram-slew xip2b90-sram-slew-negative xip2b90-power-sources xip2b90-early xip2b90-sram-capture xip2b90-sram-capture-negative \
   xip2b90-signoff-run xip2b90-checks xip2b90-views xip2b90-views-update xip2b90-check-views-negative \
   xip2b90-path-classes xip2b90-path-classes-cts xip2b90-path-classes-groute
 
@@ -206,6 +206,12 @@ xip2b90-sram-slew:
 xip2b90-sram-slew-negative:
 	+$(XIP2B90_MAKE) sram-slew-negative
 
+xip2b90-sram-capture:
+	+$(XIP2B90_MAKE) sram-capture
+
+xip2b90-sram-capture-negative:
+	+$(XIP2B90_MAKE) sram-capture-negative
+
 xip2b90-views:
 	+$(XIP2B90_MAKE) views
 
@@ -241,10 +247,25 @@ xip2b90-checks: xip2b90-sdc-check xip2b90-sdc-check-negative xip2b90-rtl-check x
   xip2b90-merge-placed xip2b90-merge-placed-negative xip2b90-check-floorplan xip2b90-check-floorplan-negative \
   xip2b90-check-scan xip2b90-check-scan-negative xip2b90-check-xstate xip2b90-check-xstate-negative \
   xip2b90-check-routed-netlist xip2b90-merge-slack xip2b90-merge-slack-negative xip2b90-sram-slew \
-  xip2b90-sram-slew-negative xip2b90-check-views-negative
+  xip2b90-sram-slew-negative xip2b90-sram-capture xip2b90-sram-capture-negative xip2b90-check-views-negative
 
 # Rules of the grade's own make
 ifeq ($(DESIGN_TOP),$(XIP2B90_TOP))
+
+# Worst SRAM read capture on the routed layout with the sign-off's
+# extraction; the negative test asks for half a period of slack.
+.PHONY: sram-capture sram-capture-negative
+sram-capture: $(ROUTED_INPUTS)
+	mkdir -p $(ROUTED_REPORTS)
+	$(call run_timing,scripts/sram_capture_slack.tcl,$(ROUTED_REPORTS)/sram_capture.log,\
+	  SRAM_CAPTURE_MIN=0.0 SRAM_CAPTURE_REPORT=$(ROUTED_REPORTS)/sram_capture.rpt)
+
+sram-capture-negative: $(ROUTED_INPUTS)
+	$(call inputs_present,$(ROUTED_INPUTS))
+	mkdir -p $(BUILD)/negative
+	! $(call run_timing,scripts/sram_capture_slack.tcl,$(BUILD)/negative/sram_capture.log,\
+	  SRAM_CAPTURE_MIN=5.556 SRAM_CAPTURE_REPORT=$(BUILD)/negative/sram_capture.rpt)
+	grep -q "FAIL SRAM capture" $(BUILD)/negative/sram_capture.log
 
 .PHONY: path-classes
 path-classes: $(PNR_DIR)/3_place_classes.rpt

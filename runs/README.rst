@@ -441,3 +441,21 @@ SRAM is an estimate. A dash means that the stage did not produce the figure.
      - 0 edges
      -
      - placed 49.6% and 49.7%
+   * - `xip2b90-route-2 <xip2b90-route-2.rst>`_
+     - cd8dd60
+     - Robinia-XIP 2B-90 routed: repair aim of 0.6 ns chosen at placement, ring reset synchronizer clocked ahead of the ring tree; the sign-off's slack, clock and electrical checks pass
+     - +0.336 (pixel inputs, sign-off extraction)
+     - 0
+     - +0.093 (shift ff)
+     - 0 edges
+     - 0 router markers
+     - placed 49.8%
+   * - `xip2b90-signoff-1 <xip2b90-signoff-1.rst>`_
+     - cd8dd60
+     - Robinia-XIP 2B-90 whole sign-off at 90 MHz: SIGNOFF PASS, 30 checks; every own check passes
+     - +0.336, recovery +1.087
+     - 0
+     - +0.093 (shift ff)
+     - 0 edges
+     - 0 (DRC), 0 router markers
+     - 116,040 cells, die 5,743,939 um2, 73.84 mW, IR 2.25%

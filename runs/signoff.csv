@@ -53,6 +53,24 @@ robinia_xip2b,setup_slack_ns,0.868548
 robinia_xip2b,synth_cells,115142
 robinia_xip2b,timed_endpoints,98860
 robinia_xip2b,wire_length_um,7.65912e+06
+robinia_xip2b_90,bench_band_pass_cycles,1989
+robinia_xip2b_90,bench_cycles,516863
+robinia_xip2b_90,bench_intake_stall_cycles,0
+robinia_xip2b_90,bench_verdict_latency_cycles,2157
+robinia_xip2b_90,cell_area_um2,1.49411e+06
+robinia_xip2b_90,core_area_um2,5.70658e+06
+robinia_xip2b_90,die_area_um2,5.74394e+06
+robinia_xip2b_90,die_aspect_ratio,1.59353
+robinia_xip2b_90,excepted_endpoints,956
+robinia_xip2b_90,exceptions,10
+robinia_xip2b_90,hold_slack_ns,0.092633
+robinia_xip2b_90,max_delays_ns,11.111
+robinia_xip2b_90,period_ns,11.111
+robinia_xip2b_90,power_mw,73.8415
+robinia_xip2b_90,setup_slack_ns,0.33605
+robinia_xip2b_90,synth_cells,116040
+robinia_xip2b_90,timed_endpoints,98860
+robinia_xip2b_90,wire_length_um,7.45049e+06
 robinia_xip_eco,bench_band_pass_cycles,1989
 robinia_xip_eco,bench_cycles,516198
 robinia_xip_eco,bench_intake_stall_cycles,0
