@@ -655,9 +655,69 @@ keep-outs around the block are those of section Keep-outs over the block
 with the smaller margins. The figures are from run xip2b-signoff-1, and the
 SRAM figures are estimates as for the other configurations.
 
+Robinia-XIP 2B-90
+-----------------
+
+Robinia-XIP 2B-90 (cell ``robinia_xip2b_90``) is the 90 MHz grade of
+Robinia-XIP 2B for lines whose detector link runs ``clk_core`` at 11.111 ns.
+It drops into revision B's place on the chip: the outline, pins, pin order,
+SRAM places, supplies, feed points, modes, resets and scan are those of
+section Robinia-XIP 2B, and so is the function, cycle for cycle. The port
+budgets stay absolute (6.0 ns for the pixel stream, 7.3 ns for the results),
+so the chip's timing around the block keeps its figures, and the resets keep
+their minimum lengths in cycles (``rst_core_n`` 16 ``clk_core`` and 4
+``clk_ring`` cycles, 400 ns in all). These figures differ from revision B:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * -
+     - ``robinia_xip2b``
+     - ``robinia_xip2b_90``
+   * - ``clk_core`` in ``func``
+     - 13.333 ns
+     - 11.111 ns; the crossings between the clocks are bounded at one core
+       period, 11.111 ns
+   * - Constraints
+     - ``flow/robinia_xip.sdc``
+     - ``flow/robinia_xip2b_90.sdc``, the same SDC with the faster clock
+       (views ``robinia_xip2b_90_func.sdc`` and ``_shift.sdc``)
+   * - Clock to ``res_tdata[0]`` and setup of ``pix_tdata[0]``, ss corner
+     - 5.621 ns and -1.850 ns
+     - 5.662 ns and -1.539 ns (tt 3.098 and -0.986 ns, ff 2.030 and -0.707
+       ns)
+   * - ``clk_core`` mean arrival at the registers, ss
+     - 4.13 ns after the pin (xip2b-signoff-1)
+     - 3.82 ns after the pin, port registers within 0.15 ns of it
+   * - Power on the workload run
+     - 62.2 mW (SRAMs at the 3 mW estimate)
+     - 73.84 mW at 11.111 ns (SRAMs at 3.6 mW each, an estimate)
+   * - Static IR drop at the feed points
+     - 1.88% (33.9 mV)
+     - 2.25% (40.5 mV), of the 3% limit
+   * - Worst setup slack, ss
+     - +1.364 ns (recovery +0.869 ns)
+     - +0.336 ns, the pixel inputs (recovery +1.087 ns)
+   * - Views
+     - ``views/robinia_xip2b/``
+     - ``views/robinia_xip2b_90/``, library names ``robinia_xip2b_90_<corner>``
+
+Inside the block, the ring node's synchronizer of the core reset is clocked
+from the ring clock's delay chain about 1.1 ns ahead of the ring tree at the
+slow corner, which keeps its removal check in shift without a delay cell on
+the reset; nothing at the pins changes with it. The figures are from run
+xip2b90-signoff-1, and the SRAM figures are estimates as for the other
+configurations.
+
 Status
 ------
 
+Release 2.2 adds ``robinia_xip2b_90``, which passes the sign-off command in
+both modes at every corner at 90 MHz with its views built, read back and
+committed, and every own check of the project (run xip2b90-signoff-1). The
+fresh-clone run of release 2.2 over the five configurations has not been
+made yet.
 Release 2.1 adds ``robinia_xip2b``, which passes the sign-off command in
 both modes at every corner with its views built, read back and committed,
 and every own check of the project (runs xip2b-signoff-1 and release-2b).
