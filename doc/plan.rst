@@ -1831,6 +1831,8 @@ figure before the parasitics are. Pipelining the long port paths inside the
 block would change registers and the latency of the pixel checks; the pixel
 inputs lose 0.53 ns to their capture registers' early clocks at the
 global-route estimate, and the sign-off's port-skew check (0.5 ns) bounds
-that skew. They are judged on the next routed layout. The RTL is not
+that skew. On the routed layout they meet at +0.336 ns, the block's worst
+setup slack, with the port registers within 0.146 ns of the mean arrival
+(run xip2b90-signoff-1), so the pipeline stays as it is. The RTL is not
 changed, so there is no hazard to cover; ``make xip2b90-rtl-check`` holds
 the grade's top to revision B's text but for the module name.

@@ -120,3 +120,16 @@ read-back of the views and its negative tests, and the block's two
 equivalence proofs (synthesized netlist against the RTL, placed netlist
 against it). The merge table's unit bench and the band-edge checks are
 revision B's and the derivative's, on the same RTL and model.
+
+Released levels
+---------------
+
+The grade changed two shared layout files, ``flow/cts.tcl`` (the ring
+reset synchronizer's clock, taken only when ``RING_RESET_CLOCK_LEAD`` is
+set, and no delay cell when ``RESET_DELAY_MASTER`` is empty) and
+``flow/flow.mk`` (the empty default of that setting). The clock-tree stage of
+``robinia_xip``, ``robinia_xip2`` and ``robinia_xip2b`` was run again with
+them from each level's placed database, in scratch folders: every
+``4_cts.def`` came out byte for byte as in the builds of signoff-9 (and
+revision B's ``4_cts.v`` too). The fresh-clone run of the five
+configurations, which rebuilds every stage, has not been made yet.
