@@ -715,7 +715,8 @@ Status
 
 Release 2.2 adds ``robinia_xip2b_90``, which passes the sign-off command in
 both modes at every corner at 90 MHz with its views built, read back and
-committed, and every own check of the project (run xip2b90-signoff-1). The
+committed, and every own check of the project (runs xip2b90-signoff-1 and
+release-2b90). The
 fresh-clone run of release 2.2 over the five configurations has not been
 made yet.
 Release 2.1 adds ``robinia_xip2b``, which passes the sign-off command in

@@ -459,3 +459,12 @@ SRAM is an estimate. A dash means that the stage did not produce the figure.
      - 0 edges
      - 0 (DRC), 0 router markers
      - 116,040 cells, die 5,743,939 um2, 73.84 mW, IR 2.25%
+   * - `release-2b90 <release-2b90.rst>`_
+     - 58ac349
+     - ``signoff run --release`` of Robinia-XIP 2B-90 on the layout of xip2b90-signoff-1: SIGNOFF PASS, 31 checks, the record check equal on every figure
+     - +0.336, recovery +1.087
+     - 0
+     - +0.093 (shift ff)
+     - 0 edges
+     - 0 (DRC)
+     - as xip2b90-signoff-1
