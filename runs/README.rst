@@ -468,3 +468,12 @@ SRAM is an estimate. A dash means that the stage did not produce the figure.
      - 0 edges
      - 0 (DRC)
      - as xip2b90-signoff-1
+   * - `rebuild-5 <rebuild-5.rst>`_
+     - 80e8821
+     - the five configurations' synthesis, layout and GDS from a fresh clone, 7 min 16 s: every synthesized and routed netlist and routed DEF byte for byte as signoff-9 and xip2b90-signoff-1; no sign-off run
+     -
+     -
+     -
+     -
+     -
+     - as signoff-9 and xip2b90-signoff-1
