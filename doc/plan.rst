@@ -1701,7 +1701,7 @@ Figures that follow from the period
      - 6.267 ns
      - Half a period
    * - Merge update at placement
-     - at most 10.31 ns
+     - at most 10.11 ns
      - at most 11.93 ns
      - Period less uncertainty and the placed reserve (below)
    * - ``rst_core_n`` minimum length
