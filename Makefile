@@ -95,6 +95,7 @@ include eco/eco_layout.mk
 include flow/xip2.mk
 include flow/xip2b.mk
 include flow/xip2b_90.mk
+include formal/mutants.mk
 
 # Early sign-off on the placed layout
 early: $(PLACED_DEF) $(SRAM_LEFS)
