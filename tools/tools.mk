@@ -183,3 +183,5 @@ xip2b-merge-equivalence-negative: $(XIP2B_MERGE_SOURCE) rtl/xip2_merge_table.sv 
 	$(call xip2b_merge_job,$(XIP2B_MERGE_DIR)/wrong_merge_table.sv,negative)
 	cd $(XIP2B_MERGE_DIR)/negative && { eqcheck --config job-replace.yaml; status=$$?; test $$status -eq 1; }
 	cd $(XIP2B_MERGE_DIR)/negative && { eqcheck --config job-paired.yaml; status=$$?; test $$status -eq 1; }
+
+include tools/mutant_equivalence.mk
