@@ -478,7 +478,7 @@ SRAM is an estimate. A dash means that the stage did not produce the figure.
      -
      - as signoff-9 and xip2b90-signoff-1
    * - `mutant-proofs-1 <mutant-proofs-1.rst>`_
-     - after 64b988a (``formal/``)
+     - ae005fc
      - proofs of the 2B-90 draw's six survivors: 8, 12 and 96 proved equivalent at the ports with every assumption proved; 17, 22 and 105 open (22 bounded to 10 cycles at the merge table)
      -
      -
