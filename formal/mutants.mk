@@ -1,4 +1,4 @@
-# Proofs of the surviving mutants of the 2B-90 draw (run mutant-proofs-1)
+# Proofs of the surviving mutants of the 2B-90 draw (runs mutant-proofs-1 and -2)
 # Each job is one harness of formal/harness, run by formal/prove.py on a copy
 # of the RTL that formal/mutate.py changes. A job named g* proves a guarantee
 # on a single design that a mutant's harness assumes.
@@ -31,8 +31,15 @@ LAST_ROW_LEMMAS = --lemmas stage1_last_row --lemmas stage2_last_row --lemmas hel
   --lemmas row_done_last
 MERGE_TABLE = --harness merge_table.v --top merge_table_harness \
   --unit xip2_merge_table --unit xip_clock_gate
+MERGE_CONTACT = --harness merge_contact.v --top merge_contact_harness \
+  --unit xip2_merge_table --unit xip_clock_gate
+MERGE_FOLD = --harness merge_fold.v --top merge_fold_harness \
+  --unit xip2_merge_table --unit xip_clock_gate
 
-.PHONY: mutant-proofs mutant-proofs-negative mutant-proofs-sanity mutant-bounded
+# The fold lemmas of merge_contact.v close only on a small table
+SMALL_TABLE = --parameter ENTRIES=4 --define MERGE_ENTRIES=4
+
+.PHONY: mutant-proofs mutant-proofs-assumed mutant-proofs-negative mutant-proofs-sanity mutant-bounded
 
 # Proofs that the record claims
 mutant-proofs: $(FORMAL_SOURCES)
@@ -43,6 +50,19 @@ mutant-proofs: $(FORMAL_SOURCES)
 	$(PROVE) g8 --work $(FORMAL_DIR) $(BIN_ORDER) --timeout 600
 	$(PROVE) m8 --work $(FORMAL_DIR) $(LANE_LAST_ROW) --change 8 $(LAST_ROW_LEMMAS) \
 	  --engine k-induction --frames 3 --timeout 900
+
+# Proofs that rest on assumptions about the merge table's inputs and nets that no
+# harness proves yet (runs/mutant-proofs-2.rst)
+mutant-proofs-assumed: $(FORMAL_SOURCES)
+	$(PROVE) g22-saddle --work $(FORMAL_DIR) $(MERGE_CONTACT) --define SADDLE_CLAIM --engine pdr \
+	  --timeout 900
+	$(PROVE) g22-saddle-4 --work $(FORMAL_DIR) $(MERGE_CONTACT) $(SMALL_TABLE) --define SADDLE_CLAIM \
+	  --engine pdr --timeout 300
+	$(PROVE) g22-found-4 --work $(FORMAL_DIR) $(MERGE_CONTACT) $(SMALL_TABLE) --define FOUND_LEMMAS \
+	  --engine k-induction --frames 2 --timeout 900
+	$(PROVE) m22-4 --work $(FORMAL_DIR) $(MERGE_FOLD) $(SMALL_TABLE) --change 22 \
+	  --parameter INVERT_BEST_FOUND=1 --lemmas best_found \
+	  --engine k-induction --frames 2 --timeout 600
 
 # Each harness on a change that it must report
 mutant-proofs-negative: $(FORMAL_SOURCES)
@@ -55,6 +75,10 @@ mutant-proofs-negative: $(FORMAL_SOURCES)
 	  --expect fail
 	$(PROVE) m8-negative --work $(FORMAL_DIR) $(LANE_LAST_ROW) --change last-row-stage2 \
 	  --define PORTS_ONLY --engine bmc --depth 60 --timeout 600 --expect fail
+	$(PROVE) g22-negative --work $(FORMAL_DIR) $(MERGE_CONTACT) $(SMALL_TABLE) --variant fold-free-all \
+	  --engine pdr --timeout 600 --expect fail
+	$(PROVE) m22-negative --work $(FORMAL_DIR) $(MERGE_FOLD) $(SMALL_TABLE) --change fold-keeps-region \
+	  --define PORTS_ONLY --engine bmc --depth 30 --timeout 600 --expect fail
 
 # Two equal copies must prove, so that a proof is not an artifact of the
 # power-up or of the shared units. The lemmas of lane_last_row.v describe the

@@ -147,6 +147,19 @@ OTHER_CHANGES = {
          "      stage2_last_row <= stage1_last_row;\n",
          "      stage2_last_row <= stage1_last_row ^ (LANE == 3);\n"),
     ],
+    # A fold frees every contact of its region, also those with other
+    # regions (not in the draw)
+    "fold-free-all": [
+        ("rtl/xip2b/xip2_merge_table.sv",
+         "fold_free[j] = fold && x_hit[j] && (x_first[j] ? contact_second[j] : contact_first[j]) == fold_y;",
+         "fold_free[j] = fold && x_hit[j];"),
+    ],
+    # A fold leaves the entry of its region valid (not in the draw)
+    "fold-keeps-region": [
+        ("rtl/xip2b/xip2_merge_table.sv",
+         "          & ~(fold ? (ENTRIES'(1) << fold_x) : '0);\n",
+         "          ;\n"),
+    ],
 }
 
 

@@ -486,3 +486,12 @@ SRAM is an estimate. A dash means that the stage did not produce the figure.
      -
      -
      -
+   * - `mutant-proofs-2 <mutant-proofs-2.rst>`_
+     - d3cbc9c
+     - mutant 22 proved equivalent at the ports of a 4-entry merge table under six unproved assumptions on the table's inputs; its saddle lemma proved at 48 entries, its found lemma at 4 only; the 48-entry two-copy run without an answer; 17 and 105 not started
+     -
+     -
+     -
+     -
+     -
+     -
