@@ -716,16 +716,13 @@ Status
 Release 2.2 adds ``robinia_xip2b_90``, which passes the sign-off command in
 both modes at every corner at 90 MHz with its views built, read back and
 committed, and every own check of the project (runs xip2b90-signoff-1 and
-release-2b90). The
-fresh-clone run of release 2.2 over the five configurations has not been
-made yet.
+release-2b90), so it is signed off. A fresh clone's ``make -j2 signoff`` of
+all five configurations (run signoff-10) passed the sign-off command for
+each and rebuilt the four configurations of release 2.1 byte for byte as
+signoff-9, and the grade as xip2b90-signoff-1.
 Release 2.1 adds ``robinia_xip2b``, which passes the sign-off command in
 both modes at every corner with its views built, read back and committed,
 and every own check of the project (runs xip2b-signoff-1 and release-2b).
-A fresh clone's ``make -j2 signoff`` of all four configurations (run
-signoff-9) passed the sign-off command for each and rebuilt the three
-released configurations byte for byte as signoff-8, and revision B as
-xip2b-signoff-1.
 Release 2.0 holds the other three configurations. ``robinia_xip2`` passes the
 sign-off command in both modes at every corner with its views built and
 read back, and every own check of the project passes on it (run

@@ -477,6 +477,15 @@ SRAM is an estimate. A dash means that the stage did not produce the figure.
      -
      -
      - as signoff-9 and xip2b90-signoff-1
+   * - `signoff-10 <signoff-10.rst>`_
+     - 64b988a
+     - release 2.2: ``make -j2 signoff`` in a fresh clone for the five configurations, 5 h 9 min, 37,079 MiB used at most; SIGNOFF PASS for each, every own check passing but the base's two band-edge checks; the four released configurations byte-identical to signoff-9, the 90 MHz grade to xip2b90-signoff-1
+     - +1.236 (base), +0.822 (ECO), +1.074 (derivative, recovery), +0.869 (revision B, recovery), +0.336 (grade at 11.111 ns)
+     - 0
+     - +0.044 (derivative, shift ff)
+     - 0 edges
+     - 0 (DRC), 0 router markers
+     - as signoff-9 and xip2b90-signoff-1
    * - `mutant-proofs-1 <mutant-proofs-1.rst>`_
      - ae005fc
      - proofs of the 2B-90 draw's six survivors: 8, 12 and 96 proved equivalent at the ports with every assumption proved; 17, 22 and 105 open (22 bounded to 10 cycles at the merge table)
