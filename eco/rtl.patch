@@ -37,7 +37,7 @@ Half-saddle term in the resolve step's merge decision, fed by the lane's active 
        item_a_is_root <= a_is_root;
 --- a/rtl/xip_lane.sv
 +++ b/rtl/xip_lane.sv
-@@ -447,6 +447,7 @@
+@@ -453,6 +453,7 @@
      .label             (merge_label),
      .resolve_start     (sweep_done),
      .margin            (recipe.margin),

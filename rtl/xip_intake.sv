@@ -185,17 +185,39 @@ module xip_intake
   // A one-beat line with a start flag on an open pack closes two packs at
   // once. Only the new pack's framing error is reported, because a lane
   // carries one error per cycle.
+  // pack_abort and pack_done leave four cycles after their beat, on the
+  // cycle in which the bin bus carries the bin that ends on that beat
+  // (xip_binning), so that a lane sees them in order with its pack's bins.
+  // Error records take the earlier pulse, since the verdict holds them
+  // until the lane is idle.
+  logic [2:0][3:0] abort_delay;
+  logic [2:0][3:0] done_delay;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      abort_delay <= '0;
+      done_delay <= '0;
       pack_abort <= '0;
       pack_done <= '0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        abort_delay[0][k] <= accepted & (restart_error[k] | long_error[k] | framing_close[k]);
+        done_delay[0][k] <= accepted & judged_close[k];
+      end
+      abort_delay[2:1] <= abort_delay[1:0];
+      done_delay[2:1] <= done_delay[1:0];
+      pack_abort <= abort_delay[2];
+      pack_done <= done_delay[2];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       error_valid <= '0;
       error_code <= '0;
       error_sequence <= '0;
     end else begin
       for (int k = 0; k < 4; k++) begin
-        pack_abort[k] <= accepted & (restart_error[k] | long_error[k] | framing_close[k]);
-        pack_done[k] <= accepted & judged_close[k];
         error_valid[k] <= accepted & (restart_error[k] | long_error[k] | framing_close[k] | short_close[k]);
         if (accepted & (framing_close[k] | short_close[k])) begin
           error_code[k] <= framing_close[k] ? ERROR_FRAMING : ERROR_SHORT;

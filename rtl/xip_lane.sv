@@ -31,16 +31,22 @@ module xip_lane
 );
 
   // Engagement
+  // pack_abort and pack_done come with the bin that ends on their beat, so
+  // the lane sees a pack's bins and its close in stream order. The first bin
+  // of a pack engages the lane, unless an abort comes with it: the pack's
+  // line then broke on that bin's last beat, and the bin is dropped. An abort
+  // ends the engaged pack only until that pack's pack_done: once the pack is
+  // closed, an abort belongs to a later pack that has not sent a bin.
   logic engaged;
   logic first_bin;
-  logic final_started;
   logic abort;
   logic start;
+  logic pack_done_seen;
 
   assign first_bin = bin_valid && bin_row == 7'd0 && bin_column == 6'd0;
-  assign recipe_take = first_bin;
-  assign start = first_bin;
-  assign abort = pack_abort && engaged && !final_started && !first_bin;
+  assign start = first_bin && !pack_abort;
+  assign recipe_take = start;
+  assign abort = pack_abort && engaged && !pack_done_seen;
   assign idle = !engaged;
 
   // Bin stages
@@ -68,7 +74,7 @@ module xip_lane
       stage3_valid <= 1'b0;
       stage4_valid <= 1'b0;
     end else begin
-      stage1_valid <= bin_valid && (engaged || first_bin) && !abort;
+      stage1_valid <= bin_valid && (start || (engaged && !pack_done_seen)) && !abort;
       stage2_valid <= stage1_valid && !abort;
       stage3_valid <= stage2_valid && !abort;
       stage4_valid <= stage3_valid && !abort;
@@ -97,7 +103,7 @@ module xip_lane
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sequence_number <= '0;
-    end else if (first_bin) begin
+    end else if (start) begin
       sequence_number <= pack_sequence;
     end
   end
@@ -230,7 +236,7 @@ module xip_lane
   logic [6:0] periodic_row;
   logic       last_row_done;
   logic [6:0] last_row;
-  logic       pack_done_seen;
+  logic       final_started;
   logic       final_issued;
   logic [6:0] unlabeled_row;
   logic       sweep_done;
