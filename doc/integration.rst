@@ -266,8 +266,9 @@ The block holds one node of the chip's daisy-chained register ring, in
 clk_ring. It has no address of its own. It is reached with a hop count equal
 to the number of nodes between the ring controller and it, so its hop
 position is set by where the chip places it on the ring. Every byte that it
-passes on leaves at least two clk_ring cycles after it arrived, through an
-eight-byte FIFO, and ``ring_out_*`` is registered.
+passes on goes through an eight-byte FIFO into the registered
+``ring_out_*``, where it is at the earliest two clk_ring cycles after it was
+on ``ring_in_*``, one edge after the edge that samples it.
 
 A packet is seven bytes, marked by ``ring_in_sof``. The node acts on a request
 with hop count 0, decrements any other count and passes responses on

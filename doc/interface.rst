@@ -131,19 +131,21 @@ Each lane has its own packs, framed by the flags on each line's first beat.
   the pack's own line 0). An end flag with no open pack is ignored.
 * A pack is 8 to 1,024 lines. A pack whose end flag comes on pack line 0 to 6
   is short. Pack line 1,023 arriving without an end flag closes a long pack at
-  that line's first beat. Lines of a lane outside its packs are ignored.
+  that line's first beat. A start flag on that line closes the old pack with a
+  framing error, not a long one. Lines of a lane outside its packs are ignored.
 * A pack stays open to the last beat of its last line, where it closes. A
   broken line closes every open pack with a framing error at its last beat,
   including a pack opened on that line and a pack whose last line it is.
 
 A one-beat broken line that carries a start flag for a lane with an open
 pack is the one exception: only the new pack's framing error record is sent,
-and the old pack gets no record.
+and the old pack gets no record and ``LOST`` does not count it.
 
 A pack closed with an error is not judged. It gets an error record, and the
 lane ignores its lines until the next start flag. Each lane numbers its packs
-with an 8-bit sequence number, which starts at 0 after a core reset and
-advances at every start flag, so error records use numbers too.
+with an 8-bit sequence number. The first pack after a core reset is numbered
+0, and every later start flag advances the number, so error records use
+numbers too.
 
 Bins and bin-lines
 ------------------
@@ -177,7 +179,7 @@ by idle cycles.
      - bit 7 = 1, bits 6:0 = 0
    * - 1
      - bit 0 = write
-     - bit 0 = write, bit 1 = done
+     - bit 0 = write, bit 1 = done, bits 7:2 = 0
    * - 2
      - register address
      - register address
@@ -193,8 +195,9 @@ unchanged. An addressed request that is cut short by a new ``ring_in_sof``
 before its seventh byte is discarded without a response.
 
 Every byte that the node passes on goes through an eight-byte forwarding FIFO,
-so a passed byte leaves the node at least two ``clk_ring`` cycles after it
-arrived. A response starts only in a cycle where the FIFO is empty, no byte
+so a passed byte is on ``ring_out_*`` at the earliest two ``clk_ring`` cycles
+after it was on ``ring_in_*``, one edge after the edge that samples it. A
+response starts only in a cycle where the FIFO is empty, no byte
 arrives and no passed packet is part way through, and its seven bytes then leave on consecutive cycles. Bytes that
 arrive meanwhile wait in the FIFO, which drains in the cycles after the
 response. Passed packets and responses therefore leave whole and are never
@@ -205,7 +208,8 @@ The node holds one access at a time, with two response slots. An addressed
 request that finds the node idle starts an access in the core and is answered
 when the access completes, with done = 1 unless the register bank refused it.
 A request that arrives while an access or its response is still pending is
-answered not-done at once through the second slot. A request that finds both
+answered not-done through the second slot, without starting an access, after
+any earlier response. A request that finds both
 slots in use is discarded without a response, so a ring controller must keep
 at most two requests outstanding to one node. While the core is in reset, as
 the ring node sees ``rst_core_n``, every addressed request is answered
@@ -297,8 +301,9 @@ pack under two recipes.
 
 The first bin of a pack arrives during the pack's line 7 (or its last line if
 it is shorter than that, which makes it short). A commit whose ring response
-arrives before line 7 of a pack begins therefore applies to that pack, and a
-commit written after line 7 has begun applies to the next one.
+arrives before line 7 of a pack begins therefore applies to that pack. During
+line 7, a commit that the lane takes up to that first bin applies to the pack,
+and one taken after it applies to the next.
 
 Function
 --------
@@ -311,7 +316,8 @@ whose sum is at or above the tray threshold, looked for in rows 0 to 3. If no
 such bin exists, the record's tray-not-found flag is set and no bin belongs to
 a compartment. Otherwise bin (r, c) belongs to compartment i if
 top_i <= r - cr < top_i + height_i and left_i <= c - cc < left_i + width_i,
-where both differences must be at least 0, the lowest i winning. A
+where both differences must be at least 0, the lowest i winning. The sums
+top_i + height_i and left_i + width_i are taken in full, without 8-bit wrap. A
 compartment with a zero height or width is empty.
 
 Compartment sums
@@ -371,7 +377,8 @@ label never climbs out of a low point.
 * With no admitting candidate, x starts a new region. Its entry gets peak
   D(x) and the compartment of x as the peak compartment, and x is not
   descending. If the region table is full, the pack's overflow flag is set
-  and x has no label.
+  and x has no label. Such a bin makes no contact, the one with the row above
+  included.
 * Otherwise x takes the label of the admitting candidate y with the larger
   D, or of the one below when both admit with equal D. x is descending if
   D(x) < D(y), or if D(x) = D(y) and y is descending.
@@ -387,8 +394,12 @@ the fragments of one item at their high saddles. For example, two items
 stacked in one column that touch through a neck several bins wide count as
 two at a margin of 4, whichever rows the passes start on. A region can still
 hold two peaks when two rising chains leave it from one low bin, so for some
-shapes the count still depends on where a pass edge falls. The Robinia-XIP
-plan, section Labeling and pass edges, gives the shapes and rates.
+shapes the count still depends on where a pass edge falls. Some pairs count
+as one item wherever they lie, in Robinia-XIP and in its ECO revision, for
+example at margin 2 in a 30-row pack: two discs of radius 3.4 bins on a
+one-row strip, 8 columns apart, or a 10-bin square stacked on an 8-bin square
+and joined to it on one edge. The Robinia-XIP plan, section Labeling and pass
+edges, gives the shapes and rates.
 
 Bin x is also in contact with the bin above it, (r-1, c), when r is the top
 labeled row of the pass, u > 0 and the bin above, from the previous pass, has
@@ -667,10 +678,12 @@ Candidates come in rounds, each taken in rising entry order:
   of an earlier round is in progress or waiting: the regions that are not the
   lowest entry of their group, have no bin in that row, and have no bin in
   the bottom labeled row of the previous pass or, after that row, of this
-  pass. The set is taken from the tables as they stand after that row's last
-  bin, so a region started by the next row is never in it. The first step of
-  the next row loads the round, and its first candidate starts at the second
-  step.
+  pass if it is periodic. The set is taken from the tables as they stand
+  after that row's last bin, so a region started by the next row is never in
+  it. The first step of the next row loads the round, and its first
+  candidate starts at the second step. A candidate whose last step is the
+  row's last step is done when the round is considered, so the round is
+  taken.
 
 A candidate starts at the step after its predecessor's last. Candidates still
 waiting, or in progress, when the pass's last step has been taken are

@@ -433,16 +433,19 @@ modes are timed at the slow corner (ss, 1.60 V, 100 C) and the fast corner,
 for setup and for hold.
 
 Two things cross between the clocks. The first is the ring access, a four-phase
-request and acknowledge through ``xip_sync`` in each direction. Its payload
-(address, data and direction from clk_ring, done and read data from clk_core)
-is held in flops without reset that load only while the handshake is idle, so
-the payload is stable whenever the other side samples it. The second is the raw
+request and acknowledge through ``xip_sync`` in each direction. Its payload is
+held in flops without reset. Address, data and direction from clk_ring load
+only while request and acknowledge are low. Done and read data from clk_core
+load on the clk_core edge that raises the acknowledge, while the request is
+high, and hold until the next request. The second is the raw
 ``rst_core_n``, which is synchronized into clk_ring so that the ring node can
 answer not-done while the core is in reset. The payload and synchronizer paths
 get a maximum delay of one clk_core period with clock latency ignored, and no
 hold check. That is safe because the receiving side samples the payload at
 least two of its own cycles after the request or acknowledge that covers it
-changed.
+changed. The ring node, for example, captures done and read data no earlier
+than the third clk_ring edge after the acknowledge rises, behind its two
+synchronizer flops, while their path is bounded to one clk_core period.
 
 .. list-table::
    :header-rows: 1

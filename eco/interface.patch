@@ -13,7 +13,7 @@ Interface: the half-saddle rule under SPLIT bit 8
  All sizes below are for ``MERGE_ENTRIES`` = N, the number of region entries
  and of contact entries that one lane's merge table holds.
  
-@@ -237,8 +241,7 @@
+@@ -241,8 +245,7 @@
     * - 0x02
       - ``SPLIT``
       - RW
@@ -23,7 +23,7 @@ Interface: the half-saddle rule under SPLIT bit 8
     * - 0x04 + 4i
       - ``COMP_RECT[i]``
       - RW
-@@ -264,7 +267,8 @@
+@@ -268,7 +271,8 @@
     * - 0x15
       - ``ACTIVE_RULE``
       - RO
@@ -33,7 +33,7 @@ Interface: the half-saddle rule under SPLIT bit 8
     * - 0x16
       - ``LOST``
       - RO
-@@ -385,7 +389,8 @@
+@@ -392,7 +396,8 @@
  going down, so each such point becomes a contact, and the resolve step joins
  the fragments of one item at their high saddles. For example, two items
  stacked in one column that touch through a neck several bins wide count as
@@ -41,9 +41,9 @@ Interface: the half-saddle rule under SPLIT bit 8
 +two at a margin of 4 with the half-saddle rule off, whichever rows the passes
 +start on. A region can still
  hold two peaks when two rising chains leave it from one low bin, so for some
- shapes the count still depends on where a pass edge falls. The Robinia-XIP
- plan, section Labeling and pass edges, gives the shapes and rates.
-@@ -419,7 +424,18 @@
+ shapes the count still depends on where a pass edge falls. Some pairs count
+ as one item wherever they lie, in Robinia-XIP and in its ECO revision, for
+@@ -430,7 +435,18 @@
  
      min(pA, pB) - s <= margin
  
@@ -63,7 +63,7 @@ Interface: the half-saddle rule under SPLIT bit 8
  representative is the lower of the two representative entry numbers, and on
  equal peaks the compartment of the item with the lower representative is
  kept. Every remaining item whose peak compartment
-@@ -472,7 +488,7 @@
+@@ -483,7 +499,7 @@
       - tray not found
     * - 0
       - 16

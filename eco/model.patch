@@ -164,7 +164,7 @@ Model: the half-saddle rule follows the recipe's rule bit
  Timing rules used by the cases
  ------------------------------
  
-@@ -864,8 +926,8 @@
+@@ -853,8 +915,8 @@
  full table only up to its last entry. The DR-1 pack of the touching run also
  fills its contact table, by one pair. Two directed shapes still count
  differently depending on the pass edge, so the band-edge check fails (section
