@@ -55,14 +55,16 @@ describe that line:
    * - ``lane_sequence[k]``
      - the open pack's sequence number
 
-Pulses, all in the cycle in which the beat that causes them is on
-``beat_*``:
+Pulses. ``error_valid[k]`` comes in the cycle in which the beat that causes
+it is on ``beat_*``; ``pack_done[k]`` and ``pack_abort[k]`` come three cycles
+later, in the cycle in which ``bin_valid`` carries the bin that ends on that
+beat, so that a lane sees them in order with its pack's bins:
 
-* ``pack_done[k]`` with the last beat of a judged pack's last line, if that
+* ``pack_done[k]`` for the last beat of a judged pack's last line, if that
   line was not broken.
-* ``pack_abort[k]`` with ``error_valid[k]`` and code long (first beat of pack
-  line 1,023), or code framing (first beat of a restarting line, or the last
-  beat of a broken line).
+* ``pack_abort[k]`` for each ``error_valid[k]`` with code long (first beat of
+  pack line 1,023), or code framing (first beat of a restarting line, or the
+  last beat of a broken line).
 * ``error_valid[k]`` with code short, at the last beat of a short pack's last
   line if that line was not broken.
 
@@ -80,8 +82,8 @@ After the bin's fourth beat, the partial sum is written to word
 ``beat_index[9:2]`` of ``u_sram`` on a row's first line, or added to the word
 read there on the others. On a line with ``lane_row_emit[k]`` the bin's total
 goes to the lane instead, as a one-cycle ``bin_valid[k]`` with ``bin_sum``,
-``bin_column``, ``bin_row`` and ``bin_last_row``, at most six cycles after the
-bin's fourth beat. A lane's bins therefore come at least four cycles apart,
+``bin_column``, ``bin_row`` and ``bin_last_row``, three cycles after the
+bin's fourth beat was on ``beat_*``. A lane's bins therefore come at least four cycles apart,
 column 0 to 63, row after row. Reads are issued at a bin's first beat and
 writes wait for a cycle without a read.
 
@@ -89,11 +91,16 @@ Lane engine (``xip_lane``)
 --------------------------
 
 A lane engine is engaged from the first bin of a pack (row 0, column 0) until
-``result_done``, and ``idle`` is 1 otherwise. In the first bin's cycle it
+``result_done``, and ``idle`` is 1 otherwise. A first bin that comes with
+``pack_abort`` is dropped and does not engage the engine: its pack's line
+broke on that bin's last beat. Otherwise, in the first bin's cycle the engine
 pulses ``recipe_take``, and it reads ``recipe`` only from the next cycle on.
-``pack_abort`` returns an engaged engine to idle at once if its final pass has
-not started; otherwise it is ignored. The final pass starts once the last
-row's last bin and ``pack_done`` have both arrived, in either order. After the
+``pack_abort`` returns an engaged engine to idle at once until its pack's
+``pack_done`` has come. After ``pack_done`` the pack is closed, an abort
+belongs to a later pack that has sent no bin, and the engine ignores it and
+every bin but a first one. The final pass starts once the last row's last
+bin and ``pack_done`` have both arrived; the last bin comes with
+``pack_done`` or before it. After the
 final pass and its resolve, the engine holds ``result_valid`` with ``result``
 until ``result_done``. ``pass_cycles`` is the longest band pass since reset.
 
