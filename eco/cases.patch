@@ -2,7 +2,7 @@ Cases: the half_saddle run, and the touching run with the rule in effect
 
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
-@@ -797,19 +797,19 @@
+@@ -889,19 +889,19 @@
      first = tune(first, case.judge(band_edges, first), slack=0.2)
      case.recipe(2, first)
      second = recipe_for((1, 1), halves, margin=10, rule_enable=1)
@@ -32,7 +32,7 @@ Cases: the half_saddle run, and the touching run with the rule in effect
      filled = model.judge_lane(case.bins(grid), second)
      largest = max(sum(r is not None for r in p["table"]["regions"]) for p in filled.passes)
      assert filled.overflow and largest <= model.MERGE_ENTRIES, largest
-@@ -1271,6 +1271,149 @@
+@@ -1363,6 +1363,149 @@
      return case
  
  
@@ -182,7 +182,7 @@ Cases: the half_saddle run, and the touching run with the rule in effect
  # Runs: random
  
  def random_product(rng):
-@@ -1354,7 +1497,7 @@
+@@ -1448,7 +1591,7 @@
      arguments = parser.parse_args()
      builders = {"workload": workload, "framing": framing, "long": long_packs,
                  "touching": touching, "overflow": overflow, "ring": ring, "resets": resets,
@@ -215,7 +215,7 @@ Cases: the half_saddle run, and the touching run with the rule in effect
  
  The case content, which the reference model chooses, carries the rest of each
  finding (band edges, touching items, pack lengths, recipe changes).
-@@ -240,4 +243,4 @@
+@@ -258,4 +261,4 @@
  procedures as the signoff command's does. ``+cases=DIR`` reads the case
  folders from another directory than ``tests/cases``, and
  ``+verilator+rand+reset+2 +verilator+seed+N`` starts the run from a random

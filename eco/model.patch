@@ -22,7 +22,7 @@ Model: the half-saddle rule follows the recipe's rule bit
      if scheme not in SCHEMES:
 --- a/model/README.rst
 +++ b/model/README.rst
-@@ -127,8 +127,8 @@
+@@ -128,8 +128,8 @@
       - 727
       - 10
       - 10
@@ -33,7 +33,7 @@ Model: the half-saddle rule follows the recipe's rule bit
     * - ``overflow``
       - 196
       - 13
-@@ -158,6 +158,13 @@
+@@ -159,6 +159,13 @@
       - 4
       - One two-pass pack per lane that fills the region table in both
         passes and the contact table in the final one, described below.
@@ -47,18 +47,18 @@ Model: the half-saddle rule follows the recipe's rule bit
     * - ``random1``, ``random2``
       - 140 each
       - 9, 10
-@@ -166,8 +173,8 @@
+@@ -167,8 +174,8 @@
         reach of registration, idle cycles and two random recipes, from fixed
         seeds.
  
--All runs together are 4,520 detector lines, of which the lanes run has 289 and
+-All runs together are 4,896 detector lines, of which the lanes run has 289 and
 -the tables run 325. The long
-+All runs together are 4,950 detector lines, of which the lanes run has 289,
++All runs together are 5,326 detector lines, of which the lanes run has 289,
 +the tables run 325 and the half_saddle run 430. The long
  run alone is 1,031 lines, since its packs of 1,024 and 1,025 lines both start
  on line 2. The framing run needs 770 lines for its longest pack plus a phase
  of broken lines, which can only start after the long packs have closed. That
-@@ -234,11 +241,12 @@
+@@ -257,11 +264,12 @@
  The recipes are the same for the packs of one time span, so the directed
  cases share margins: the DR-1 and DR-2 packs run under margin 4, and the
  other packs under margin 10, which the second commit (line 12) brings. The
@@ -76,7 +76,7 @@ Model: the half-saddle rule follows the recipe's rule bit
  
  .. list-table::
     :header-rows: 1
-@@ -268,13 +276,13 @@
+@@ -291,13 +299,13 @@
         4 and 4. The saddle is 3, so peaks of 14 and 14 give two items. A
         saddle from F or from the lower row would be 4 and merge them.
     * - Side-by-side pair across rows 31 and 32, lane 2, 48 rows, margin 10
@@ -94,7 +94,7 @@ Model: the half-saddle rule follows the recipe's rule bit
       - The pair on bin-lines 4 to 24 with the neck on bin-lines 10 to 20,
         all in the final pass: peaks 32 and 32, saddle 18 through column 25.
     * - Contact pair six rows lower, lane 3, lines 260 to 563, margin 10
-@@ -419,7 +427,7 @@
+@@ -442,7 +450,7 @@
  operations:
  
  1. write every pending register with new values, with stray bits set in the
@@ -103,7 +103,7 @@ Model: the half-saddle rule follows the recipe's rule bit
  2. read ``COMMIT`` (expects 0x1, lane 0 outstanding) and ``ACTIVE_RULE``
     (expects 0xE, the idle lanes took the commit at once);
  3. read back every pending register (the stray bits read as 0);
-@@ -549,6 +557,60 @@
+@@ -572,6 +580,60 @@
  bin starts a region next to its candidates) and the entry that each lookup
  finds.
  
@@ -164,7 +164,7 @@ Model: the half-saddle rule follows the recipe's rule bit
  Timing rules used by the cases
  ------------------------------
  
-@@ -853,8 +915,8 @@
+@@ -876,8 +938,8 @@
  full table only up to its last entry. The DR-1 pack of the touching run also
  fills its contact table, by one pair. Two directed shapes still count
  differently depending on the pass edge, so the band-edge check fails (section

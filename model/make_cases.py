@@ -555,7 +555,9 @@ def strip(rng, items):
     return tray.image()
 
 
-def framing():
+def framing_prefix():
+    """Long and short packs, flags and broken lines. The framing run opens
+    with these lines, and the derivative's locked framing case is this one."""
     case = Case("framing", 1002)
     rng = case.rng
     case.total = 814
@@ -619,6 +621,96 @@ def framing():
                          margin=6, rule_enable=1)
     changed = tune(changed, case.judge(before, changed), slack=0.06)
     case.recipe(381, changed)
+    return case
+
+
+def close_on_broken_line(case):
+    """Lane 3's 8-line packs, each followed at once by a short broken line
+    that opens the next pack. The old pack closed at its own last beat, so it
+    must be judged, and only the new pack gets a framing record."""
+    first = case.total
+    case.core_reset(first)
+
+    # A seed of its own keeps this part's images and phases whatever comes before it
+    case.rng = rng = np.random.default_rng(1014)
+    items = [(4, 3), (15, 2), (27, 5), (44, 4), (55, 2)]
+
+    # Gap, beats and flags of the broken line, with gap plus beats at most 7
+    followers = [(0, 1, 0x08), (0, 6, 0x88), (6, 1, 0x0F), (2, 5, 0x08), (3, 4, 0x88), (1, 3, 0x0F)]
+    starts = [first + 4 + 16 * n for n in range(len(followers))]
+    case.total = starts[-1] + 30
+    plans = []
+    for start, (gap, beats, user) in zip(starts, followers):
+        plans.append(case.pack(3, start, 8, strip(rng, items), note=f"broken line of {beats} beats after {gap}"))
+        case.beats[start + 8] = beats
+        case.idle[start + 8] = gap
+        case.flag(start + 8, user)
+
+    # Lane 2 after the same kind of line, and a pack that the recipe is tuned on
+    contrast = starts[-1] + 16
+    reference = case.pack(2, contrast, 8, strip(rng, items), note="one-beat line after a lane 2 pack")
+    plans.append(reference)
+    case.beats[contrast + 8] = 1
+    case.flag(contrast + 8, 0x04)
+
+    tray = Tray(rng, 1, top=0, left=1, height=1, width=62)
+    recipe = recipe_for(tray.corner, [(0, 1, 1, 31), (0, 32, 1, 31)], margin=4)
+    recipe = tune(recipe, case.judge(reference, recipe), slack=0.2)
+    case.recipe(first + 2, recipe)
+    for plan in plans:
+        result = case.judge(plan, recipe)
+        assert result.counts == [3, 2, 0, 0] and not result.overflow, (plan.note, result.counts)
+
+    # Lane 3's first pass runs only for the first pack before this read, and
+    # a one-row pass reads 64 bins, so its time is 64 to 127 cycles
+    case.read(starts[1] - 2, model.PASS_CYCLES_23, 0x0040_0000, mask=0xFFC0_0000)
+    case.read(case.total - 3, model.PASS_CYCLES_23, 0x0040_0040, mask=0xFFC0_FFC0)
+    case.read(case.total - 3, model.LOST)
+
+
+def abort_at_first_bin(case):
+    """Per lane, a pack whose line 7 ends within the lane's first column, then
+    a commit while every lane is idle, a short pack and a judged pack."""
+    first = case.total
+    case.core_reset(first)
+    case.rng = rng = np.random.default_rng(1015)
+    items = [(6, 4), (20, 3), (41, 5)]
+
+    # Lane and the lane-local beat of pix_tlast on line 7
+    breaks = [(0, 3), (1, 4), (2, 5), (3, 6), (0, 6), (1, 5), (2, 3), (3, 4)]
+    starts = [first + 4 + 32 * n for n in range(len(breaks))]
+    case.total = starts[-1] + 34
+    tray = Tray(rng, 1, top=0, left=1, height=1, width=62)
+    recipe = recipe_for(tray.corner, [(0, 1, 1, 62)], margin=4)
+    judged = []
+    for start, (lane, last_beat) in zip(starts, breaks):
+        case.pack(lane, start, 12, end_flag=False, note=f"line 7 ends on lane beat {last_beat}")
+        case.beats[start + 7] = model.LANE_BEATS * lane + last_beat + 1
+        case.pack(lane, start + 16, 3, note="short")
+        judged.append(case.pack(lane, start + 20, 8, strip(rng, items), note="under the new recipe"))
+
+    recipe = tune(recipe, case.judge(judged[0], recipe), slack=0.2)
+    case.recipe(first + 2, recipe)
+
+    # The new recipe turns the rule bit over, which every record shows
+    for start in starts:
+        recipe = Recipe.from_registers(recipe.registers())
+        recipe.rule_enable ^= 1
+        case.recipe(start + 14, recipe, block=False)
+        case.read(start + 14, model.COMMIT)
+        case.read(start + 14, model.ACTIVE_RULE)
+    case.read(case.total - 3, model.LOST)
+    for plan in judged:
+        result = case.judge(plan, recipe)
+        assert result.counts == [3, 0, 0, 0] and not result.overflow, (plan.note, result.counts)
+
+
+def framing():
+    """The lines of framing_prefix, then packs framed against the bin stream
+    in two parts, each of which begins with a core reset."""
+    case = framing_prefix()
+    close_on_broken_line(case)
+    abort_at_first_bin(case)
     return case
 
 

@@ -802,7 +802,7 @@ def column_bands(rows):
 # Runs of the derivative, in the order of its bench
 
 BUILDERS = {
-    "workload": base.workload, "framing": base.framing, "long": base.long_packs, "touching": touching,
+    "workload": base.workload, "framing": base.framing_prefix, "long": base.long_packs, "touching": touching,
     "overflow": overflow, "ring": base.ring, "resets": base.resets, "random": random_runs,
     "lanes": lanes, "tables": tables, "half_saddle": half_saddle, "pass_edges": pass_edges,
 }
