@@ -807,25 +807,77 @@ BUILDERS = {
     "lanes": lanes, "tables": tables, "half_saddle": half_saddle, "pass_edges": pass_edges,
 }
 
+# Runs whose bench case is a superset of the locked case, written to
+# tests/cases/xip2_framing, since tests/cases/xip2 is locked
+SUPERSETS = {"framing": base.framing}
+SUPERSET_FOLDER = "xip2_framing"
+
 # Runs whose packs may overflow the merge table, and packs of other runs that
 # are drawn to overflow it
 OVERFLOWING = {"overflow", "touching"}
 OVERFLOWING_PACKS = {LAST_CONTACT}
 
 
+def lane_records(expected):
+    records = [[] for _ in range(LANES)]
+    for n in range(expected[0]):
+        record = expected[1 + 4 * n:5 + 4 * n]
+        records[record[0] >> 30].append(record)
+    return records
+
+
+def assert_prefix(locked, superset):
+    """The locked case's stream lines, image rows and ring operations must
+    open the superset's, and so must each lane's records, because the bench
+    queues the records per lane. Only the counts in word 0 may differ."""
+    faults = []
+    for name in ("stream.hex", "ring.hex"):
+        old = model.read_hex(locked / name)
+        new = model.read_hex(superset / name)
+        if old[0] > new[0] or new[1:1 + old[0]] != old[1:1 + old[0]]:
+            faults.append(f"{name}: the {old[0]} words after the count are not the superset's first")
+    old = model.read_hex(locked / "images.hex")
+    if model.read_hex(superset / "images.hex")[:len(old)] != old:
+        faults.append("images.hex: the rows are not the superset's first")
+    old = lane_records(model.read_hex(locked / "expected.hex"))
+    new = lane_records(model.read_hex(superset / "expected.hex"))
+    for k in range(LANES):
+        if new[k][:len(old[k])] != old[k]:
+            faults.append(f"expected.hex: the {len(old[k])} records of lane {k} are not the superset's first")
+    assert not faults, (str(superset), "is no superset of", str(locked), faults)
+
+
+def write_case(name, builder):
+    case = builder()
+    assert len(case.images) <= 1024, (name, "more image rows than a line word addresses")
+    packs, lost = case.write_files()
+    if name not in OVERFLOWING:
+        allowed = {(p.lane, p.start) for p in case.packs if p.note in OVERFLOWING_PACKS}
+        overflowed = [(p.lane, p.start) for lane in packs for p in lane
+                      if p.result is not None and p.result.overflow and (p.lane, p.start) not in allowed]
+        assert not overflowed, (name, "overflow", overflowed)
+    print(base.summary(case, packs, lost))
+    return case.total
+
+
 def write_runs(names):
+    """Writes the derivative's runs. A run in SUPERSETS is written twice, and
+    the bench reads the superset, whose lines the total counts."""
     model.judge_lane = derivative_judge
-    base.CASES = base.CASES / "xip2"
+    cases = base.CASES
     total = 0
     for name in names or BUILDERS:
-        case = BUILDERS[name]()
-        assert len(case.images) <= 1024, (name, "more image rows than a line word addresses")
-        packs, lost = case.write_files()
-        if name not in OVERFLOWING:
-            allowed = {(p.lane, p.start) for p in case.packs if p.note in OVERFLOWING_PACKS}
-            overflowed = [(p.lane, p.start) for lane in packs for p in lane
-                          if p.result is not None and p.result.overflow and (p.lane, p.start) not in allowed]
-            assert not overflowed, (name, "overflow", overflowed)
-        total += case.total
-        print(base.summary(case, packs, lost))
+        # The superset is checked against the locked files as they stand,
+        # before the locked case is written again
+        superset_lines = 0
+        if name in SUPERSETS:
+            base.CASES = cases / SUPERSET_FOLDER
+            superset_lines = write_case(name, SUPERSETS[name])
+            assert_prefix(cases / "xip2" / name, cases / SUPERSET_FOLDER / name)
+            print(f"{name:9s} in {SUPERSET_FOLDER} opens with every line, row, ring operation and "
+                  f"lane record of the locked case")
+        base.CASES = cases / "xip2"
+        lines = write_case(name, BUILDERS[name])
+        total += superset_lines or lines
+    base.CASES = cases
     print(f"total lines {total}, scheme {model.XIP2_SCHEME}")
