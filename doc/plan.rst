@@ -1409,9 +1409,10 @@ in that cycle. With the compartment compare reversed, or with either write
 made to win every tie, a stream fails. The streams' distances are legal at
 the table's ports but are not shown to come from a real distance transform,
 and a tie with a bin outside every compartment is not tested. The
-top-level bench runs the 12 runs of tests/cases/xip2 on robinia_xip2,
-including pass_edges, and the band-edge checks of the scheme run in CI with
-the bench. Coverage is 99.5% of lines and 99.0% of branches, and the
+top-level bench runs 12 runs on robinia_xip2, including pass_edges: those
+of tests/cases/xip2, but framing, which it reads from
+tests/cases/xip2_framing with more packs after the same lines. The
+band-edge checks of the scheme run in CI with the bench. Coverage is 99.5% of lines and 99.0% of branches, and the
 sign-off's mutant draw catches 26 of 30 general and 18 of 20 control mutants
 (runs xip2-pass-1, xip2-mutants-1 and xip2-mutants-2).
 
