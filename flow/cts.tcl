@@ -232,6 +232,29 @@ if {$::env(RING_RESET_CLOCK_LEAD) ne ""} {
   if {[llength $moved] != 2} {
     error "expected the two flops of u_ring_node.u_core_reset_sync, found: $moved"
   }
+  # Their reset comes straight from the port buffer. Placement's hold
+  # repair, which sees these flops on the ideal ring clock, can have put a
+  # delay cell on the net that they share with the core's synchronizer, and
+  # that cell would spend the functional recovery bound (run xip2b90-route-3).
+  set port_buffers {}
+  foreach iterm [[[$block findBTerm rst_core_n] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend port_buffers [$iterm getInst]
+    }
+  }
+  if {[llength $port_buffers] != 1 || [repeater_output [lindex $port_buffers 0]] eq ""} {
+    error "expected one buffer on rst_core_n, found: [lmap inst $port_buffers {$inst getName}]"
+  }
+  set port_buffer_net [repeater_output [lindex $port_buffers 0]]
+  foreach name $moved {
+    set reset_pin [[$block findInst $name] findITerm RESET_B]
+    set old_net [[$reset_pin getNet] getName]
+    if {$old_net ne [$port_buffer_net getName]} {
+      $reset_pin disconnect
+      $reset_pin connect $port_buffer_net
+      puts "cts: $name/RESET_B from [$port_buffer_net getName], was on $old_net"
+    }
+  }
   estimate_parasitics -placement
   puts [format "cts: %s clocked from %s at %.3f ns, ring mean %.3f ns" $moved [$tap getName] $tap_arrival \
     [mean_clock_arrival clk_ring slow]]
