@@ -63,6 +63,7 @@ export RING_DELAY_CELLS := sky130_fd_sc_hd__clkdlybuf4s50_2 0.8 sky130_fd_sc_hd_
 # Delay cell ahead of the ring node's core reset synchronizer
 export RESET_DELAY_MASTER := sky130_fd_sc_hd__dlygate4sd3_1
 export RING_RESET_CLOCK_LEAD ?=
+export PLACE_PARTIAL_BLOCKAGES ?=
 
 # Capacity taken off each layer for the route after the clock tree. The
 # tree and its repair crowd the horizontal layers at the binning SRAM's

@@ -27,6 +27,18 @@ foreach inst [$block getInsts] {
 puts "place: $swapped flops swapped for scan flops"
 connect_supplies
 
+# Soft partial placement blockages, one "x1 y1 x2 y2 density" (um, percent)
+# per entry of PLACE_PARTIAL_BLOCKAGES, where a level's routes crowd a corner.
+# Soft, so that the fixed taps under them stay legal.
+foreach area $::env(PLACE_PARTIAL_BLOCKAGES) {
+  lassign $area x1 y1 x2 y2 density
+  set blockage [odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+  $blockage setMaxDensity $density
+  $blockage setSoft
+  puts "place: at most $density% of ($x1 $y1) - ($x2 $y2) um taken by cells"
+}
+
 # First global placement
 global_placement -density 0.6 -pad_left 1 -pad_right 1
 constrain_pins
