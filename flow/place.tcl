@@ -27,16 +27,19 @@ foreach inst [$block getInsts] {
 puts "place: $swapped flops swapped for scan flops"
 connect_supplies
 
-# Soft partial placement blockages, one "x1 y1 x2 y2 density" (um, percent)
-# per entry of PLACE_PARTIAL_BLOCKAGES, where a level's routes crowd a corner.
-# Soft, so that the fixed taps under them stay legal.
+# Partial placement blockages for global placement, one "x1 y1 x2 y2
+# density" (um, percent) per entry of PLACE_PARTIAL_BLOCKAGES, where a
+# level's routes crowd a corner. They go before detailed placement, whose
+# check would take the fixed taps under them for overlaps, and so stay out
+# of the DEF.
+set partial_blockages {}
 foreach area $::env(PLACE_PARTIAL_BLOCKAGES) {
   lassign $area x1 y1 x2 y2 density
   set blockage [odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
     [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
   $blockage setMaxDensity $density
-  $blockage setSoft
-  puts "place: at most $density% of ($x1 $y1) - ($x2 $y2) um taken by cells"
+  lappend partial_blockages $blockage
+  puts "place: at most $density% of ($x1 $y1) - ($x2 $y2) um taken by cells in global placement"
 }
 
 # First global placement
@@ -240,6 +243,9 @@ connect_supplies
 
 # Placement with the chains and spares
 global_placement -incremental -density 0.6 -pad_left 1 -pad_right 1
+foreach blockage $partial_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
 

@@ -35,7 +35,7 @@ XIP2B90_SYNTH_EFFORT ?= max
 # Lane 3's wires that pass the binning SRAM's north-west corner on its west
 # side overflowed the vertical edge at the corner by one or two tracks (run
 # xip2b90-route-3); cells at most 40% dense in the 78 um beside that side's
-# top 120 um keep them spread.
+# top 120 um, in global placement, keep them spread.
 XIP2B90_PARTIAL_BLOCKAGES ?= {1190 280 1267.8 400.2 40}
 XIP2B90_LAYOUT_SDC := flow/xip2b_90/layout.sdc
 
