@@ -196,9 +196,28 @@ proc ring_arrival {pin} {
 }
 
 if {$::env(RING_RESET_CLOCK_LEAD) ne ""} {
+  # The two flops hang off two clock buffers of their own, one by the chain
+  # that drives the wire to them and one beside them, so that a tap of the
+  # chain carries one more input pin and not that wire, and the second
+  # buffer's delay trims the chain's coarse step. Tied to a tap directly, flops 540 um from
+  # the chain slowed every later tap and the ring mean by 0.9 ns, took a
+  # 0.80 ns slew, and stood 2.17 ns ahead of the ring mean in shift (run
+  # xip2b90-route-3). The buffer's input goes to the latest tap at which the
+  # flops' own arrival is the lead ahead of the ring mean or more.
+  set moved {}
+  set clock_pins {}
+  foreach inst [$block getInsts] {
+    if {[string match u_ring_node?u_core_reset_sync?* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+      lappend moved [$inst getName]
+      lappend clock_pins [get_pins [$inst getName]/CLK]
+    }
+  }
+  if {[llength $moved] != 2} {
+    error "expected the two flops of u_ring_node.u_core_reset_sync, found: $moved"
+  }
+  estimate_parasitics -placement
   set goal [expr {[mean_clock_arrival clk_ring slow] - $::env(RING_RESET_CLOCK_LEAD)}]
-  set tap ""
-  set tap_arrival ""
+  set taps {}
   set net $ring_port
   while {1} {
     set cell ""
@@ -210,8 +229,46 @@ if {$::env(RING_RESET_CLOCK_LEAD) ne ""} {
     if {$cell eq ""} {
       break
     }
-    set arrival [ring_arrival [get_pins [$cell getName]/X]]
     set net [[$cell findITerm X] getNet]
+    lappend taps $net
+  }
+  if {![llength $taps]} {
+    error "no delay cell on clk_ring to take the synchronizer's clock from"
+  }
+  # The two flops sit on different leaves; the buffer goes in on one net.
+  foreach name $moved {
+    set clock_pin [[$block findInst $name] findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect [lindex $taps end]
+  }
+  lassign $::env(RING_RESET_CLOCK_BUFFERS) chain_master local_master
+  set local_inserted [insert_buffer -load_pins $clock_pins -buffer_cell $local_master \
+    -buffer_name ring_reset_local_clock -net_name ring_reset_local_clocked]
+  set local_input ""
+  foreach inst [$block getInsts] {
+    if {[string match ring_reset_local_clock* [$inst getName]]} {
+      set local_input [$inst findITerm A]
+      lassign [[$block findInst [lindex $moved 0]] getLocation] flop_x flop_y
+      $inst setLocation $flop_x $flop_y
+    }
+  }
+  set inserted [insert_buffer -load_pins [get_pins [[$local_input getInst] getName]/A] -buffer_cell $chain_master \
+    -buffer_name ring_reset_clock -net_name ring_reset_clocked]
+  set clock_buffer ""
+  foreach inst [$block getInsts] {
+    if {[string match ring_reset_clock* [$inst getName]]} {
+      set clock_buffer $inst
+    }
+  }
+  $clock_buffer setLocation $root_x $root_y
+  set buffer_input [$clock_buffer findITerm A]
+  set tap ""
+  set tap_arrival ""
+  foreach net $taps {
+    $buffer_input disconnect
+    $buffer_input connect $net
+    estimate_parasitics -placement
+    set arrival [ring_arrival [lindex $clock_pins 0]]
     if {$arrival <= $goal} {
       set tap $net
       set tap_arrival $arrival
@@ -220,18 +277,10 @@ if {$::env(RING_RESET_CLOCK_LEAD) ne ""} {
   if {$tap eq ""} {
     error [format "no point of the clk_ring delay chain lies %.3f ns ahead of the ring mean" $::env(RING_RESET_CLOCK_LEAD)]
   }
-  set moved {}
-  foreach inst [$block getInsts] {
-    if {[string match u_ring_node?u_core_reset_sync?* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
-      set clock_pin [$inst findITerm CLK]
-      $clock_pin disconnect
-      $clock_pin connect $tap
-      lappend moved [$inst getName]
-    }
-  }
-  if {[llength $moved] != 2} {
-    error "expected the two flops of u_ring_node.u_core_reset_sync, found: $moved"
-  }
+  $buffer_input disconnect
+  $buffer_input connect $tap
+  set_dont_touch $inserted
+  set_dont_touch $local_inserted
   # Their reset comes straight from the port buffer. Placement's hold
   # repair, which sees these flops on the ideal ring clock, can have put a
   # delay cell on the net that they share with the core's synchronizer, and
@@ -256,8 +305,8 @@ if {$::env(RING_RESET_CLOCK_LEAD) ne ""} {
     }
   }
   estimate_parasitics -placement
-  puts [format "cts: %s clocked from %s at %.3f ns, ring mean %.3f ns" $moved [$tap getName] $tap_arrival \
-    [mean_clock_arrival clk_ring slow]]
+  puts [format "cts: %s clocked through %s and %s from %s at %.3f ns, ring mean %.3f ns" $moved \
+    [$clock_buffer getName] [[$local_input getInst] getName] [$tap getName] [ring_arrival [lindex $clock_pins 0]] [mean_clock_arrival clk_ring slow]]
 }
 
 # Core reset into the ring node

@@ -63,6 +63,9 @@ export RING_DELAY_CELLS := sky130_fd_sc_hd__clkdlybuf4s50_2 0.8 sky130_fd_sc_hd_
 # Delay cell ahead of the ring node's core reset synchronizer
 export RESET_DELAY_MASTER := sky130_fd_sc_hd__dlygate4sd3_1
 export RING_RESET_CLOCK_LEAD ?=
+# Clock buffers between the chain and the synchronizer's two flops: one at
+# the chain, one beside the flops
+export RING_RESET_CLOCK_BUFFERS ?= sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_2
 export PLACE_PARTIAL_BLOCKAGES ?=
 
 # Capacity taken off each layer for the route after the clock tree. The
