@@ -358,6 +358,58 @@ if {$::env(RESET_DELAY_MASTER) eq ""} {
 } else {
   puts "cts: delay cell ahead of [llength $reset_pins] ring reset pins: $reset_pins"
 }
+
+# Reset bypass into core_in_reset
+# The ring node's core_in_reset samples the synchronizer's output, which the
+# reset bypass replaces with rst_core_n itself in shift. Only the sign-off's
+# shift mode times that branch for hold; the layout's functional constraints
+# drop hold from rst_core_n into clk_ring. With the synchronizer clocked
+# ahead of the tree and its reset straight from the port buffer, nothing
+# else delays that branch, and hold in shift at ff missed by 0.009 ns (run
+# xip2b90-route-3). A level that sets RING_RESET_CLOCK_LEAD gives the
+# branch a delay cell, which in func the bypass leaves out of every path.
+if {$::env(RING_RESET_CLOCK_LEAD) ne ""} {
+  set tree_nets {}
+  set nets [list [[$block findBTerm rst_core_n] getNet]]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      lappend tree_nets [$net getName]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set output [repeater_output [$iterm getInst]]
+        if {$output ne ""} {
+          lappend next $output
+        }
+      }
+    }
+    set nets [lsearch -all -inline -not $next NULL]
+  }
+  set bypass_pins {}
+  foreach inst [$block getInsts] {
+    if {![string match u_ring_node?core_in_reset* [$inst getName]] || [$inst findITerm D] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[[$inst findITerm D] getNet] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      foreach input [[$iterm getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getName] in $tree_nets} {
+          lappend bypass_pins [[$input getInst] getName]/[[$input getMTerm] getName]
+        }
+      }
+    }
+  }
+  if {[llength $bypass_pins] != 1} {
+    error "expected one rst_core_n pin in the gate ahead of u_ring_node.core_in_reset, found: $bypass_pins"
+  }
+  set_dont_touch [insert_buffer -load_pins [get_pins $bypass_pins] -buffer_cell $::env(RING_BYPASS_DELAY_MASTER) \
+    -buffer_name ring_bypass_delay -net_name ring_bypass_delayed]
+  puts "cts: delay cell ahead of the reset bypass into core_in_reset at $bypass_pins"
+}
 detailed_placement
 estimate_parasitics -placement
 

@@ -66,6 +66,9 @@ export RING_RESET_CLOCK_LEAD ?=
 # Clock buffers between the chain and the synchronizer's two flops: one at
 # the chain, one beside the flops
 export RING_RESET_CLOCK_BUFFERS ?= sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_2
+# Delay cell on the reset bypass into the ring node's core_in_reset, for a
+# level that clocks the synchronizer ahead of the ring tree
+export RING_BYPASS_DELAY_MASTER ?= sky130_fd_sc_hd__dlygate4sd3_1
 export PLACE_PARTIAL_BLOCKAGES ?=
 
 # Capacity taken off each layer for the route after the clock tree. The
