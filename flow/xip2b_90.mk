@@ -34,9 +34,11 @@ XIP2B90_RING_RESET_LEAD ?= 1.0
 XIP2B90_SYNTH_EFFORT ?= max
 # Lane 3's wires that pass the binning SRAM's north-west corner on its west
 # side overflowed the vertical edge at the corner by one or two tracks (run
-# xip2b90-route-3); cells at most 40% dense in the 78 um beside that side's
-# top 120 um, in global placement, keep them spread.
-XIP2B90_PARTIAL_BLOCKAGES ?= {1190 280 1267.8 400.2 40}
+# xip2b90-route-3); cells at most 60% dense in the 78 um beside that side's
+# top 120 um, in global placement, keep them spread. The placed utilization
+# sits at the floorplan check's 50% bound: with no blockage, 40% or 50% it
+# came out at 50.0 to 50.1%, over the bound, and at 60% within it.
+XIP2B90_PARTIAL_BLOCKAGES ?= {1190 280 1267.8 400.2 60}
 XIP2B90_LAYOUT_SDC := flow/xip2b_90/layout.sdc
 
 XIP2B90_MAKE = $(MAKE) BUILD=$(XIP2B90_BUILD) TOP=$(XIP2B90_TOP) DESIGN_TOP=$(XIP2B90_TOP) \
