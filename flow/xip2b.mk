@@ -69,18 +69,27 @@ xip2b-equivalence:
 # scripts/derive_outline.py with these settings: channels from the released
 # layout's routing demand (xip2b-area-1), SRAM top edges 0.60 um above a met3
 # track (xip2b-pass-1), and pins from 5.5 um above their channel's floor.
-# xip2b-outline-check derives them again and compares.
+# They stay frozen across later RTL changes, so xip2b-outline-check
+# synthesizes the RTL that they came from, as of XIP2B_OUTLINE_SOURCE (the
+# last commit before the pack-close RTL), with that commit's own make in a
+# folder of its own, derives them again from that netlist and compares.
 XIP2B_DERIVE := --channels 46 46 46 86.2 46 46 86.2 46 --margin 5.52 2.72 --top-grid 0.68 0.94 \
   --pins-from $(XIP2B_PIN_SOURCE) --pin-pitch 2.04 --pin-offset 5.5
+XIP2B_OUTLINE_SOURCE := 7a8a156
+XIP2B_OUTLINE_TREE := $(XIP2B_BUILD)/outline/source
+XIP2B_OUTLINE_NETLIST := $(XIP2B_BUILD)/outline/build/xip2b/synth/$(XIP2B_TOP).v
 .PHONY: xip2b-outline-check
-xip2b-outline-check: xip2b-synth
-	mkdir -p $(XIP2B_BUILD)/outline
-	python3 scripts/derive_outline.py --netlist $(XIP2B_NETLIST) \
-	  --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_MASTERS:%=$(XIP2B_BUILD)/kit/%.lef) \
+xip2b-outline-check: $(SRAM_LEFS)
+	rm -rf $(XIP2B_OUTLINE_TREE)
+	mkdir -p $(XIP2B_OUTLINE_TREE)
+	git archive $(XIP2B_OUTLINE_SOURCE) | tar -x -C $(XIP2B_OUTLINE_TREE)
+	+$(MAKE) -C $(XIP2B_OUTLINE_TREE) xip2b-synth BUILD=$(abspath $(XIP2B_BUILD)/outline/build)
+	python3 scripts/derive_outline.py --netlist $(XIP2B_OUTLINE_NETLIST) \
+	  --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS) \
 	  $(XIP2B_DERIVE) --outline $(XIP2B_BUILD)/outline/outline.tcl --pins $(XIP2B_BUILD)/outline/pins
 	diff <(grep -v '^#' $(XIP2B_OUTLINE)) <(grep -v '^#' $(XIP2B_BUILD)/outline/outline.tcl)
 	diff <(grep -v '^#' $(XIP2B_PINS)) <(grep -v '^#' $(XIP2B_BUILD)/outline/pins)
-	echo "PASS $(XIP2B_OUTLINE) and $(XIP2B_PINS) derive again from the netlist"
+	echo "PASS $(XIP2B_OUTLINE) and $(XIP2B_PINS) derive again from the netlist of $(XIP2B_OUTLINE_SOURCE)"
 
 # Floorplan and scan targets on the placed design. The revision's pin order
 # must keep the base file's edges, order, layers and names, which
