@@ -553,8 +553,8 @@ differences:
        163.76 um further east, so that ``clk_core`` stays on the spine's
        centre line (1,543.07 um)
    * - Cells (the sign-off's count of the synthesized netlist)
-     - 99,405 and 99,759
-     - 131,087
+     - 99,731 and 99,776
+     - 131,175
    * - ``SPLIT`` bit 8
      - reserved in the base, half-saddle enable in the ECO revision
      - half-saddle enable, 0 after ``rst_core_n``
@@ -563,11 +563,11 @@ differences:
      - the half-saddle enable of each lane's active recipe and of the
        recipe that judged the pack
    * - Power on the workload run (SRAMs at the 3 mW estimate)
-     - 62.2 mW
-     - 62.4 mW (run xip2-pass-1)
+     - 62.5 mW
+     - 62.0 mW
    * - Static IR drop at the feed points
      - 1.78% per rail
-     - 1.75% on vccd1, 1.78% on vssd1 (run xip2-pass-1)
+     - 1.75% on vccd1, 1.78% on vssd1
    * - Views
      - ``views/robinia_xip/``, ``views/robinia_xip_eco/``
      - ``views/robinia_xip2/``, library names ``robinia_xip2_<corner>``
@@ -631,17 +631,17 @@ Robinia-XIP 2 holds for it except these figures:
      - x = 1,303.18 um
      - x = 1,272.82 um, 2.72 um above the die's south edge
    * - Cells (the sign-off's count of the synthesized netlist)
-     - 131,087
-     - 115,142
+     - 131,175
+     - 114,307
    * - Power on the workload run (SRAMs at the 3 mW estimate)
-     - 62.4 mW
-     - 62.2 mW
+     - 62.0 mW
+     - 63.0 mW
    * - Static IR drop at the feed points
      - 1.78%
      - 1.88% (33.9 mV)
    * - Clock to ``res_tdata[0]`` and setup of ``pix_tdata[0]``, ss corner
-     - 6.794 ns and -2.227 ns
-     - 5.621 ns and -1.850 ns
+     - 6.416 ns and -2.051 ns
+     - 6.349 ns and -1.123 ns
    * - Views
      - ``views/robinia_xip2/``
      - ``views/robinia_xip2b/``, library names ``robinia_xip2b_<corner>``
@@ -653,7 +653,7 @@ Robinia-XIP 2 had ten. The top 196 um of each strap is fed from below only,
 and the sign-off's IR drop above includes that. The core margins are 5.52 um
 on the west and east and 2.72 um on the south and north edges, so the chip's
 keep-outs around the block are those of section Keep-outs over the block
-with the smaller margins. The figures are from run xip2b-signoff-1, and the
+with the smaller margins. The figures are from run signoff-11, and the
 SRAM figures are estimates as for the other configurations.
 
 Robinia-XIP 2B-90
@@ -685,63 +685,58 @@ their minimum lengths in cycles (``rst_core_n`` 16 ``clk_core`` and 4
      - ``flow/robinia_xip2b_90.sdc``, the same SDC with the faster clock
        (views ``robinia_xip2b_90_func.sdc`` and ``_shift.sdc``)
    * - Clock to ``res_tdata[0]`` and setup of ``pix_tdata[0]``, ss corner
-     - 5.621 ns and -1.850 ns
-     - 5.662 ns and -1.539 ns (tt 3.098 and -0.986 ns, ff 2.030 and -0.707
+     - 6.349 ns and -1.123 ns
+     - 5.529 ns and -1.072 ns (tt 2.999 and -0.774 ns, ff 1.966 and -0.582
        ns)
    * - ``clk_core`` mean arrival at the registers, ss
-     - 4.13 ns after the pin (xip2b-signoff-1)
-     - 3.82 ns after the pin, port registers within 0.15 ns of it
+     - 4.13 ns after the pin
+     - 3.72 ns after the pin, port registers within 0.09 ns of it
    * - Power on the workload run
-     - 62.2 mW (SRAMs at the 3 mW estimate)
-     - 73.84 mW at 11.111 ns (SRAMs at 3.6 mW each, an estimate)
+     - 63.0 mW (SRAMs at the 3 mW estimate)
+     - 74.0 mW at 11.111 ns (SRAMs at 3.6 mW each, an estimate)
    * - Static IR drop at the feed points
      - 1.88% (33.9 mV)
-     - 2.25% (40.5 mV), of the 3% limit
+     - 2.26% (40.7 mV), of the 3% limit
    * - Worst setup slack, ss
-     - +1.364 ns (recovery +0.869 ns)
-     - +0.336 ns, the pixel inputs (recovery +1.087 ns)
+     - +1.566 ns (recovery +0.236 ns)
+     - +0.486 ns, the pixel inputs (recovery +1.087 ns)
    * - Views
      - ``views/robinia_xip2b/``
      - ``views/robinia_xip2b_90/``, library names ``robinia_xip2b_90_<corner>``
 
 Inside the block, the ring node's synchronizer of the core reset is clocked
-from the ring clock's delay chain about 1.1 ns ahead of the ring tree at the
-slow corner, which keeps its removal check in shift without a delay cell on
-the reset; nothing at the pins changes with it. The figures are from run
-xip2b90-signoff-1, and the SRAM figures are estimates as for the other
-configurations.
+from the ring clock's delay chain, through two clock buffers of its own,
+about 1.2 ns ahead of the ring tree at the slow corner, which keeps its
+removal check in shift without a delay cell on the reset; nothing at the
+pins changes with it. The figures are from run signoff-11, and the SRAM
+figures are estimates as for the other configurations.
 
 Status
 ------
 
-Release 2.2 adds ``robinia_xip2b_90``, which passes the sign-off command in
-both modes at every corner at 90 MHz with its views built, read back and
-committed, and every own check of the project (runs xip2b90-signoff-1 and
-release-2b90), so it is signed off. A fresh clone's ``make -j2 signoff`` of
-all five configurations (run signoff-10) passed the sign-off command for
-each and rebuilt the four configurations of release 2.1 byte for byte as
-signoff-9, and the grade as xip2b90-signoff-1.
-Release 2.1 adds ``robinia_xip2b``, which passes the sign-off command in
-both modes at every corner with its views built, read back and committed,
-and every own check of the project (runs xip2b-signoff-1 and release-2b).
-Release 2.0 holds the other three configurations. ``robinia_xip2`` passes the
-sign-off command in both modes at every corner with its views built and
-read back, and every own check of the project passes on it (run
-xip2-signoff-1, the release run release-2 and the fresh-clone run of
-release 2.0), so it is signed off. ``robinia_xip`` and ``robinia_xip_eco``
-pass the sign-off command as in release 1.0.1, with byte-identical routed
-DEFs, but the base model's own band-edge checks still fail (three directed
-shapes and five random ones count one item where there are two at some
-offsets against the pass edges, and an item whose flat top lies across a
-compartment edge counts in either compartment depending on the offset), so
-by the project's rule those two are not signed off, and the README and the
-pending list say so. The derivative counts all of these right in its own
-outline.
+Release 2.3 holds all five configurations, laid out again in their frozen
+outlines, pins and SRAM places for the RTL in which a lane sees the intake's
+pack closes in order with its bins (run pack-close-1), with their views built,
+read back and committed. ``robinia_xip2``, ``robinia_xip2b`` and
+``robinia_xip2b_90`` pass the sign-off command in both modes at every corner
+(at 90 MHz for the grade) and every own check of the project (run
+signoff-11), so they are signed off; their release runs with ``signoff run
+--release`` were made on the layouts of releases 2.0 to 2.2 and not on these.
+``robinia_xip`` passes the sign-off command too (run signoff-11).
+``robinia_xip_eco``, made again on the new base database by its script,
+fails its sign-off (the slew limit at five pins of the ECO's nets) and its
+ECO check (154 gates added or changed against 150), so it is not delivered
+in release 2.3. The base model's own band-edge checks still fail (three
+directed shapes and five random ones count one item where there are two,
+and an item whose flat top lies across a compartment edge counts in either
+compartment depending on the offset), so by the project's rule the base
+and the ECO revision are not signed off, and the README and the pending
+list say so. The derivative counts all of these right in its own outline.
 
 The base outline is 2,758.16 x 1,969.28 um and the derivative's 3,086.14 x
 1,969.28 um, both with pins on the west, east and north edges only. The
-power on the workload run is 62.2 mW in the base revisions and 62.4 mW in
-the derivative, and the static IR drop 1.78% (32.0 mV) at the feed points
+power on the workload run is 62.5 mW in the base and 62.0 mW in the
+derivative (run signoff-11), and the static IR drop 1.78% (32.0 mV) at the feed points
 above. At the slow corner clk_core reaches its registers about 4.4 ns after
 the pin and clk_ring about the same, since its root carries a delay chain
 that matches the two for scan shift. Every SRAM figure rests on the kit's

@@ -504,3 +504,39 @@ SRAM is an estimate. A dash means that the stage did not produce the figure.
      -
      -
      -
+   * - `pack-close-1 <pack-close-1.rst>`_
+     - a29642a
+     - pack closes in stream order with their bins in all five configurations; the framing run carries both defects' cases and fails on the RTL before the mend in the base and the grade; every bench run passes after it
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `xip2b90-route-3 <xip2b90-route-3.rst>`_
+     - 61bd207
+     - Robinia-XIP 2B-90 laid out for the pack-close RTL: the ring synchronizer's reset from the port buffer, a 40% partial blockage at the binning SRAM's north-west corner in global placement, its early clock through two buffers of its own, a delay cell on the reset bypass; the sign-off's slack, clock and electrical checks pass
+     - +0.445 (pixel inputs, sign-off extraction)
+     - 0
+     - +0.057 (shift ff)
+     - 0 edges (1 and 2 edges in the first tries)
+     - 0 router markers
+     - placed 49.8%
+   * - `mutant-proofs-3 <mutant-proofs-3.rst>`_
+     - 7873b13
+     - the proofs of survivors 8, 12 and 96 with their negative and sanity runs, on the pack-close RTL: all pass
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `signoff-11 <signoff-11.rst>`_
+     - dc04ecb
+     - release 2.3: whole sign-off of the five configurations on the pack-close layouts, with every own check; SIGNOFF PASS for the derivative, revision B, the 90 MHz grade and the base; the ECO revision fails (slew at five pins, 154 ECO gates against 150)
+     - +1.041 (base), +0.659 (ECO), +1.264 (derivative), +0.236 (revision B, recovery), +0.486 (grade at 11.111 ns)
+     - 0
+     - +0.007 (derivative, shift ff)
+     - 0 edges
+     - 0 (DRC), 0 router markers
+     - 99,731 / 99,776 / 131,175 / 114,307 / 116,124 cells
