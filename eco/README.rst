@@ -132,13 +132,21 @@ only the rule can merge what merges there.
 Results
 -------
 
-Run signoff-3 (b0acbcc, from a clean checkout) took the ECO through its
-layout stage and a whole sign-off: SIGNOFF PASS for ``robinia_xip_eco``,
-with the frozen check, 26 of 30 general and 18 of 20 control mutants,
-coverage 99.5% of lines and 98.1% of branches, and all twelve bench runs.
-The ECO check counted 128 gates added or changed (114 new, 14 spares), no
-flop and no base cell moved, and the merge update kept +1.515 ns at ss. The
-ECO netlist proves equal to the patched RTL. ``runs/signoff-3.rst`` has the
+On the base database of release 2.3 (the pack-close RTL, run signoff-11)
+the ECO is not within its limits. The cone list has 109 gates as before,
+but the ECO check counts 154 gates added or changed (139 new, 15 spares),
+over the 150 allowed, since the repair step added 44 cells, and the routed
+merge update ends at +1.040 ns against the base's +1.041 ns. No flop is
+added and no base cell moves. Its whole sign-off fails the slew limit at
+five pins of the ECO's nets (1.28 ns at ``spare_lane3_14/A`` against 0.75
+ns). The ECO netlist proves equal to the patched RTL, and its bench,
+coverage, mutants, frozen and layout checks pass.
+
+On the base of releases 1.0 to 2.2, run signoff-3 (b0acbcc, from a clean
+checkout) took the ECO through its layout stage and a whole sign-off:
+SIGNOFF PASS for ``robinia_xip_eco``, with the ECO check at 128 gates added
+or changed (114 new, 14 spares), no flop and no base cell moved, and the
+merge update kept at +1.515 ns at ss. ``runs/signoff-3.rst`` has those
 figures and the pictures.
 
 The synthesis figures move by more than the ECO. A flat synthesis of the
