@@ -407,15 +407,19 @@ write_db $results_dir/1_place.odb
 # Repair sizes and buffers the new cells and their own nets, with every
 # base cell held. Design repair may also buffer a leaf net whose new load
 # broke its slew or load limit (a recipe bit in the register bank drives a
-# gate beside the merge table).
+# gate beside the merge table). The nets of the spares that were taken are
+# free as well, because a held base cell may drive a spare from far away.
+# The spares themselves keep their size, since they are placed and locked.
 estimate_parasitics -global_routing
 global_route -start_incremental
 set free_cells [dict create]
 set free_nets [dict create]
-foreach inst [new_cells] {
-  dict set free_cells [$inst getName] 1
+foreach inst [concat [new_cells] $used_spares] {
+  if {$inst ni $used_spares} {
+    dict set free_cells [$inst getName] 1
+  }
   foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL"} {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
       dict set free_nets [[$iterm getNet] getName] 1
     }
   }
@@ -455,6 +459,9 @@ hold_nets $leaf_nets 1
 # Timing repair aims at the merge table's own target. Held base paths below
 # it would end the repair early, so their endpoints are set false for the
 # repair alone, which leaves only the changed registers' inputs to repair.
+# It only sizes the new cells, because every added buffer or rebuilt cone
+# counts against the ECO's gate limit and the decision path closes without
+# them.
 set focus {}
 foreach entry $registers {
   lappend focus [lindex $entry 0]/[lindex $entry 1]
@@ -470,7 +477,8 @@ foreach path [find_timing_paths -path_delay max -corner slow -slack_max $margin 
 }
 puts "eco: [llength $others] base endpoints below $margin ns set aside for timing repair"
 set_false_path -to $others
-repair_timing -setup -setup_margin $margin -copy_registers off
+repair_timing -setup -setup_margin $margin -copy_registers off -skip_buffering -skip_gate_cloning \
+  -skip_pin_swap -skip_last_gasp
 unset_path_exceptions -to $others
 foreach inst $held_cells {
   $inst setDoNotTouch 0
