@@ -724,9 +724,9 @@ signoff-11), so they are signed off; their release runs with ``signoff run
 --release`` were made on the layouts of releases 2.0 to 2.2 and not on these.
 ``robinia_xip`` passes the sign-off command too (run signoff-11).
 ``robinia_xip_eco``, made again on the new base database by its script,
-fails its sign-off (the slew limit at five pins of the ECO's nets) and its
-ECO check (154 gates added or changed against 150), so it is not delivered
-in release 2.3. The base model's own band-edge checks still fail (three
+passes the sign-off command and its ECO check (run eco-2: 141 gates added or
+changed, no flop added, no base cell moved, the merge update at the base's
++1.041 ns). The base model's own band-edge checks still fail (three
 directed shapes and five random ones count one item where there are two,
 and an item whose flat top lies across a compartment edge counts in either
 compartment depending on the offset), so by the project's rule the base

@@ -825,8 +825,9 @@ for the ECO to use.
 
 As built (run eco-1), the term takes 28 gates a lane, because the cone that
 synthesis builds for the merge register also holds the decode of the item
-state and the feedback that keeps its value in the other states. With the
-buffers and sizes of timing repair, 130 gates were added or changed, 14 of
+state and the feedback that keeps its value in the other states. On the
+base of release 2.3 (run eco-2), with the buffers of design repair on kept
+nets and the sizes of timing repair, 141 gates were added or changed, 15 of
 them spares, and no base cell moved. The update
 kept its slack, but the merge decision now follows the margin test with two
 more gates and has become the block's worst setup path at the slow corner.

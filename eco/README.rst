@@ -132,15 +132,15 @@ only the rule can merge what merges there.
 Results
 -------
 
-On the base database of release 2.3 (the pack-close RTL, run signoff-11)
-the ECO is not within its limits. The cone list has 109 gates as before,
-but the ECO check counts 154 gates added or changed (139 new, 15 spares),
-over the 150 allowed, since the repair step added 44 cells, and the routed
-merge update ends at +1.040 ns against the base's +1.041 ns. No flop is
-added and no base cell moves. Its whole sign-off fails the slew limit at
-five pins of the ECO's nets (1.28 ns at ``spare_lane3_14/A`` against 0.75
-ns). The ECO netlist proves equal to the patched RTL, and its bench,
-coverage, mutants, frozen and layout checks pass.
+On the base database of release 2.3 (the pack-close RTL) the ECO is within
+its limits (run eco-2). The cone list has 109 gates, and the ECO check
+counts 141 gates added or changed (126 new, 15 spares), no flop added and
+no base cell moved. The repair step added 31 of the new cells, most of them
+buffers on kept nets whose new loads broke the slew or load limit. The
+routed merge update keeps the base's +1.041 ns at ss, and the merge decision
+ends at +0.563 ns at worst. The whole sign-off gives SIGNOFF PASS for
+``robinia_xip_eco``, and the ECO netlist proves equal to the patched RTL and
+to its layout.
 
 On the base of releases 1.0 to 2.2, run signoff-3 (b0acbcc, from a clean
 checkout) took the ECO through its layout stage and a whole sign-off:

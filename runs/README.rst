@@ -540,3 +540,12 @@ SRAM is an estimate. A dash means that the stage did not produce the figure.
      - 0 edges
      - 0 (DRC), 0 router markers
      - 99,731 / 99,776 / 131,175 / 114,307 / 116,124 cells
+   * - `eco-2 <eco-2.rst>`_
+     - d3865ff
+     - the ECO revision made again on the release 2.3 base, with the spares' nets free for design repair and timing repair held to sizing; ECO check PASS (141 gates added or changed, no flop, no base cell moved, merge update kept at +1.041); SIGNOFF PASS for the ECO revision
+     - +0.563 (lane 0 merge decision)
+     - 0
+     - +0.052 (shift ff)
+     -
+     - 0 (DRC), 0 router markers
+     - 99,776 cells, 126 added by the ECO

@@ -75,18 +75,18 @@ robinia_xip_eco,bench_band_pass_cycles,1989
 robinia_xip_eco,bench_cycles,516198
 robinia_xip_eco,bench_intake_stall_cycles,0
 robinia_xip_eco,bench_verdict_latency_cycles,2160
-robinia_xip_eco,cell_area_um2,1.24768e+06
+robinia_xip_eco,cell_area_um2,1.2476e+06
 robinia_xip_eco,core_area_um2,5.33215e+06
 robinia_xip_eco,die_area_um2,5.43159e+06
 robinia_xip_eco,die_aspect_ratio,1.40059
 robinia_xip_eco,excepted_endpoints,956
 robinia_xip_eco,exceptions,10
-robinia_xip_eco,hold_slack_ns,0.052563
+robinia_xip_eco,hold_slack_ns,0.052245
 robinia_xip_eco,max_delays_ns,13.333
 robinia_xip_eco,moved_pct,0
 robinia_xip_eco,period_ns,13.333
 robinia_xip_eco,power_mw,62.5176
-robinia_xip_eco,setup_slack_ns,0.658559
+robinia_xip_eco,setup_slack_ns,0.562764
 robinia_xip_eco,synth_cells,99776
 robinia_xip_eco,timed_endpoints,91692
-robinia_xip_eco,wire_length_um,5.66857e+06
+robinia_xip_eco,wire_length_um,5.66854e+06
