@@ -459,9 +459,9 @@ hold_nets $leaf_nets 1
 # Timing repair aims at the merge table's own target. Held base paths below
 # it would end the repair early, so their endpoints are set false for the
 # repair alone, which leaves only the changed registers' inputs to repair.
-# It only sizes the new cells, because every added buffer or rebuilt cone
-# counts against the ECO's gate limit and the decision path closes without
-# them.
+# Buffering, cloning and rebuilt cones are left out of it, because each
+# cell that they add counts against the ECO's gate limit and the decision
+# path closes on sizes alone.
 set focus {}
 foreach entry $registers {
   lappend focus [lindex $entry 0]/[lindex $entry 1]
