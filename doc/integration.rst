@@ -720,13 +720,15 @@ pack closes in order with its bins (run pack-close-1), with their views built,
 read back and committed. ``robinia_xip2``, ``robinia_xip2b`` and
 ``robinia_xip2b_90`` pass the sign-off command in both modes at every corner
 (at 90 MHz for the grade) and every own check of the project (run
-signoff-11), so they are signed off; their release runs with ``signoff run
---release`` were made on the layouts of releases 2.0 to 2.2 and not on these.
+signoff-11), so they are signed off. The release runs with ``signoff run
+--release`` of revision B and the grade passed on these layouts too (run
+release-3). The derivative's was made on the layout of release 2.0 and not
+on this one.
 ``robinia_xip`` passes the sign-off command too (run signoff-11).
 ``robinia_xip_eco``, made again on the new base database by its script,
 passes the sign-off command and its ECO check (run eco-2: 141 gates added or
 changed, no flop added, no base cell moved, the merge update at the base's
-+1.041 ns). The base model's own band-edge checks still fail (three
++1.041 ns), and its release run passes too (run release-3). The base model's own band-edge checks still fail (three
 directed shapes and five random ones count one item where there are two,
 and an item whose flat top lies across a compartment edge counts in either
 compartment depending on the offset), so by the project's rule the base

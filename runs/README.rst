@@ -549,3 +549,12 @@ SRAM is an estimate. A dash means that the stage did not produce the figure.
      -
      - 0 (DRC), 0 router markers
      - 99,776 cells, 126 added by the ECO
+   * - `release-3 <release-3.rst>`_
+     - 87ae792, bf1cd65
+     - ``signoff run --release`` of the 90 MHz grade, the ECO revision and revision B on the layouts of release 2.3: SIGNOFF PASS for each (31, 32 and 31 checks), the record check equal on every figure and every committed view equal to the one built again
+     - +0.486 (grade at 11.111 ns), +0.563 (ECO), +0.236 (revision B, recovery)
+     - 0
+     - +0.078, +0.052, +0.075 (shift ff)
+     -
+     - 0 (DRC)
+     - 116,124 / 99,776 / 114,307 cells

@@ -199,4 +199,5 @@ Not run
 
 A fresh-clone ``make signoff``. The ECO's bench, coverage and mutants ran
 only inside the whole run. ``signoff run --release`` of the ECO revision,
-which would compare the committed views again, was not part of this run.
+which compares the committed views again, was not part of this run. It
+passed afterwards (run release-3).
