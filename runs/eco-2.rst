@@ -49,8 +49,9 @@ Fix
 * The nets of the spares that the ECO takes are now free for design repair,
   like those of the new cells. The spares themselves stay held, since they
   are placed and locked and must keep their size.
-* Timing repair of the decision path now only sizes the new cells
-  (``-skip_buffering -skip_gate_cloning -skip_pin_swap -skip_last_gasp``).
+* Timing repair of the decision path now leaves out buffering, cloning,
+  pin swaps and rebuilt cones (``-skip_buffering -skip_gate_cloning
+  -skip_pin_swap -skip_last_gasp``), so that it mainly sizes the new cells.
   It still inserted 4 buffers and removed 1.
 
 Design repair then inserted 28 buffers in 26 nets, and timing repair

@@ -29,10 +29,9 @@ SRAM rows, each top edge 0.8 um above a multiple of 6.9 um, with channels of
    * - Setup at global route
      - +1.254 ns
 
-Detailed routing then stopped with 26 faults::
-
-    Violations left: 22 Metal Spacing on met3, 3 Metal Spacing on met4, 1 Metal Spacing on met2.
-    [WARNING DRT-9910] 26 violations are left after 4 rounds; this layout does not close.
+Detailed routing then stopped after four rounds with 26 spacing faults, 22
+on met3, 3 on met4 and 1 on met2 (the router's lines are in
+``tools/logs/xip2b-pass-1.txt``).
 
 All of them were at data pins 0.42 to 0.62 um inside the top edge of four
 SRAMs: band and label of lane 3 (edge at 421.70 um), band of lane 2 (925.40)
